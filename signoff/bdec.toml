@@ -10,10 +10,13 @@ power_run  = "test=bist"
 power_mode = "bist"
 power_from = "bist_from_ns"
 power_to   = "bist_to_ns"
+# The layout under judgement; an earlier stage's database may be given with
+# -D odb=... while the flow runs, for the logic checks alone.
+odb        = "build/flow/6_final.odb"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
+odb   = "$odb"
 gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
