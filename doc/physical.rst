@@ -299,14 +299,20 @@ The sinks are the 8,947 flip-flops of the netlist (8,939 scan flops and 8 synchr
 first stages), 65 groups of them behind clock gates, and the clock pins of the 14 macros.
 Each gated clock has its own tree below its gate, and the flip-flops that no gate drives
 are cut into four groups on ``clk`` (each band, west and east half) and one on
-``fe_clk``, each with its own tree.
+``fe_clk``, each with its own tree. A gate whose flip-flops spread over 1,400 um or more
+in either direction is copied once for each 700 um tile that holds some of them, and each
+copy is placed at the centroid of its tile's flip-flops. One tree below the BIST clock
+gate, which reaches every collar, otherwise spread its flip-flops over 1.5 ns at the slow
+corner, and the macro BIST clock then lagged the collar by up to 1.1 ns.
 Every net of a tree drives at most 8 sinks, the Liberty fanout limit, and a gated clock of
 a few dozen sinks, which the tree builder drives from one buffer, is split into groups of
 eight by place. Each group, gate and macro clock group hangs on the nearest trunk repeater
-through a buffer beside it, so the trunk sees one small load, and a second buffer at the
-sink drives its pins. Delay cells next to the sink then bring every group's mean arrival
-at the slow corner to one target per clock, the latest that any group reaches from its
-nearest repeater, within 0.05 ns.
+with a free load through a buffer beside it, so the trunk sees one small load, and a second
+buffer at the sink drives its pins. Macro clock groups are hung first, because they need
+the earliest repeaters. Delay cells next to the sink then bring every group's mean arrival
+at the slow corner to one target per clock, the latest that any group (or any macro group
+plus its lead) reaches from its nearest repeater, within 0.05 ns. A group that arrives too
+late moves to the nearest repeater that is early enough.
 
 5.2 Macro Clock Lead
 --------------------

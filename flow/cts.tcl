@@ -5,7 +5,7 @@
 source flow/load.tcl
 read_stage 5_place
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -418,6 +418,57 @@ foreach clock {clk fe_clk} {
   }
 }
 
+# A clock gate whose registers spread over two tiles or more gets a copy
+# for each tile of them, so that every copy is a sink of its own on the trunks. One
+# tree across the die left the BIST collars 1.5 ns apart at the slow corner.
+set gate_tile 700.0
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set tiles [dict create]
+  set xs {}
+  set ys {}
+  foreach iterm [loads_of [[output_of $inst] getNet]] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend tiles [expr {int($x / $gate_tile)}],[expr {int($y / $gate_tile)}] [list $iterm $x $y]
+  }
+  if {[dict size $tiles] < 2 || max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) < 2 * $gate_tile} {
+    continue
+  }
+  set copy 0
+  foreach tile [lrange [dict keys $tiles] 1 end] {
+    set members [dict get $tiles $tile]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set name "[$inst getName]_copy_[incr copy]"
+    set gate [new_cell $name [[$inst getMaster] getName] [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL"} {
+        [$gate findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    set gated [new_net ${name}_net]
+    [output_of $gate] connect $gated
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $gated
+    }
+    incr cloned
+  }
+}
+puts "clock: $cloned clock gate copies for registers spread over the die"
+global_connect
+
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
@@ -567,8 +618,9 @@ proc sink_location {sink} {
   return [list [expr {$sum_x / [llength [dict get $sink pins]]}] [expr {$sum_y / [llength [dict get $sink pins]]}]]
 }
 
-# The nearest trunk net with a free load, or with the given order the latest
-# one that is no later than a time
+# The nearest trunk net with a free load, and no later than a time if one
+# is given. Taking the latest early net instead sent a macro's branch 3 mm
+# across the die, which made it later still.
 proc pick_trunk {table location {latest ""}} {
   set best ""
   foreach row $table {
@@ -576,7 +628,7 @@ proc pick_trunk {table location {latest ""}} {
     if {$free <= 0 || ($latest ne "" && $time > $latest)} {
       continue
     }
-    set score [expr {$latest eq "" ? -[distance $place $location] : $time}]
+    set score [expr {-[distance $place $location]}]
     if {$best eq "" || $score > [lindex $best 1]} {
       set best [list $row $score]
     }
@@ -613,6 +665,9 @@ proc take {table net} {
   lmap row $table {expr {[lindex $row 0] eq $net ? [lreplace $row 3 3 [expr {[lindex $row 3] - 1}]] : $row}}
 }
 
+# Macro groups hang first, since they need the earliest trunk nets.
+set sinks [concat [lmap sink $sinks {expr {[dict exists $sink wrapper] ? $sink : [continue]}}] \
+                  [lmap sink $sinks {expr {[dict exists $sink wrapper] ? [continue] : $sink}}]]
 set tables [dict create clk [trunk_table clk] fe_clk [trunk_table fe_clk]]
 set sinks [lmap sink $sinks {
   dict set sink location [sink_location $sink]
@@ -732,93 +787,120 @@ proc sink_error {sink target} {
   return [expr {$target - [dict get $sink lead] - [sink_arrival $sink]}]
 }
 
+# A macro group that cannot be made earlier than its trunk net allows sets
+# a later target for its clock, so that its lead comes from delaying the
+# registers instead (u_bb3 on fe_clk lagged by 0.19 ns at fast otherwise).
 set arrivals [lmap sink $sinks {sink_arrival $sink}]
 set targets [dict create clk 0.0 fe_clk 0.0]
 foreach sink $sinks time $arrivals {
-  if {![dict exists $sink wrapper]} {
-    set clock [dict get $sink clock]
-    dict set targets $clock [expr {max([dict get $targets $clock], $time + $lead_tolerance)}]
+  set clock [dict get $sink clock]
+  if {[dict exists $sink wrapper]} {
+    set time [expr {$time + [dict get $sink lead]}]
   }
+  dict set targets $clock [expr {max([dict get $targets $clock], $time + $lead_tolerance)}]
 }
 puts "clock: targets [dict map {clock time} $targets {format %.3f $time}]"
 
-set errors [lmap sink $sinks {sink_error $sink [dict get $targets [dict get $sink clock]]}]
-for {set round 0} {$round < 10} {incr round} {
-  set tables [dict create clk [trunk_table clk] fe_clk [trunk_table fe_clk]]
-  set open 0
-  set worst 0.0
-  set learned [dict create]
-  set adjusted {}
-  foreach sink $sinks error $errors {
-    set clock [dict get $sink clock]
-    set worst [expr {max($worst, abs($error))}]
-    if {[dict exists $sink last_cell]} {
-      dict lappend learned [dict get $sink last_cell] [expr {[dict get $sink last_error] - $error}]
-      dict unset sink last_cell
-    }
-    if {$error > $lead_tolerance} {
-      set remaining $error
-      set added {}
-      while {$remaining > $lead_tolerance} {
-        set cell [choose_delay $remaining]
-        if {$cell eq ""} {
-          break
-        }
-        set sink [insert_delay $sink $cell]
-        lappend added $cell
-        set remaining [expr {$remaining - [dict get $delay_estimate $cell]}]
+# A macro group that stays late on its nearest early trunk net raises its
+# clock's target by what it lacks, and the sinks are balanced again.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set errors [lmap sink $sinks {sink_error $sink [dict get $targets [dict get $sink clock]]}]
+  for {set round 0} {$round < 10} {incr round} {
+    set tables [dict create clk [trunk_table clk] fe_clk [trunk_table fe_clk]]
+    set open 0
+    set worst 0.0
+    set learned [dict create]
+    set adjusted {}
+    foreach sink $sinks error $errors {
+      set clock [dict get $sink clock]
+      set worst [expr {max($worst, abs($error))}]
+      if {[dict exists $sink last_cell]} {
+        dict lappend learned [dict get $sink last_cell] [expr {[dict get $sink last_error] - $error}]
+        dict unset sink last_cell
       }
-      if {[llength $added] == 1} {
-        dict set sink last_cell [lindex $added 0]
-        dict set sink last_error $error
-      }
-      if {[llength $added]} {
-        incr open
-      }
-    } elseif {$error < -$lead_tolerance} {
-      if {[llength [dict get $sink delays]]} {
-        # An overshoot swaps the last cell for the next smaller one, so a
-        # sink never swings back and forth between two chains.
-        set last [[[lindex [dict get $sink delays] end] getMaster] getName]
-        set remaining [expr {[dict get $delay_estimate $last] + $error}]
-        set sink [remove_delay $sink]
-        if {$remaining > $lead_tolerance} {
+      if {$error > $lead_tolerance} {
+        set remaining $error
+        set added {}
+        while {$remaining > $lead_tolerance} {
           set cell [choose_delay $remaining]
-          if {$cell ne ""} {
-            set sink [insert_delay $sink $cell]
+          if {$cell eq ""} {
+            break
           }
+          set sink [insert_delay $sink $cell]
+          lappend added $cell
+          set remaining [expr {$remaining - [dict get $delay_estimate $cell]}]
         }
-        incr open
-      } else {
-        set source_time [arrival [driver_of [dict get $sink source]]]
-        set row [pick_trunk [dict get $tables $clock] [dict get $sink location] [expr {$source_time + $error}]]
-        if {$row ne "" && [lindex $row 0] ne [dict get $sink source]} {
-          dict set tables $clock [take [dict get $tables $clock] [lindex $row 0]]
-          set input [input_of [dict get $sink buffer]]
-          $input disconnect
-          $input connect [lindex $row 0]
-          [dict get $sink buffer] setLocation [dbu [lindex $row 2 0]] [dbu [lindex $row 2 1]]
-          dict set sink source [lindex $row 0]
+        if {[llength $added] == 1} {
+          dict set sink last_cell [lindex $added 0]
+          dict set sink last_error $error
+        }
+        if {[llength $added]} {
           incr open
         }
+      } elseif {$error < -$lead_tolerance} {
+        if {[llength [dict get $sink delays]]} {
+          # An overshoot swaps the last cell for the next smaller one, so a
+          # sink never swings back and forth between two chains.
+          set last [[[lindex [dict get $sink delays] end] getMaster] getName]
+          set remaining [expr {[dict get $delay_estimate $last] + $error}]
+          set sink [remove_delay $sink]
+          if {$remaining > $lead_tolerance} {
+            set cell [choose_delay $remaining]
+            if {$cell ne ""} {
+              set sink [insert_delay $sink $cell]
+            }
+          }
+          incr open
+        } else {
+          set source_time [arrival [driver_of [dict get $sink source]]]
+          set row [pick_trunk [dict get $tables $clock] [dict get $sink location] [expr {$source_time + $error}]]
+          if {$row ne "" && [lindex $row 0] ne [dict get $sink source]} {
+            dict set tables $clock [take [dict get $tables $clock] [lindex $row 0]]
+            set input [input_of [dict get $sink buffer]]
+            $input disconnect
+            $input connect [lindex $row 0]
+            [dict get $sink buffer] setLocation [dbu [lindex $row 2 0]] [dbu [lindex $row 2 1]]
+            dict set sink source [lindex $row 0]
+            incr open
+          }
+        }
+      }
+      lappend adjusted $sink
+    }
+    set sinks $adjusted
+    dict for {cell values} $learned {
+      set values [lmap value $values {expr {$value > 0.02 ? $value : [continue]}}]
+      if {[llength $values]} {
+        dict set delay_estimate $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
     }
-    lappend adjusted $sink
+    puts [format "clock: balance round %d, worst error %.3f ns, %d of %d sinks changed" $round $worst $open [llength $sinks]]
+    if {!$open} {
+      break
+    }
+    detailed_placement
+    refresh
+    set errors [lmap sink $sinks {sink_error $sink [dict get $targets [dict get $sink clock]]}]
   }
-  set sinks $adjusted
-  dict for {cell values} $learned {
-    set values [lmap value $values {expr {$value > 0.02 ? $value : [continue]}}]
-    if {[llength $values]} {
-      dict set delay_estimate $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+  set raised 0
+  foreach clock {clk fe_clk} {
+    set lacking 0.0
+    foreach sink $sinks error $errors {
+      if {[dict get $sink clock] eq $clock && [dict exists $sink wrapper] &&
+          ![llength [dict get $sink delays]] && $error < -$lead_tolerance} {
+        set lacking [expr {max($lacking, -$error)}]
+      }
+    }
+    if {$lacking > 0} {
+      dict set targets $clock [expr {[dict get $targets $clock] + $lacking}]
+      puts [format "clock: %s target raised by %.3f ns to %.3f ns" $clock $lacking [dict get $targets $clock]]
+      set raised 1
     }
   }
-  puts [format "clock: balance round %d, worst error %.3f ns, %d of %d sinks changed" $round $worst $open [llength $sinks]]
-  if {!$open} {
+  if {!$raised} {
     break
   }
-  detailed_placement
-  refresh
-  set errors [lmap sink $sinks {sink_error $sink [dict get $targets [dict get $sink clock]]}]
 }
 
 global_connect

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-read_stage 6_3_route
+read_stage 6_4_eco
 
 # ----------------------------------------------------------------------------
 # Hand-off files
@@ -23,11 +23,7 @@ write_verilog -include_pwr_gnd $flow_build/6_final_pg.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/6_final.spef
-read_spef -corner slow $flow_build/6_final.spef
-read_spef -corner fast $flow_build/6_final.spef
+read_extracted_parasitics $flow_build/6_final.spef
 
 foreach corner {slow fast} {
   report_corner_slack $corner

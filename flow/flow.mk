@@ -21,7 +21,7 @@ OPENROAD     = FLOW_BUILD=$(FLOW_BUILD) /usr/bin/time -f "$@: %e s" openroad -no
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON  = flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn scan place cts grt route final gds check-floorplan
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds check-floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -61,6 +61,7 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON
 cts:   $(FLOW_BUILD)/6_1_cts.odb
 grt:   $(FLOW_BUILD)/6_2_grt.odb
 route: $(FLOW_BUILD)/6_3_route.odb
+eco:   $(FLOW_BUILD)/6_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds:   $(FLOW_BUILD)/6_final.gds
 
@@ -73,7 +74,10 @@ $(FLOW_BUILD)/6_2_grt.odb: $(FLOW_BUILD)/6_1_cts.odb flow/grt.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_3_route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_3_route.odb flow/final.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 read_stage 6_1_cts
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------------
 # Routing resources

@@ -20,6 +20,11 @@ foreach macro $sram_macros {
   read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
 }
 
+# Clock gates and the sighold cell are instantiated by hand only. The
+# smallest buffer is kept out of repair, which strung it along the reset tree
+# at up to 1 ns a stage, so that core reset recovery failed by 0.58 ns.
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
+
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
@@ -62,7 +67,112 @@ proc read_constraints {{sdc constraints/bdec_func.sdc}} {
   # shift cycle on either clock, while hold stays at the launch edge.
   set_multicycle_path -setup -start 4 -from [get_ports scan_en]
   set_multicycle_path -hold  -start 3 -from [get_ports scan_en]
-  source $platform_dir/setRC.tcl
+
+  # Liberty limits a pin's slew by its own table, and repair looks at the
+  # driver's, so a weak gate with a high limit of its own can drive loads
+  # past theirs (5.3 ns against 2.5 ns on one equalizer net in the first
+  # sign-off). A flow-only bound under the lowest load limit closes that.
+  set_max_transition 2.0 [current_design]
+  set_corner_rc
+}
+
+# ----------------------------------------------------------------------------
+# Wire and via parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts with the kit's nominal rules and scales capacitance to
+# the kit's maximum (1.12) at the slow corner and its minimum (0.88) at the
+# fast one, with each cut at the technology LEF's resistance (20 ohms a via).
+# The platform's estimates of wires are scaled the same way for each corner,
+# and its via figure (2 ohms) is replaced by the LEF's, so that placement and
+# repair see what sign-off will see.
+set rc_scale {slow 1.12 fast 0.88}
+
+# Ohms of each cut layer in the technology LEF
+proc lef_cut_resistances {} {
+  global platform_dir
+  set channel [open $platform_dir/lef/sg13g2_tech.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set cuts [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  if {![dict exists $cuts Via1]} {
+    error "no cut resistance read from the technology LEF"
+  }
+  return $cuts
+}
+
+proc set_corner_rc {} {
+  global platform_dir rc_scale
+  set channel [open $platform_dir/setRC.tcl]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set cuts [lef_cut_resistances]
+  dict for {corner scale} $rc_scale {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+        continue
+      }
+      set command [lindex $line 0]
+      set options [lrange $line 1 end]
+      set via [lsearch -exact $options -via]
+      if {$via >= 0} {
+        set layer [lindex $options [expr {$via + 1}]]
+        if {![dict exists $cuts $layer]} {
+          error "setRC.tcl names the cut $layer, which the technology LEF lacks"
+        }
+        # kilohms, the unit of the Liberty files
+        set_layer_rc -via $layer -resistance [expr {[dict get $cuts $layer] / 1000.0}] -corner $corner
+        continue
+      }
+      set cap [lsearch -exact $options -capacitance]
+      if {$cap >= 0} {
+        lset options [expr {$cap + 1}] [expr {[lindex $options [expr {$cap + 1}]] * $scale}]
+      }
+      $command {*}$options -corner $corner
+    }
+  }
+}
+
+# Sign-off's extraction: the kit's nominal rules with the LEF's cut
+# resistances, capacitance scaled for each corner in the SPEF's unit.
+proc read_extracted_parasitics {spef} {
+  set tech [[ord::get_db] getTech]
+  dict for {name ohms} [lef_cut_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer ne "NULL"} {
+      $layer setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $::rc_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
+      error "the extracted SPEF has no capacitance unit of 1 PF"
+    }
+    set channel [open $scaled w]
+    puts -nonewline $channel $corner_text
+    close $channel
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc read_stage {name} {
@@ -140,6 +250,69 @@ proc check_supply_pins {} {
   if {[llength $loose]} {
     error "[llength $loose] supply pins are unconnected, for example [lrange $loose 0 4]"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Netlist repair
+# ----------------------------------------------------------------------------
+
+# repair_design left one equalizer net of 31 loads on a sg13g2_nor4_1, with
+# 5.3 ns of slew against 2.5 ns at sign-off, because the timer traced no
+# path through it. Any data net that still has more loads than the fanout
+# limit is split by place, each group behind a buffer at its centroid.
+proc split_wide_signal_nets {limit buffer} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set micron [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} {
+          set clocked 1
+        }
+      }
+    }
+    if {$driver eq "" || $clocked || [llength $loads] <= $limit} {
+      continue
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[$iterm getAvgXY]}]]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * [llength $sorted] / $groups}] [expr {($group + 1) * [llength $sorted] / $groups - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 2]}]
+        set sum_y [expr {$sum_y + [lindex $member 3]}]
+      }
+      set name "split_[$net getId]_$group"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+      $inst setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block ${name}_net]
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$inst findITerm X] connect $group_net
+      [$inst findITerm A] connect $net
+    }
+    puts "split [$net getName]: [llength $loads] loads behind $groups buffers"
+    incr split
+  }
+  puts "split_wide_signal_nets: $split nets over $limit loads"
+  global_connect
 }
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,7 @@
 source flow/load.tcl
 read_stage 4_scan
 
-# Cells that the platform keeps out of repair: clock gates and the sighold
-# cell are instantiated by hand only.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -44,6 +42,7 @@ repair_timing -setup -match_cell_footprint -repair_tns 100
 
 # Timing repair resizes drivers, so slew and load are checked once more.
 repair_design -max_wire_length 800 -slew_margin 10 -match_cell_footprint
+split_wide_signal_nets 8 sg13g2_buf_4
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,137 @@
+# ============================================================================
+# eco.tcl: timing ECO on the routed database with sign-off's parasitics
+# ============================================================================
+#
+# The routed block is extracted as sign-off extracts it (the kit's nominal
+# rules, the LEF's cut resistances, capacitance at 1.12 times at the slow
+# corner and 0.88 times at the fast one). Setup, hold and slew are repaired
+# against those parasitics. Only new and resized cells may move; the nets on
+# them lose their wires and are routed again incrementally. Antenna repair
+# and fill follow.
+
+set ::clock_tree_built 1
+source flow/load.tcl
+read_stage 6_3_route
+
+set_dont_use $repair_dont_use
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+read_extracted_parasitics $flow_build/6_4_eco_in.spef
+
+puts "before the ECO"
+foreach corner {slow fast} {
+  report_corner_slack $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Place and master of every cell before the repair
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $states
+}
+
+set before [cell_states]
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Cells that kept their master and place are locked while the new and
+# resized ones are legalized around them, and set free again after.
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name 1
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getOrigin]}]
+  if {[dict exists $changed $name] || $moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# Nets that repair left without any load or driver are gone already.
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $changed] new or resized cells, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $flow_build/6_4_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $flow_build/6_4_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  check_placement -verbose
+  detailed_route \
+    -output_drc $flow_build/6_4_eco_drc.rpt \
+    -verbose 1
+}
+check_antennas
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins
+report_stage eco
+write_stage 6_4_eco
+
+# ----------------------------------------------------------------------------
+# Timing after the ECO
+# ----------------------------------------------------------------------------
+
+read_extracted_parasitics $flow_build/6_4_eco_out.spef
+puts "after the ECO"
+foreach corner {slow fast} {
+  report_corner_slack $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
