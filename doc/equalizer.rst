@@ -306,8 +306,8 @@ The unit bench ``tests/unit/equalizer`` runs the RTL against vectors from
 ``gen_vectors.py``, which draws bursts with ``modem.burst_samples``, detects and derotates
 them with the burst path's model, and takes the expected soft values from
 ``model/equalizer.py``. It compares every soft value, its index and soft_last, checks the
-spacing of 8PSK requests, and prints the cycle count of every burst. The sixteen bursts
-are listed in the following table.
+spacing of 8PSK requests and the 6 cycles from detect_valid to detect_ready, and prints
+the cycle count of every burst. The twenty-eight bursts are listed in the following table.
 
 ======  ===================================================================
 Bursts  Content
@@ -316,6 +316,11 @@ Bursts  Content
         0.3, 0.15, 0.1), gain 0.3 to 3.5, noise 5 to 150 LSB per component
 2       one of each modulation aborted after 300 and 700 cycles, the next
         burst offered in the following cycle
+6       three of each modulation aborted in the table build, 1, 3 and 5
+        cycles after detect_valid, in the first, third and fifth of the 6
+        cycles of the table load, before detect_ready
+6       one after each abort in the table build, offered in the following
+        cycle, of the other modulation, gain 1 and noise 30 LSB
 2       one of each modulation stopped by a core reset after 200 and 1,000
         cycles, no output active in reset, the next burst offered in the
         first cycle after the release
@@ -323,11 +328,14 @@ Bursts  Content
         ranges, so that every limit is reached
 ======  ===================================================================
 
-``make -C tests/unit/equalizer`` runs the bench for 3, 4, 5, 6, 7 and 8 lanes. Every run
-passed with every soft value equal to the model, and the cycle counts are those of
-section 3.4. With one expected value altered, the run reported the mismatch and failed,
-and with the 8PSK request spacing cut to 6 cycles in a copy of the RTL, the spacing check
-failed.
+``make -C tests/unit/equalizer`` runs the bench for 3, 4, 5, 6, 7 and 8 lanes, and
+``make unit`` runs it through ``tests/unit/equalizer/run.sh``, which also runs it on vectors
+with one expected value altered and requires that run to fail. Every run passed with every
+soft value equal to the model, and the cycle counts are those of section 3.4. With one
+expected value altered, the run reported the mismatch and failed, and with the 8PSK request
+spacing cut to 6 cycles in a copy of the RTL, the spacing check failed. With the build
+index not cleared on an abort, every burst after an abort in the table build took the
+result 2 to 5 cycles after detect_valid and failed on its soft values at every lane count.
 ``verilator --lint-only -Wall`` reports no warning for any lane count.
 
 No gate-level simulation or timing sign-off of the equalizer alone was run. The equalizer

@@ -248,7 +248,9 @@ module equalizer #(
       modulation  <= 1'b0;
       tsc         <= 3'd0;
     end else begin
-      if (state != BUILD) begin
+      // The datapath clock stops in the cycle after an abort, and the step
+      // from idle into the build is not clocked, so the index clears here.
+      if (state != BUILD || abort) begin
         build_index <= 3'd0;
       end else if (build_index != 3'd4) begin
         build_index <= build_index + 3'd1;

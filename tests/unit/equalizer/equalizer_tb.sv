@@ -7,7 +7,7 @@ module equalizer_tb;
   parameter int EQ_LANES = 4;
 
   localparam int RECORD_WORDS   = 674;
-  localparam int MAXIMUM_BURSTS = 16;
+  localparam int MAXIMUM_BURSTS = 32;
   localparam int RESET_STOP     = 32'h8000;
   localparam int TAP_OFFSET     = 4;
   localparam int SAMPLE_OFFSET  = 14;
@@ -15,6 +15,7 @@ module equalizer_tb;
   localparam int GMSK_LATENCY   = 7;
   localparam int PSK_LATENCY    = 13;
   localparam int PSK_SPACING    = 7;
+  localparam int TRANSFER       = 6;
   localparam int WATCHDOG       = 10000;
   localparam int GMSK_LIMIT     = 800;
   localparam int PSK_LIMIT      = 2400;
@@ -174,15 +175,26 @@ module equalizer_tb;
     burst_start  = cycle;
     detect_valid = 1'b1;
 
+    // An abort before the transfer comes while the result is still held
     waited = 0;
     do begin
       @(negedge clk);
       waited++;
-    end while (!detect_ready);
-    @(negedge clk);
-    detect_valid = 1'b0;
-    detect_tap_i = '0;
-    detect_tap_q = '0;
+    end while (!detect_ready && waited != stop_cycle && waited < WATCHDOG);
+    if (detect_ready) begin
+      if (waited != TRANSFER) begin
+        $display("BENCH FAIL burst %0d: detect_ready after %0d cycles, expected %0d", number,
+                 waited, TRANSFER);
+        errors++;
+      end
+      @(negedge clk);
+      detect_valid = 1'b0;
+      detect_tap_i = '0;
+      detect_tap_q = '0;
+    end else if (waited != stop_cycle) begin
+      $display("BENCH FAIL burst %0d: no detect_ready after %0d cycles", number, waited);
+      errors++;
+    end
 
     if (stop_cycle >= RESET_STOP) begin
       while (waited < stop_cycle - RESET_STOP) begin
@@ -211,7 +223,10 @@ module equalizer_tb;
       // aborted burst would then fail the index check.
       burst_abort = 1'b1;
       @(negedge clk);
-      burst_abort = 1'b0;
+      burst_abort  = 1'b0;
+      detect_valid = 1'b0;
+      detect_tap_i = '0;
+      detect_tap_q = '0;
       $display("burst %0d modulation %0d aborted after %0d cycles, %0d values before",
                number, detect_modulation, stop_cycle, next_index);
     end else begin

@@ -22,7 +22,8 @@ SEED         = 20261220
 # ----------------------------------------------------------------------------
 
 # A stop cycle ends the burst early with burst_abort, or with a core reset
-# when RESET_STOP is added.
+# when RESET_STOP is added. Stop cycles 1 to 5 abort in the table build, that
+# many cycles after the burst is offered and before detect_ready.
 RESET_STOP = 0x8000
 
 # A gain of None marks a stress burst: taps over the whole 13-bit range and
@@ -48,6 +49,18 @@ BURSTS = (
     (modem.GMSK, 0.3, 5.0,   0),
     (modem.PSK8, None, 0.0,  0),
     (modem.GMSK, None, 0.0,  0),
+    (modem.GMSK, 1.0, 30.0,  1),
+    (modem.PSK8, 1.0, 30.0,  0),
+    (modem.PSK8, 1.0, 30.0,  1),
+    (modem.GMSK, 1.0, 30.0,  0),
+    (modem.GMSK, 1.0, 30.0,  3),
+    (modem.PSK8, 1.0, 30.0,  0),
+    (modem.PSK8, 1.0, 30.0,  3),
+    (modem.GMSK, 1.0, 30.0,  0),
+    (modem.GMSK, 1.0, 30.0,  5),
+    (modem.PSK8, 1.0, 30.0,  0),
+    (modem.PSK8, 1.0, 30.0,  5),
+    (modem.GMSK, 1.0, 30.0,  0),
 )
 
 SAMPLE_LIMIT = 2896
