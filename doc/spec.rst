@@ -287,82 +287,82 @@ before scan insertion.
      - stream parsing, 96-entry configuration table, burst-buffer writes,
        handshake
      - 2,000
-     - 3,098
+     - 2,158
      - *Front End and Block Tracking*
    * - ``burst_handshake``, synchronizers
      - both
      - ownership of the halves, reset and level synchronizers
      -
-     - 32
+     - 30
      - *Front End and Block Tracking*
    * - ``burst_reader``
      - core
      - next burst of a ready half, port B reads, derotation for the equalizer
      - 600
-     - 1,968
+     - 1,956
      - *Burst path*
    * - ``blind_detector``
      - core
      - derotation under GMSK (pi/2) and 8PSK (3pi/8), five-tap estimate for
        each, better fit kept
      - 5,000
-     - 3,667
+     - 3,878
      - *Burst path*
    * - ``equalizer``
      - core
      - rotated-tap table (5 taps by 8 phases), ``EQ_LANES`` lanes, 8-state
        add-compare-select with per-survivor feedback, soft outputs
      - 10,000
-     - 12,121
+     - 10,268
      - *Equalizer*
    * - ``softbit_writer``
      - core
      - soft-bit packing, bank map, burst records
      - 700
-     - 655
+     - 462
      - *Burst path*
    * - ``block_tracker``
      - core
      - burst records, block closing, pending flags, decoder queue
      - 3,000
-     - 3,333
+     - 2,978
      - *Front End and Block Tracking*
    * - ``block_decoder``
      - core
      - coding scheme, depuncturing, coded-order reads
      - 3,000
-     - 6,374
+     - 5,376
      - *Channel decoding*
    * - ``viterbi_acs``
      - core
      - 64-state radix-2 array, one step per cycle
      - 6,500
-     - 9,252
+     - 10,995
      - *Viterbi decoder*
    * - ``viterbi_traceback``
      - core
      - decisions to the traceback store, traceback
      - 800
-     - 1,722
+     - 1,571
      - *Viterbi decoder*
    * - ``block_check``, ``out_stream``
      - core
      - fire code, CRC-16, CRC-8 and CRC-12, 32-bit output
      - 700
-     - 926
+     - 828
      - *Viterbi decoder*
    * - memory wrappers, ``mbist_ctrl``, ``mbist_collar``
      - both
      - input and read-data registers of the 14 macros, March test of all 14
        at once, one collar per macro
      - 2,500
-     - 3,686
+     - 2,876
      - *Memories and BIST*
    * - top level
      - core
      - deinterleave bank sharing, repair
      -
-     - 258
+     - 238
      -
 
 Every SRAM sits behind ``sram_1p`` or ``sram_2p``, every clock gate behind
@@ -377,17 +377,18 @@ stream*.
 --------
 
 The specification estimates the block at about 32,000 standard cells. The
-flow's synthesis gives 47,092 logic cells at three lanes and 49,318 at four
-lanes, or 50,066 and 52,467 cells with buffers and ties. Both lane counts are
-well above the estimate. Against the bound of 1.5 times the planned cells, or
-48,000, the logic cells at three lanes stay 908 below it and those at four
-lanes exceed it, so three lanes is the default. With buffers and ties both
-counts exceed it. The fourth lane adds 2,226 logic cells, 2,054 of them in the
-equalizer.
+flow's synthesis gives 43,614 logic cells at three lanes, or 49,047 cells with
+buffers and ties, against the bound of 1.5 times the planned cells, or 48,000
+logic cells. Synthesis keeps every register apart, with its RTL name and state
+encoding, so that the netlist can be proved against the RTL register by
+register. That costs about 1,400 logic cells against a synthesis that merges
+registers with equal next states. A fourth lane adds about 2,200 logic cells,
+most of them in the equalizer. Three lanes meet every throughput figure and
+are the count nearest the estimate, so three lanes is the default.
 
 The plan column adds up to about 34,800 cells, above the estimate because of
 the block tracker's state. The largest departures from the plan are the
-flip-flops (8,947 at three lanes against about 6,500 planned, of which the
+flip-flops (9,018 at three lanes against about 6,500 planned, of which the
 tracker's channel ring holds 2,208 and the wrappers' read-data registers 768),
 the block decoder's address generators and read pipeline, the Viterbi array and
 the equalizer. Every cell serves the function, and no logic is added to reach a

@@ -46,5 +46,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 9615
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 
+# Arrays are mapped to registers, state machines keep their encoding and
+# registers with equal next states are not merged, so that every flip-flop
+# carries the name of its own RTL register.
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_canonicalize.tcl)
+
 # The floorplan stage removes the buffers that ABC adds and repairs afresh.
 export REMOVE_ABC_BUFFERS = 1

@@ -29,7 +29,7 @@ FLOW_COMMON  = flow/load.tcl $(CONSTRAINTS)
 
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk $(CONSTRAINTS)
+$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl $(CONSTRAINTS)
 	mkdir -p $(FLOW_BUILD)/logs
 	rm -f $(ORFS_RESULTS)/1_*
 	/usr/bin/time -f "$@: %e s" $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
@@ -74,7 +74,10 @@ $(FLOW_BUILD)/6_2_grt.odb: $(FLOW_BUILD)/6_1_cts.odb flow/grt.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_3_route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_4_eco_in.spef: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/load.tcl
+	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON)
