@@ -6,7 +6,7 @@ SHELL     := /bin/bash
 NUM_CORES ?= 4
 SIGNOFF   := signoff run signoff/bdec.toml -j $(NUM_CORES)
 
-.PHONY: all cases unit bench function early picture ci signoff clean
+.PHONY: all cases unit bench function early picture routed-picture ci signoff clean
 
 all: place
 
@@ -39,6 +39,12 @@ picture: $(FLOW_BUILD)/5_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(FLOW_BUILD)/5_place.odb PICTURE_FILE=build/flow/place_full.png \
 	    openroad -no_splash scripts/layout_picture.tcl
 	magick build/flow/place_full.png -resize 900x -colors 32 png8:runs/placement.png
+
+routed-picture: $(FLOW_BUILD)/6_final.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(FLOW_BUILD)/6_final.odb PICTURE_FILE=build/flow/routed_full.png \
+	    openroad -no_splash scripts/layout_picture.tcl
+	magick build/flow/routed_full.png -resize 900x -colors 32 png8:runs/routed.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -340,7 +340,28 @@ flop nearest the east edge. The ``fe_clk`` flops form chain 7. Chain ``i`` runs 
 so no lockup latch is needed. ``build/flow/4_scan_chains.txt`` lists every chain in
 shift order.
 
-7 Checks
+7 Parasitics and ECO
+====================
+
+Sign-off extracts the routed block with the kit's nominal rules, gives every cut the
+technology LEF's resistance (20 ohm for Via1 to Via4) and scales capacitance by 1.12 at
+the slow corner and 0.88 at the fast one. The flow times every stage the same way. Wire
+estimates before routing take the platform's per-layer figures with that capacitance
+scale for each corner and the LEF's cut resistances, and the final stage extracts exactly
+as sign-off does. The first routed pass had used nominal capacitance and 2 ohm vias, and
+sign-off then read setup 0.46 ns worse than the flow.
+
+The routed block is repaired once more on its own extraction (``flow/eco.tcl``):
+slew and capacitance, setup with a 0.05 ns margin and hold with a 0.05 ns margin. The
+extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
+routed wires of the database that it reads, and the detailed router then stopped on
+non-orthogonal segments of 102 nets. Cells
+that keep their master and place are locked while new and resized cells are legalized,
+every net on a new, resized or moved cell loses its wires, and those nets are routed
+again incrementally. Antenna repair and fill follow, and the stage extracts the result
+again for its report.
+
+8 Checks
 ========
 
 ``scripts/check_floorplan.tcl`` reads the placed database and fails on any of these:

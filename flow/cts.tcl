@@ -525,6 +525,17 @@ proc split_wide_nets {roots} {
   puts "clock: $split tree nets split to at most $leaf_fanout loads"
 }
 
+# A copy of a gate made by the tree builder is a sink of the trunks too.
+# One such copy in the softbit writer stayed on the clock port, 3.9 ns ahead
+# of the tree, while the gates were listed only before the builder ran.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gated_nets [[output_of $inst] getNet]
+  }
+}
+puts "clock: [llength $gated_nets] clock gates after the tree builder"
+
 split_wide_nets [concat $tree_roots $gated_nets]
 
 # ----------------------------------------------------------------------------
@@ -983,11 +994,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 repair_design -max_wire_length 800 -slew_margin 10 -match_cell_footprint
-repair_timing -setup -match_cell_footprint -repair_tns 100
+repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 optimize_mirroring

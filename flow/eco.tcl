@@ -1,13 +1,6 @@
 # ============================================================================
-# eco.tcl: timing ECO on the routed database with sign-off's parasitics
+# eco.tcl: timing repair of the routed block on extracted parasitics
 # ============================================================================
-#
-# The routed block is extracted as sign-off extracts it (the kit's nominal
-# rules, the LEF's cut resistances, capacitance at 1.12 times at the slow
-# corner and 0.88 times at the fast one). Setup, hold and slew are repaired
-# against those parasitics. Only new and resized cells may move; the nets on
-# them lose their wires and are routed again incrementally. Antenna repair
-# and fill follow.
 
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -16,7 +9,9 @@ read_stage 6_3_route
 set_dont_use $repair_dont_use
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-read_extracted_parasitics $flow_build/6_4_eco_in.spef
+# Repair works on the same extraction as sign-off, made in a session of its
+# own (flow/extract.tcl).
+read_corner_spefs $flow_build/6_4_eco_in.spef
 
 puts "before the ECO"
 foreach corner {slow fast} {
@@ -48,7 +43,7 @@ remove_fillers
 global_route -start_incremental
 
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 
 # Cells that kept their master and place are locked while the new and

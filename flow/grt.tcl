@@ -47,7 +47,7 @@ report_tns -digits 3
 # Cells that repair moves or adds are routed again incrementally.
 global_route -start_incremental
 repair_design -slew_margin 10 -match_cell_footprint
-repair_timing -setup -match_cell_footprint -repair_tns 100
+repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/6_2_grt_congestion_repair.rpt

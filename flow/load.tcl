@@ -148,8 +148,9 @@ proc set_corner_rc {} {
 }
 
 # Sign-off's extraction: the kit's nominal rules with the LEF's cut
-# resistances, capacitance scaled for each corner in the SPEF's unit.
-proc read_extracted_parasitics {spef} {
+# resistances. Extraction drops the router's patches from the database, so
+# it runs only on a database that has been written already.
+proc write_extracted_spef {spef} {
   set tech [[ord::get_db] getTech]
   dict for {name ohms} [lef_cut_resistances] {
     set layer [$tech findLayer $name]
@@ -160,6 +161,10 @@ proc read_extracted_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $spef
+}
+
+# The extracted SPEF with capacitance scaled for each corner in its unit
+proc read_corner_spefs {spef} {
   set channel [open $spef]
   set text [read $channel]
   close $channel
@@ -173,6 +178,11 @@ proc read_extracted_parasitics {spef} {
     close $channel
     read_spef -corner $corner $scaled
   }
+}
+
+proc read_extracted_parasitics {spef} {
+  write_extracted_spef $spef
+  read_corner_spefs $spef
 }
 
 proc read_stage {name} {

@@ -88,6 +88,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis, and the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Layout decks
+# ------------------------------------------------------------------------------
+
+# The extra rule sets of the kit's deck take over an hour on this die and are
+# left out of a release above 10,000 cells, so working runs leave them out
+# as well.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
 
