@@ -23,6 +23,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair
 # ----------------------------------------------------------------------------
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # Place and master of every cell before the repair
@@ -41,6 +42,52 @@ set before [cell_states]
 
 remove_fillers
 global_route -start_incremental
+
+# Sign-off wants a buffer between every switching port and its logic, and
+# placement left 46 ports on flip-flops or gates.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# A flop far from the driver of its clock leaf gets a buffer of its own
+# beside it. The leaf of u_bb3/write_q reached 1.2 mm east of its other
+# sinks, with 186 ps of clock slew at typical against 150 ps.
+set micron [$block getDbUnitsPerMicron]
+set far_buffers 0
+foreach net [$block getNets] {
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 400 * $micron} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  foreach entry $far {
+    lassign $entry iterm x y
+    incr far_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clock_far_$far_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block clock_far_${far_buffers}_net]
+    $far_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $far_net
+    [$buffer findITerm X] connect $far_net
+    [$buffer findITerm A] connect $net
+  }
+}
+puts "ECO: $far_buffers clock sinks more than 400 um from their leaf driver buffered"
+global_connect
 
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning

@@ -265,29 +265,6 @@ def nearest_via(vias, net, pair, start, end):
     return best
 
 
-def tap_stub(tap, shapes, net):
-    """The part of a tap pin between the die edge and the strap it feeds."""
-    others = [box for box in shapes[net].near(tap.layer, *tap.centre(), reach=8)
-              if box.kind == "wire" and box.x1 > tap.x0 + TOUCH_UM and box.x0 < tap.x1 - TOUCH_UM
-              and box.y1 > tap.y0 and box.y0 < tap.y1
-              and (box.x0, box.y0, box.x1, box.y1) != (tap.x0, tap.y0, tap.x1, tap.y1)]
-    low, high = tap.y0, tap.y1
-    gaps = []
-    edges = sorted([(box.y0, box.y1) for box in others])
-    cursor = low
-    for bottom, top in edges:
-        if bottom > cursor:
-            gaps.append((cursor, min(bottom, high)))
-        cursor = max(cursor, top)
-    if cursor < high:
-        gaps.append((cursor, high))
-    gaps = [gap for gap in gaps if gap[1] - gap[0] > TOUCH_UM]
-    if not gaps:
-        raise InputError(f"tap of {net} at x {tap.x0:.1f} to {tap.x1:.1f} has no stub outside its strap")
-    bottom, top = max(gaps, key=lambda gap: gap[1] - gap[0])
-    return Box(tap.layer, tap.x0, bottom, tap.x1, top, "stub")
-
-
 def check_rail(net, kind, tables, geometry, limits, scale, power_mw):
     nets, shapes, vias, via_list, taps = geometry
     rail = Rail(net)
@@ -311,7 +288,10 @@ def check_rail(net, kind, tables, geometry, limits, scale, power_mw):
 
     # Segments and vias
     segments = read_table(tables / f"{net}.current.csv", CURRENT_COLUMNS)
-    tap_boxes = [tap_stub(tap, shapes, net) for tap in taps[net]]
+    # The solver feeds the rail at the nodes inside each tap pin, so a tap's
+    # current is what crosses the pin's outline on its layer or leaves it
+    # through a via.
+    tap_boxes = [Box(tap.layer, tap.x0, tap.y0, tap.x1, tap.y1, "tap") for tap in taps[net]]
     rail.judge("taps", 0.0 if len(tap_boxes) == TAPS_PER_RAIL else 2.0,
                f"{len(tap_boxes)} tap pins, {TAPS_PER_RAIL} specified")
     if not tap_boxes:
@@ -327,9 +307,9 @@ def check_rail(net, kind, tables, geometry, limits, scale, power_mw):
         if amperes < 0:
             amperes = -amperes
 
-        for index, stub in enumerate(tap_boxes):
-            inside0 = layer0 == stub.layer and stub.holds(*start)
-            inside1 = layer1 == stub.layer and stub.holds(*end)
+        for index, tap in enumerate(tap_boxes):
+            inside0 = layer0 == tap.layer and tap.holds(*start)
+            inside1 = layer1 == tap.layer and tap.holds(*end)
             if inside0 != inside1:
                 tap_current[index] += amperes
 
@@ -377,15 +357,15 @@ def check_rail(net, kind, tables, geometry, limits, scale, power_mw):
 
     # Tap currents
     total = sum(tap_current)
-    middle = max(stub.y1 for stub in tap_boxes) / 2
-    for stub, amperes in zip(tap_boxes, tap_current):
-        stub.kind = "north" if stub.y0 > middle else "south"
-        width = stub.x1 - stub.x0
-        allowed = DENSITY_USE * limit_of(limits, stub.layer) * 1e-3 * width
+    middle = max(tap.y1 for tap in tap_boxes) / 2
+    for tap, amperes in zip(tap_boxes, tap_current):
+        tap.kind = "north" if tap.y0 > middle else "south"
+        width = tap.x1 - tap.x0
+        allowed = DENSITY_USE * limit_of(limits, tap.layer) * 1e-3 * width
         rail.judge("tap", amperes / allowed,
-                   f"{stub.kind} tap at x {(stub.x0 + stub.x1) / 2:.1f}: {amperes * 1e3:.2f} mA, "
+                   f"{tap.kind} tap at x {(tap.x0 + tap.x1) / 2:.1f}: {amperes * 1e3:.2f} mA, "
                    f"{amperes / allowed:.0%} of 70% of the limit on its {width:.0f} um pin")
-    rail.summary["taps"] = [(stub, amperes) for stub, amperes in zip(tap_boxes, tap_current)]
+    rail.summary["taps"] = [(tap, amperes) for tap, amperes in zip(tap_boxes, tap_current)]
     expected = power_mw * 1e-3 * scale / SUPPLY_VOLTS
     balance = abs(total - expected) / expected
     rail.judge("balance", balance / TAP_BALANCE,
@@ -407,8 +387,8 @@ def report(rails, scale, power_mw):
         print()
         print(f"{rail.net}")
         print(f"  {'worst drop':<20} {summary['drop'][0]:8.2f} mV   at {summary['drop'][1]}")
-        for stub, amperes in sorted(summary["taps"], key=lambda entry: entry[0].x0):
-            print(f"  {'tap ' + stub.kind + ' x ' + format((stub.x0 + stub.x1) / 2, '.1f'):<20} "
+        for tap, amperes in sorted(summary["taps"], key=lambda entry: entry[0].x0):
+            print(f"  {'tap ' + tap.kind + ' x ' + format((tap.x0 + tap.x1) / 2, '.1f'):<20} "
                   f"{amperes * 1e3:8.2f} mA")
         print(f"  {'worst tap':<20} {taps[0][1] * 1e3:8.2f} mA")
         print(f"  {'taps together':<20} {summary['total'][0]:8.2f} mA   from the power {summary['total'][1]:.2f} mA")
