@@ -52,10 +52,12 @@ placed and the routed database.
 Every signal pin of a kit macro lies on its south edge in orientation R0, so MX turns the
 pin edge north. Each row faces its pins towards a band of logic, and rows on the north and
 south edges are flush with the core edge. R2 and R3 stand back to back in the middle, so
-the two bands share the height that the rows leave free:
+the two bands share the height that the rows leave free, about
 (2,347.38 - 385.37 - 3 x 336.46) / 2 = 476.3 um each. Every macro's lower edge lies on the
-0.48 um and 0.42 um track grid, so R1 ends 0.38 um short of the north core edge and R2
-stands 0.38 um clear of R3.
+0.48 um and 0.42 um track grid, so R1 ends 0.38 um short of the north core edge. The
+macros' n-wells reach their edges, and the kit's rule NW.b1 wants 1.8 um of p-well between
+n-wells of different nets, so R2 stands 2.06 um clear of R3. The first routed block had
+them 0.38 um apart and broke that rule 3,094 times along the seam.
 
 The rows are listed in the following table. Positions are the lower left corners in die
 coordinates, from west to east, and macros in a row stand 40 um apart.
@@ -67,7 +69,7 @@ coordinates, from west to east, and macros in a row stand 40 um apart.
 |     | (u_di0 to u_di3)         |             | band A       | y 2,018.10            |
 +-----+--------------------------+-------------+--------------+-----------------------+
 | R2  | DI4, DI5, TB             | MX          | north,       | x 666.7 to 2,315.9,   |
-|     | (u_di4, u_di5, u_tb)     |             | band A       | y 1,206.24            |
+|     | (u_di4, u_di5, u_tb)     |             | band A       | y 1,207.92            |
 +-----+--------------------------+-------------+--------------+-----------------------+
 | R3  | DI6 to DI8               | R0          | south,       | x 666.7 to 2,315.9,   |
 |     | (u_di6 to u_di8)         |             | band B       | y 869.40              |
@@ -86,7 +88,7 @@ so the placeable height of each band is about 396 um.
 | Band B         | y 392.9 to 869.4 um       | front end at the west end, burst reader,|
 |                |                           | detector and equalizer                  |
 +----------------+---------------------------+-----------------------------------------+
-| Band A         | y 1,542.7 to 2,018.1 um   | decoder, Viterbi array and output stage |
+| Band A         | y 1,544.4 to 2,018.1 um   | decoder, Viterbi array and output stage |
 |                |                           | in the east half, BIST controller at    |
 |                |                           | the east end                            |
 +----------------+---------------------------+-----------------------------------------+

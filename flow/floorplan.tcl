@@ -92,7 +92,9 @@ set two_height    [expr {double([$two_port getHeight]) / $micron}]
 # turns the pin edge north. R2 and R3 stand back to back, and the space left
 # is shared by band A (between R1 and R2) and band B (between R3 and R4).
 # Lower edges lie on the horizontal track grid, so R1 ends up to one track
-# short of the north core edge and R2 one track clear of R3.
+# short of the north core edge. The n-wells of R2 and R3 reach their facing
+# edges, and the deck wants 1.8 um of p-well between n-wells of different
+# nets (NW.b1), so R2 stands at least 2 um clear of R3.
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -108,7 +110,8 @@ proc snap_up {value grid} {
 set band_height [expr {($core_height - $two_height - 3 * $single_height) / 2}]
 set r4_y 0.0
 set r3_y [snap [expr {$two_height + $band_height}] $track_y]
-set r2_y [snap_up [expr {$r3_y + $single_height}] $track_y]
+set well_gap 2.0
+set r2_y [snap_up [expr {$r3_y + $single_height + $well_gap}] $track_y]
 set r1_y [snap_down [expr {$core_height - $single_height}] $track_y]
 
 # Row  Wrappers, west to east               Orientation  Start          Lower edge
