@@ -65,6 +65,21 @@ figure for the column.
 |    | of run 12        |          | not finished)  |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | -0.176)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 14 | second pass to   | e90aa55  | global route   | -0.198   | -0.972   | -0.009    | 0        | --  | 1.241    | 2026-12-20-second-pass-tree.rst        |
+|    | global route,    |          |                |          |          |           |          |     |          |                                        |
+|    | sign-off RC,     |          |                |          |          |           |          |     |          |                                        |
+|    | gate copies      |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 15 | RTL proof on the | 885707d+ | logic check    | --       | --       | --        | --       | --  | --       | 2026-12-20-rtl-proof.rst               |
+|    | scan database,   |          |                |          |          |           |          |     |          |                                        |
+|    | naming hook      |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 16 | route and ECO of | 2f3a67d  | GDS            | clean    | 0        | clean     | --       | 0   | 1.246    | 2026-12-20-eco-signoff.rst             |
+|    | run 14           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 17 | whole sign-off   | 2f3a67d  | sign-off       | +0.149   | 0        | +0.039    | --       | --  | 1.246    | 2026-12-20-eco-signoff.rst             |
+|    | of run 16        |          |                |          |          | (fast)    |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 12.

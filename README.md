@@ -10,67 +10,77 @@ valid/ready stream. It is one flat block in IHP SG13G2 with a 104 MHz core clock
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 12 in `runs/` without its supply: deinterleave
+The picture shows the routed block of run 16 in `runs/` without its supply: deinterleave
 macros along the north edge and back to back in the middle, burst buffers along the south
 edge, the logic in the two bands between them, and fill cells in grey.
 
 ## Targets and measured figures
 
 The targets of the specification are listed below against the figures measured so far.
-Each figure names the run and the commit that gave it. Figures marked (estimate) rest on a
-placed, unrouted database or on SRAM power counted from accesses.
+Each figure names the run in `runs/` and the commit that gave it. Runs 16 and 17 are the
+route, ECO and whole sign-off of the netlist synthesized before 53d180d, from the RTL
+before the equalizer fix of 5c6fbc3. The present RTL and synthesis are being taken through
+the same flow (run 18); until that run ends, its figures are those of runs 16 and 17.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup WNS -0.470 ns on 36 of 18,362 endpoints (func, bist) | sign-off run 13, 26f3875 + routing fix | open |
-| Hold | at slow and fast, 50 ps uncertainty | WNS -0.312 ns at slow (bist), -0.176 ns at fast | sign-off run 13 | open |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, 95a86f2 | met on RTL |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, 95a86f2 | met on RTL |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, 95a86f2 | met on RTL |
-| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 42,229 logic cells, 47,339 in all, at three lanes | synthesis, 26f3875 | size goal met, 1.3 times the estimate |
-| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, 8.896 mm2), 55.3% routed | run 12, 26f3875 + routing fix | not frozen |
-| Pins | sample stream west, output and test east | as specified | floorplan check, 26f3875 | met |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check, 26f3875 | met |
-| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 8,939 scan flops in 8 chains, shift through every chain passes | `make scan-sim` on the final netlist of run 13 | met |
-| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 4.59 mV (0.38%) on VSS at memory BIST power of 117.1 mW, 5.74 mV at 1.25 times | sign-off run 13 (`ir`), grid check | met |
-| Current density | 70% of the LEF DC limit on every wire and via | 38% of the 70% limit on wires, 10% on vias; tap currents not read from the tables | grid check on sign-off run 13 | open (tap currents) |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | `make function`, 7b6481c | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | `make function`, 7b6481c | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off: 22 checks pass, 5 fail (slack, electrical, clocks, antenna, rtl), drc unfinished | sign-off run 13 | open |
+| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.149 ns in every mode | sign-off run 17, 2f3a67d | met on run 16's layout |
+| Hold | at slow and fast, 50 ps uncertainty | +0.039 ns at fast, +0.092 ns at slow | sign-off run 17, 2f3a67d | met on run 16's layout |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, 5c6fbc3 | met on RTL |
+| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, 5c6fbc3 | met on RTL |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, 5c6fbc3 | met on RTL |
+| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,614 logic cells, 49,047 in all, at three lanes | synthesis, 53d180d | size goal met, 1.4 times the estimate |
+| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 56.1% routed | run 16, 2f3a67d | frozen |
+| Pins | sample stream west, output and test east | as specified | floorplan check, run 14 | met |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check, run 14 | met |
+| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 8,939 scan flops in 8 chains, shift through every chain passes | `make scan-sim` on the final netlist of run 17 | met |
+| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 9.81 mV (0.82%) at memory BIST power of 120.4 mW; 12.27 mV on VSS at 1.25 times | sign-off run 17 (`ir`), grid check | met |
+| Current density | 70% of the LEF DC limit on every wire and via | worst wire 86% of the 70% limit (a Metal1 rail beside the clock root), vias 18%; taps 19.6 to 29.9 mA, 125.45 mA in all against 125.45 mA from the power | grid check on sign-off run 17 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 17 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 17 | met |
+| DRC | no marker, main and well rules | 3,094 NW.b1 markers on the seam of the middle macro rows | sign-off run 17 | open, fix in 00eee3b |
+| Sign-off | SIGNOFF PASS at every level | not signed off: 23 checks pass; drc, electrical (46 ports without a buffer), clocks (one flop's clock slew), rtl and record fail | sign-off run 17 | open |
 
 
 ## Status
 
-The block is not signed off. The whole design has been taken once from RTL to a routed,
-filled GDS inside the outline above, and the whole sign-off command has run on it (run 13).
-Every function and logic check passes: lock, design, bench, coverage, mutants, gate
-simulation of both netlists, size, structure, equivalence, crossings. So do placement,
-macros, grid, routing, power, static IR drop and LVS. The misses are listed in
-`signoff/pending` with their figures, by class:
+The block is not signed off. The second full pass (runs 14, 16 and 17) times every stage
+as sign-off does, rebuilds the clock tree with copies of wide clock gates, and repairs the
+routed block on sign-off's own extraction in a scripted ECO stage. Its whole sign-off run
+met setup and hold in every mode at every corner, and passed placement, macros, grid,
+routing, antenna, LVS, power, IR drop, equivalence, crossings, structure, gate
+simulation, coverage and mutants. The misses of that run and their state are listed in
+`signoff/pending`:
 
-- setup at the slow corner, -0.470 ns on 36 endpoints into the Viterbi path metrics;
-- hold at all corners, up to -0.312 ns, mostly on scan inputs and BIST data into the macros;
-- electrical limits on one equalizer net, three buffers and four gated-tree roots;
-- clock-pin slew on 14 flops and port skew on 10 BIST port registers;
-- two antenna nets;
-- the RTL-to-netlist proof, which finds 101 registers of the check, decoder and traceback
-  units different while equivalence with the synthesized netlist and every bench run on
-  both netlists pass (cause not found yet);
-- the grid check's tap currents, which it cannot read from the sign-off current tables.
+- DRC rule NW.b1 on the seam of the back-to-back macro rows; the rows now stand 2.06 um
+  apart (00eee3b), not yet confirmed by a DRC run;
+- 46 ports without a buffer, and one flop with 186 ps of clock slew at typical; the ECO
+  stage now buffers both (413514b), not yet confirmed by a sign-off run;
+- the RTL proof: with the synthesis hook of 53d180d every register is proved, but the
+  random runs that cover the points left open differ from the RTL in the carry-save sum
+  registers of the equalizer lanes, cause not found (run 15);
+- `runs/signoff.csv`, which the first whole run of the present RTL and layout writes.
 
-DRC has not finished in any run yet. In run 13 the main back-end rules and two of the extra rule sets reported no marker before the run was stopped; the other rule sets were not reached. The first pass of the clock tree leads the macro clock pins by 0.75 to 0.9 ns
-in 27 of 32 groups at the slow corner, with the others between 0.43 and 0.74 ns; its fixes
-are written and not yet routed. The RTL is not frozen, and the outline is not frozen: the
-routed utilization is 55.3% against 56%.
+The RTL is frozen at 5c6fbc3. Its last change clears the equalizer's build index on an
+abort, a reachable fault in which a burst aborted during the five-cycle table build left
+the next burst with a misaligned tap table; the equalizer's unit bench now aborts bursts
+in the build and fails without the fix. The outline is frozen at the figures above: the
+routed utilization of run 16 is 56.1% against the 56% target, and only the middle macro
+rows moved since (2 um, for NW.b1).
+
+Six of the 32 macro clock groups lead their registers by 0.65 to 0.74 ns or 0.90 to
+1.02 ns at the slow corner (run 14), outside the planned 0.75 to 0.9 ns, and two lag at
+the fast corner; hold at those macro inputs is met by repair.
 
 The equalizer runs at three lanes, the count nearest the specification's 32,000 cells.
-Synthesis gives 42,229 logic cells, 1.3 times that estimate, within the size rule's 1.5
+Synthesis gives 43,614 logic cells, 1.4 times that estimate, within the size rule's 1.5
 times. The locked planned size of 64,000 cells is twice the specification's figure, so a
 goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead.
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-Power and drop figures of the sustained MCS-9 workload (17.8 mW) are estimates on the placed
-database; the sign-off power and drop are those of memory BIST, the larger peak.
+The sign-off power and drop are those of memory BIST, the larger peak; the sustained MCS-9
+workload has not been run through sign-off power and drop on a routed database yet (17.8 mW
+on the placed database of the first pass, an estimate).
 
 ## Building and testing
 
@@ -87,8 +97,10 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases/` from the reference model in `model/` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan and placement under `build/flow/` |
+| `make gds` | clock tree, global and detailed route, ECO on extracted parasitics, final database and GDS |
 | `make scan-sim`, `make xcheck` | scan shift through every chain, and the four-state reset check |
 | `make picture` | the layout picture in `runs/` |
+| `make routed-picture` | the routed layout picture in `runs/` |
 | `make signoff` | the whole sign-off run |
 
 `build/` is never committed. Each stage saves its database there, and `make` rebuilds
