@@ -84,11 +84,12 @@ section 8. A check that has not run yet is marked so.
      - serious
      - Macro clock pins lead their wrapper registers by 0.75 to 0.9 ns at the
        slow corner and never lag them.
-     - hold report at the macro inputs after clock tree synthesis (run 8 in
-       ``runs/``: 27 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow,
-       four lead by 0.43 to 0.74 ns, and three 2P ports lag at fast, where hold
-       buffers repair them), and sign-off hold in every mode at both corners
-       (run 13, still failing, listed in ``signoff/pending``).
+     - hold report at the macro inputs after clock tree synthesis (run 14 in
+       ``runs/``: 26 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow,
+       the others by 0.65 to 1.02 ns, and ``u_bb0`` on ``clk`` and the BIST
+       port of ``u_di0`` lag at fast, where hold buffers repair them), and
+       sign-off hold in every mode at both corners (run 17: +0.039 ns at fast,
+       met). The window and the rule of no lag at fast are not met in full.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.
@@ -97,8 +98,8 @@ section 8. A check that has not run yet is marked so.
        Metal5 straps across every Metal4 supply stripe of a macro.
      - IR run on the BIST workload at 1.25 times peak power with sources at the
        ten taps, and ``scripts/grid_check.py`` on the current of every via.
-       Estimated on the placed database (*bdec Power Grid*, sections 3 and 4).
-       The sign-off IR check waits for a routed database.
+       On the routed database of run 17 the worst via carries 18% of 70% of
+       its limit and the drop at 1.25 times is 12.27 mV of the 24 mV budget.
    * - R8
      - About 57% of the BIST current comes from the north, so two north taps
        per rail carry about 48.5 mA each and the spreading drop exceeds its
@@ -106,26 +107,27 @@ section 8. A check that has not run yet is marked so.
      - serious
      - Each rail gets three north and two south taps, as VDD and VSS pairs, and
        the tap straps are sized for the largest tap current.
-     - the same IR run, with the current of each tap (*bdec Power Grid*,
-       section 2.2, on the placed database)
+     - the same IR run, with the current of each tap: 19.6 to 29.9 mA on
+       the routed database of run 17, 125.45 mA in all at 1.25 times BIST
+       power
    * - R9
      - The planned cell area leaves 7 um2 for each cell other than a scan flop,
        so the first outline would reach about 59% utilization.
      - moderate
      - The first outline was computed from Liberty areas with the clock tree
-       and repair added, and is frozen from the routed area of the first full
-       pass.
+       and repair added. It was derived again from the placed area and frozen
+       when the routed area of the second full pass filled 56.1% of it.
      - cell area after synthesis and scan, and the utilization check of the
        placed design (``make check-floorplan``) in CI. In the first placement
-       at four lanes it fails at 59.2% in the first outline, which is being
-       derived again (*bdec Specification*, section 10).
+       at four lanes it failed at 59.2% in the first outline; the present
+       outline holds 54.8% placed and 56.1% routed (runs 14 and 16).
    * - R10
      - The clock trunk was to end in the middle of the die, which lies over a
        macro, and the ``clk`` pin broke the east-edge rule.
      - minor
      - ``clk`` and ``rst_n`` sit at the height of the east connector, which
        holds the root buffer and the balance point.
-     - clock tree report of run 8 in ``runs/``: root buffer at (3431, 1208) um
+     - clock tree report of run 14 in ``runs/``: root buffer at (3431, 1208) um
        in the east connector, trunks west along both bands, macro clock lead
        as for R6.
    * - S1
@@ -208,9 +210,10 @@ not yet been through a review of the kind described above.
    * - the block is about 1.5 times the cell estimate
      - More flip-flops and larger units than planned (*bdec Specification*,
        section 6.2) fill the first outline beyond 56%, so the outline is
-       derived again before RTL freeze.
-     - ``make check-floorplan`` on the placed design at three lanes, not yet
-       run
+       derived again before RTL freeze, and frozen after the second full
+       pass.
+     - ``make check-floorplan`` on the placed design at three lanes: 54.8% of
+       the core (run 14 and the present synthesis), and 56.1% routed (run 16)
    * - the block decoder reads one sent bit a cycle
      - An MCS-9 block and the shared stealing code take longer than the plan's
        estimates and stay inside a block's share (*bdec Specification*,

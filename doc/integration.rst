@@ -12,12 +12,11 @@ ports and their behaviour are specified in *bdec Interface*.
 ==================
 
 The outline is a rectangle with a 1.6:1 aspect ratio at 56% utilization. The
-first outline, sized from the planned cell area, is too small for the cells as
-built, and the outline is being derived again from the placed cell area
-(*bdec Specification*, section 10). *bdec Physical Design*, section 1, gives the
-current outline, and the outline is fixed at RTL freeze. The chip must reserve
-the frozen outline, not the first one. The pins are placed as the following
-table lists.
+first outline, sized from the planned cell area, was too small for the cells as
+built, and the outline was derived again (*bdec Specification*, section 10). It
+is frozen at a die of 3,765.60 x 2,362.50 um (8,896,230 um2) with a core of
+3,756.00 x 2,347.38 um (*bdec Physical Design*, section 1), and the chip must
+reserve that outline. The pins are placed as the following table lists.
 
 .. list-table::
    :header-rows: 1

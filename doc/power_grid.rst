@@ -9,10 +9,10 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 *bdec Physical Design*, section 4. This document gives the loads of the two peak
 workloads and the static drop and current density that they cause in the grid.
 
-Every measured figure below is an estimate. It rests on the placed database of the first
-full netlist in the first outline, before clock tree synthesis and routing, and the SRAM
-power rests on the kit's typical-corner Liberty alone. The sign-off IR run on the routed
-database replaces these figures.
+The figures of sections 2 to 4 are estimates. They rest on the placed database of the
+first full netlist in the first outline, before clock tree synthesis and routing, and
+the SRAM power rests on access counts. Section 5 gives the routed block's figures from the
+sign-off power and IR checks.
 
 1 Grid
 ======
@@ -197,7 +197,42 @@ each layer in memory BIST is listed in the following table, as a share of that 7
 In memory BIST no wire or via exceeds 39% of the allowed current. The sustained workload
 reaches 53%, on the VSS Metal1 rail beside the equalizer's clock gate (1,686.2, 567.0 um).
 
-5 Runs
+5 Routed block
+==============
+
+The sign-off run of the routed second pass (``runs/2026-12-20-eco-signoff.rst``, run 17)
+gives 120.4 mW for memory BIST at the typical corner, 94.6 mW of it in the macros and
+15.2 mW in the clock tree, and a static drop of 9.81 mV (0.82%) with the grid fed only at
+the ten taps. ``scripts/grid_check.py`` on that run's tables gives the figures of the
+following table at 1.25 times.
+
++----------------------------+------------------------------+------------------------------+
+| Item                       | VDD                          | VSS                          |
++============================+==============================+==============================+
+| Worst drop                 | 8.70 mV, clock branch buffer | 12.27 mV, clock branch       |
+|                            | in the east connector        | buffer in the east connector |
++----------------------------+------------------------------+------------------------------+
+| Tap currents, north        | 19.59, 23.11, 28.68 mA       | 26.04, 29.93, 26.10 mA       |
+| (west to east)             |                              |                              |
++----------------------------+------------------------------+------------------------------+
+| Tap currents, south        | 28.09, 25.99 mA              | 23.81, 19.57 mA              |
++----------------------------+------------------------------+------------------------------+
+| Taps together              | 125.46 mA                    | 125.45 mA                    |
++----------------------------+------------------------------+------------------------------+
+| Worst wire                 | Metal1 rail, 80% of 70%      | Metal1 rail, 86% of 70%      |
++----------------------------+------------------------------+------------------------------+
+| Worst via                  | rail stack, 17% of 70%       | rail stack, 18% of 70%       |
++----------------------------+------------------------------+------------------------------+
+| Metal5, TopMetal1,         | 24%, 8%, 4%                  | 16%, 10%, 3%                 |
+| TopMetal2                  |                              |                              |
++----------------------------+------------------------------+------------------------------+
+
+The drop and the rail current now peak beside the clock root, where the trunk and branch
+buffers of the east connector stand close together and draw 15 mW between them. The
+taps and straps, sized for 45 mA a tap, carry at most 29.9 mA. The sustained MCS-9
+workload has not been run through sign-off power and drop on a routed database.
+
+6 Runs
 ======
 
 The sign-off power and IR checks cannot run on a placed database. On both workloads they
@@ -227,7 +262,7 @@ the per-square values that ``set_layer_rc`` wrote (1.367 ohm on Metal1 against 0
 values over those of the database. Either gives a drop that is wrong by about ten times
 on the rails.
 
-6 Grid check
+7 Grid check
 ============
 
 ``scripts/grid_check.py`` judges what the sign-off IR check measures but does not judge.
@@ -247,8 +282,8 @@ Its items are listed in the following table, for each rail.
 +=================+====================================================================+
 | Drop            | worst drop at a cell or macro pin, at most 24 mV                   |
 +-----------------+--------------------------------------------------------------------+
-| Taps            | five tap pins, and the current through each pin, between the die   |
-|                 | edge and its strap, within 70% of the limit over the pin width     |
+| Taps            | five tap pins, and the current that leaves each pin's outline on   |
+|                 | its layer or through a via, within 70% of the limit over its width |
 +-----------------+--------------------------------------------------------------------+
 | Balance         | the taps together within 2% of the power divided by 1.2 V          |
 +-----------------+--------------------------------------------------------------------+
@@ -265,4 +300,6 @@ LEF limit, a segment with current on no supply shape, or a via that matches no a
 stops it with exit code 2. With one rail-stack via raised to 2 mA, the check reported
 ``FAIL VSS via: Via1 (1834.80, 1837.08) 2.500 mA over 4 cuts, 0.6250 mA a cut, 223% of
 70% of the limit``, and with the TopMetal2 limit lowered to 1 mA/um in a copy of the LEF
-it failed 36 TopMetal2 segments, the tap pins among them.
+it failed 36 TopMetal2 segments, the tap pins among them. With the power doubled, the
+balance failed on both rails (``taps carry 125.46 mA against 250.90 mA from the power,
+50.0% apart``).

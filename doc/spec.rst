@@ -610,8 +610,15 @@ The first outline was sized for 0.80 mm2 of cells at 56% utilization, counted
 as cells and macros over the core. The first placement of the full RTL at four
 lanes (``runs/2026-12-20-placement-first.rst``) holds 63,474 cells of 1.065
 mm2, ties and repair buffers included, and fills 59.2% of that outline. The
-outline is therefore derived again from the placed cell area at three lanes and
-56%. *bdec Physical Design* gives it, and it is fixed at RTL freeze.
+outline was therefore derived again at three lanes, and the routed cell area of
+the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
+``runs/2026-12-20-eco-signoff.rst``) fills 56.1% of it. The outline is frozen
+at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
+(8,896,230 um2), as *bdec Physical Design* gives it.
+
+The RTL is frozen at the commit that cleared the equalizer's build index on an
+abort. Changes after it need a failing test, a report or a review finding as
+their reason.
 
 11 Test
 =======
