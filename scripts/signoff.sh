@@ -27,8 +27,10 @@ step() {
     fi
 }
 
-# Whole sign-off run; SIGNOFF OPEN still counts as a miss here
-step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
+# Whole sign-off run; SIGNOFF OPEN still counts as a miss here. RECORD=1
+# renews runs/signoff.csv, which is then committed.
+record=${RECORD:+--record}
+step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out $record | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
 step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-directory check-floorplan

@@ -101,7 +101,7 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | `make scan-sim`, `make xcheck` | scan shift through every chain, and the four-state reset check |
 | `make picture` | the layout picture in `runs/` |
 | `make routed-picture` | the routed layout picture in `runs/` |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout; `RECORD=1` renews `runs/signoff.csv` |
 
 `build/` is never committed. Each stage saves its database there, and `make` rebuilds
 every result from the committed files.
