@@ -356,7 +356,7 @@ as sign-off does. The first routed pass had used nominal capacitance and 2 ohm v
 sign-off then read setup 0.46 ns worse than the flow.
 
 The routed block is repaired once more on its own extraction (``flow/eco.tcl``):
-slew and capacitance, setup with a 0.05 ns margin and hold with a 0.05 ns margin. The
+slew and capacitance, setup with a 0.1 ns margin and hold with a 0.05 ns margin. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells

@@ -90,7 +90,9 @@ puts "ECO: $far_buffers clock sinks more than 400 um from their leaf driver buff
 global_connect
 
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+# Nets that repair creates have no wire until they are routed, so setup
+# keeps 0.1 ns in hand; with 0.05 ns one endpoint ended 0.010 ns short.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 
 # Cells that kept their master and place are locked while the new and
