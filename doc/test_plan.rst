@@ -531,6 +531,13 @@ runs every entry of ``bench.plusargs`` in ``design.json``::
     python3 tests/gen_cases.py
     signoff run signoff/bdec.toml --only design,bench
 
+The unit benches under ``tests/unit/`` run with ``make unit``, one ``run.sh`` for
+each unit, in about three minutes. Each must pass on its vectors and fail on
+altered ones. The equalizer's bench had no ``run.sh`` before the RTL freeze and
+so was left out of ``make unit`` and CI. It now runs every lane count, and its
+bursts aborted during the table build found the fault that the last RTL change
+fixed (*Equalizer*, section 6).
+
 8 Netlist simulations
 =====================
 
