@@ -378,12 +378,13 @@ foreach net [$block getNets] {
   if {!$special} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-          continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_metal1} {
-          lappend layer_faults "[$net getName] routes on [[$shape getTechLayer] getName]"
+      # Every path, junction and via of the routed wire, by its layer
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_metal1} {
+          lappend layer_faults "[$net getName] routes on [$layer getName]"
           break
         }
       }
