@@ -61,7 +61,7 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON
 cts:   $(FLOW_BUILD)/6_1_cts.odb
 grt:   $(FLOW_BUILD)/6_2_grt.odb
 route: $(FLOW_BUILD)/6_3_route.odb
-eco:   $(FLOW_BUILD)/6_4_eco.odb
+eco:   $(FLOW_BUILD)/6_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds:   $(FLOW_BUILD)/6_final.gds
 
@@ -80,7 +80,13 @@ $(FLOW_BUILD)/6_4_eco_in.spef: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow
 $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_5_eco_in.spef: $(FLOW_BUILD)/6_4_eco.odb flow/extract.tcl flow/load.tcl
+	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl $(FLOW_COMMON)
+	ECO_ROUND=2 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------
