@@ -84,12 +84,13 @@ section 8. A check that has not run yet is marked so.
      - serious
      - Macro clock pins lead their wrapper registers by 0.75 to 0.9 ns at the
        slow corner and never lag them.
-     - hold report at the macro inputs after clock tree synthesis (run 14 in
-       ``runs/``: 26 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow,
-       the others by 0.65 to 1.02 ns, and ``u_bb0`` on ``clk`` and the BIST
-       port of ``u_di0`` lag at fast, where hold buffers repair them), and
-       sign-off hold in every mode at both corners (run 17: +0.039 ns at fast,
-       met). The window and the rule of no lag at fast are not met in full.
+     - hold report at the macro inputs after clock tree synthesis (run 18 in
+       ``runs/``: 20 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow,
+       the others by 0.67 to 0.95 ns, and ``u_bb0`` on ``clk`` and both
+       groups of ``u_di0`` lag at fast, where hold buffers repair them), and
+       sign-off hold in every mode at both corners (run 19: no macro input
+       misses; one endpoint elsewhere misses by 6.6 ps). The window and the
+       rule of no lag at fast are not met in full.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.
@@ -98,8 +99,8 @@ section 8. A check that has not run yet is marked so.
        Metal5 straps across every Metal4 supply stripe of a macro.
      - IR run on the BIST workload at 1.25 times peak power with sources at the
        ten taps, and ``scripts/grid_check.py`` on the current of every via.
-       On the routed database of run 17 the worst via carries 18% of 70% of
-       its limit and the drop at 1.25 times is 12.27 mV of the 24 mV budget.
+       On the routed database of run 19 the worst via carries 15% of 70% of
+       its limit and the drop at 1.25 times is 9.45 mV of the 24 mV budget.
    * - R8
      - About 57% of the BIST current comes from the north, so two north taps
        per rail carry about 48.5 mA each and the spreading drop exceeds its
@@ -107,8 +108,8 @@ section 8. A check that has not run yet is marked so.
      - serious
      - Each rail gets three north and two south taps, as VDD and VSS pairs, and
        the tap straps are sized for the largest tap current.
-     - the same IR run, with the current of each tap: 19.6 to 29.9 mA on
-       the routed database of run 17, 125.45 mA in all at 1.25 times BIST
+     - the same IR run, with the current of each tap: 19.6 to 30.1 mA on
+       the routed database of run 19, 125.95 mA in all at 1.25 times BIST
        power
    * - R9
      - The planned cell area leaves 7 um2 for each cell other than a scan flop,
@@ -120,14 +121,14 @@ section 8. A check that has not run yet is marked so.
      - cell area after synthesis and scan, and the utilization check of the
        placed design (``make check-floorplan``) in CI. In the first placement
        at four lanes it failed at 59.2% in the first outline; the present
-       outline holds 54.8% placed and 56.1% routed (runs 14 and 16).
+       outline holds 54.8% placed and 56.3% routed (runs 18 and 19).
    * - R10
      - The clock trunk was to end in the middle of the die, which lies over a
        macro, and the ``clk`` pin broke the east-edge rule.
      - minor
      - ``clk`` and ``rst_n`` sit at the height of the east connector, which
        holds the root buffer and the balance point.
-     - clock tree report of run 14 in ``runs/``: root buffer at (3431, 1208) um
+     - clock tree report of run 18 in ``runs/``: root buffer at (3431, 1208) um
        in the east connector, trunks west along both bands, macro clock lead
        as for R6.
    * - S1
@@ -213,7 +214,7 @@ not yet been through a review of the kind described above.
        derived again before RTL freeze, and frozen after the second full
        pass.
      - ``make check-floorplan`` on the placed design at three lanes: 54.8% of
-       the core (run 14 and the present synthesis), and 56.1% routed (run 16)
+       the core, and 56.3% routed (run 18)
    * - the block decoder reads one sent bit a cycle
      - An MCS-9 block and the shared stealing code take longer than the plan's
        estimates and stay inside a block's share (*bdec Specification*,

@@ -77,9 +77,19 @@ figure for the column.
 | 16 | route and ECO of | 2f3a67d  | GDS            | clean    | 0        | clean     | --       | 0   | 1.246    | 2026-12-20-eco-signoff.rst             |
 |    | run 14           |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
-| 17 | whole sign-off   | 2f3a67d  | sign-off       | +0.149   | 0        | +0.039    | --       | --  | 1.246    | 2026-12-20-eco-signoff.rst             |
+| 17 | whole sign-off   | 2f3a67d  | sign-off       | +0.149   | 0        | +0.039    | --       | 0   | 1.246    | 2026-12-20-eco-signoff.rst             |
 |    | of run 16        |          |                |          |          | (fast)    |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 18 | third pass,      | 22e7cc7  | GDS            | clean    | 0        | -0.002    | 0        | 0   | 1.266    | 2026-12-20-third-pass.rst              |
+|    | frozen RTL       |          |                |          |          | (fast     |          |     |          |                                        |
+|    | to GDS           |          |                |          |          | -0.007)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 19 | make signoff on  | c2cc2e9  | sign-off       | +0.100   | 0        | -0.001    | --       | 0   | 1.266    | 2026-12-20-signoff-third.rst           |
+|    | run 18           |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | -0.007)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 12.
+routed block of run 18. In run 19 the DRC column counts the markers of the
+kit's deck (main and well rules); in the other rows it is the detailed
+router's count.

@@ -10,67 +10,62 @@ valid/ready stream. It is one flat block in IHP SG13G2 with a 104 MHz core clock
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 16 in `runs/` without its supply: deinterleave
+The picture shows the routed block of run 18 in `runs/` without its supply: deinterleave
 macros along the north edge and back to back in the middle, burst buffers along the south
 edge, the logic in the two bands between them, and fill cells in grey.
 
 ## Targets and measured figures
 
 The targets of the specification are listed below against the figures measured so far.
-Each figure names the run in `runs/` and the commit that gave it. Runs 16 and 17 are the
-route, ECO and whole sign-off of the netlist synthesized before 53d180d, from the RTL
-before the equalizer fix of 5c6fbc3. The present RTL and synthesis are being taken through
-the same flow (run 18); until that run ends, its figures are those of runs 16 and 17.
+Each figure names the run in `runs/` and the commit that gave it. Run 18 took the frozen
+RTL (5c6fbc3) through the whole flow to GDS, and run 19 is `make signoff` on it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.149 ns in every mode | sign-off run 17, 2f3a67d | met on run 16's layout |
-| Hold | at slow and fast, 50 ps uncertainty | +0.039 ns at fast, +0.092 ns at slow | sign-off run 17, 2f3a67d | met on run 16's layout |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, 5c6fbc3 | met on RTL |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, 5c6fbc3 | met on RTL |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, 5c6fbc3 | met on RTL |
+| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.100 ns in every mode | sign-off run 19, c2cc2e9 | met |
+| Hold | at slow and fast, 50 ps uncertainty | -0.0066 ns at fast and -0.0012 ns at slow, one endpoint each | sign-off run 19, c2cc2e9 | open, second ECO round in 0ac1311 |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 19 | met |
+| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 19 | met |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 19 | met |
 | Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,614 logic cells, 49,047 in all, at three lanes | synthesis, 53d180d | size goal met, 1.4 times the estimate |
-| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 56.1% routed | run 16, 2f3a67d | frozen |
-| Pins | sample stream west, output and test east | as specified | floorplan check, run 14 | met |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check, run 14 | met |
-| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 8,939 scan flops in 8 chains, shift through every chain passes | `make scan-sim` on the final netlist of run 17 | met |
-| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 9.81 mV (0.82%) at memory BIST power of 120.4 mW; 12.27 mV on VSS at 1.25 times | sign-off run 17 (`ir`), grid check | met |
-| Current density | 70% of the LEF DC limit on every wire and via | worst wire 86% of the 70% limit (a Metal1 rail beside the clock root), vias 18%; taps 19.6 to 29.9 mA, 125.45 mA in all against 125.45 mA from the power | grid check on sign-off run 17 | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 17 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 17 | met |
-| DRC | no marker, main and well rules | 3,094 NW.b1 markers on the seam of the middle macro rows | sign-off run 17 | open, fix in 00eee3b |
-| Sign-off | SIGNOFF PASS at every level | not signed off: 23 checks pass; drc, electrical (46 ports without a buffer), clocks (one flop's clock slew), rtl and record fail | sign-off run 17 | open |
+| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 56.3% routed | run 18, 22e7cc7 | frozen |
+| Pins | sample stream west, output and test east | as specified | floorplan check on the final database of run 18, b30b081 | met |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database of run 18, b30b081 | met |
+| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,010 scan flops in 8 chains, shift through every chain passes | `make signoff`, run 19 | met |
+| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 7.56 mV (0.63%) at memory BIST power of 120.9 mW; 9.45 mV on VSS at 1.25 times | sign-off run 19 (`ir`), grid check | met |
+| Current density | 70% of the LEF DC limit on every wire and via | worst wire 73.5% of the 70% limit (a Metal1 rail beside the clock root), vias 15.2%; taps 19.6 to 30.1 mA, 125.95 mA in all against 125.95 mA from the power | grid check in run 19 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 19 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 19 | met |
+| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 19 | met |
+| Sign-off | SIGNOFF PASS at every level | not signed off: 24 checks pass; hold (two endpoints), electrical (one macro output, 67.25 fF against 64 fF) and rtl (random runs) fail | sign-off run 19 | open |
 
 
 ## Status
 
-The block is not signed off. The second full pass (runs 14, 16 and 17) times every stage
-as sign-off does, rebuilds the clock tree with copies of wide clock gates, and repairs the
-routed block on sign-off's own extraction in a scripted ECO stage. Its whole sign-off run
-met setup and hold in every mode at every corner, and passed placement, macros, grid,
-routing, antenna, LVS, power, IR drop, equivalence, crossings, structure, gate
-simulation, coverage and mutants. The misses of that run and their state are listed in
-`signoff/pending`:
+The block is not signed off. The frozen RTL has been taken from synthesis to a filled GDS
+(run 18) and judged by `make signoff` (run 19). Setup, DRC, LVS, routing, antenna, clocks,
+IR drop, power, placement, macros, grid, equivalence, crossings, structure, gate
+simulation, coverage, mutants and the register proof against the RTL pass. What fails is
+listed in `signoff/pending`:
 
-- DRC rule NW.b1 on the seam of the back-to-back macro rows; the rows now stand 2.06 um
-  apart (00eee3b), not yet confirmed by a DRC run;
-- 46 ports without a buffer, and one flop with 186 ps of clock slew at typical; the ECO
-  stage now buffers both (413514b), not yet confirmed by a sign-off run;
-- the RTL proof: with the synthesis hook of 53d180d every register is proved, but the
-  random runs that cover the points left open differ from the RTL in the carry-save sum
-  registers of the equalizer lanes, cause not found (run 15);
-- `runs/signoff.csv`, which the first whole run of the present RTL and layout writes.
+- hold at one endpoint a corner, by 1 and 7 ps, and one macro output 3 fF over its
+  capacitance limit, left by the single ECO round of run 18; a second round is scripted
+  (0ac1311) and has not yet been judged by a sign-off run;
+- the RTL proof's random runs, which differ from the RTL in the carry-save sum registers
+  of the equalizer lanes while every register is proved; cause not found (runs 15, 19).
+
+`make signoff` also counted the floorplan check as failed, because its layer target could
+not read routed wires; that is fixed in b30b081, and the same database passes all seven
+targets.
 
 The RTL is frozen at 5c6fbc3. Its last change clears the equalizer's build index on an
 abort, a reachable fault in which a burst aborted during the five-cycle table build left
 the next burst with a misaligned tap table; the equalizer's unit bench now aborts bursts
-in the build and fails without the fix. The outline is frozen at the figures above: the
-routed utilization of run 16 is 56.1% against the 56% target, and only the middle macro
-rows moved since (2 um, for NW.b1).
+in the build and fails without the fix. The outline is frozen at the figures above.
 
-Six of the 32 macro clock groups lead their registers by 0.65 to 0.74 ns or 0.90 to
-1.02 ns at the slow corner (run 14), outside the planned 0.75 to 0.9 ns, and two lag at
-the fast corner; hold at those macro inputs is met by repair.
+Twenty of the 32 macro clock groups lead their registers by 0.75 to 0.9 ns at the slow
+corner in run 18 (0.67 to 0.95 ns in all), and three lag at the fast corner; hold at those
+macro inputs is met by repair, but the planned window (review finding R6) is not.
 
 The equalizer runs at three lanes, the count nearest the specification's 32,000 cells.
 Synthesis gives 43,614 logic cells, 1.4 times that estimate, within the size rule's 1.5
@@ -78,9 +73,7 @@ times. The locked planned size of 64,000 cells is twice the specification's figu
 goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead.
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-The sign-off power and drop are those of memory BIST, the larger peak; the sustained MCS-9
-workload has not been run through sign-off power and drop on a routed database yet (17.8 mW
-on the placed database of the first pass, an estimate).
+The sign-off power and drop are those of memory BIST, the larger peak.
 
 ## Building and testing
 
