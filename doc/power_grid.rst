@@ -200,37 +200,41 @@ reaches 53%, on the VSS Metal1 rail beside the equalizer's clock gate (1,686.2, 
 5 Routed block
 ==============
 
-The sign-off run of the routed second pass (``runs/2026-12-20-eco-signoff.rst``, run 17)
-gives 120.4 mW for memory BIST at the typical corner, 94.6 mW of it in the macros and
-15.2 mW in the clock tree, and a static drop of 9.81 mV (0.82%) with the grid fed only at
-the ten taps. ``scripts/grid_check.py`` on that run's tables gives the figures of the
-following table at 1.25 times.
+The sign-off runs of the routed frozen RTL (``runs/2026-12-20-signoff-third.rst``, run
+19) give the figures of this section, with the grid fed only at the ten taps. Memory BIST
+draws 120.9 mW at the typical corner, 94.6 mW of it in the macros and 15.6 mW in the clock
+tree, with a static drop of 7.56 mV (0.63%). The sustained MCS-9 workload draws 29.9 mW,
+15.2 mW of it in the clock tree, with a drop of 5.45 mV (0.45%). Memory BIST is therefore
+the power workload of sign-off. ``scripts/grid_check.py`` on the tables of both runs gives
+the figures of the following table at 1.25 times.
 
 +----------------------------+------------------------------+------------------------------+
-| Item                       | VDD                          | VSS                          |
+| Item                       | Memory BIST                  | Sustained MCS-9              |
 +============================+==============================+==============================+
-| Worst drop                 | 8.70 mV, clock branch buffer | 12.27 mV, clock branch       |
-|                            | in the east connector        | buffer in the east connector |
+| Worst drop, VDD            | 8.27 mV                      | 5.56 mV                      |
 +----------------------------+------------------------------+------------------------------+
-| Tap currents, north        | 19.59, 23.11, 28.68 mA       | 26.04, 29.93, 26.10 mA       |
+| Worst drop, VSS            | 9.45 mV                      | 6.81 mV                      |
++----------------------------+------------------------------+------------------------------+
+| Tap currents, VDD, north   | 19.66, 23.22, 28.83 mA       | largest 8.20 mA              |
 | (west to east)             |                              |                              |
 +----------------------------+------------------------------+------------------------------+
-| Tap currents, south        | 28.09, 25.99 mA              | 23.81, 19.57 mA              |
+| Tap currents, VDD, south   | 28.22, 26.01 mA              |                              |
 +----------------------------+------------------------------+------------------------------+
-| Taps together              | 125.46 mA                    | 125.45 mA                    |
+| Tap currents, VSS, north   | 26.14, 30.06, 26.23 mA       | largest 7.33 mA              |
 +----------------------------+------------------------------+------------------------------+
-| Worst wire                 | Metal1 rail, 80% of 70%      | Metal1 rail, 86% of 70%      |
+| Tap currents, VSS, south   | 23.90, 19.61 mA              |                              |
 +----------------------------+------------------------------+------------------------------+
-| Worst via                  | rail stack, 17% of 70%       | rail stack, 18% of 70%       |
+| Taps together, each rail   | 125.95 mA                    | 31.12 mA                     |
 +----------------------------+------------------------------+------------------------------+
-| Metal5, TopMetal1,         | 24%, 8%, 4%                  | 16%, 10%, 3%                 |
-| TopMetal2                  |                              |                              |
+| Worst wire                 | Metal1 rail, 73.5% of 70%    | Metal1 rail, 73.7% of 70%    |
++----------------------------+------------------------------+------------------------------+
+| Worst via                  | rail stack, 15.2% of 70%     | rail stack, 15.2% of 70%     |
 +----------------------------+------------------------------+------------------------------+
 
-The drop and the rail current now peak beside the clock root, where the trunk and branch
-buffers of the east connector stand close together and draw 15 mW between them. The
-taps and straps, sized for 45 mA a tap, carry at most 29.9 mA. The sustained MCS-9
-workload has not been run through sign-off power and drop on a routed database.
+The drop and the rail current peak beside the clock root in both workloads, where the
+trunk and branch buffers of the east connector stand close together and run in every
+cycle. The taps and straps, sized for 45 mA a tap, carry at most 30.1 mA. The second
+pass (run 17) gave 12.27 mV and 86% of 70% on the same rail with a denser clock root.
 
 6 Runs
 ======

@@ -73,7 +73,8 @@ times. The locked planned size of 64,000 cells is twice the specification's figu
 goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead.
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-The sign-off power and drop are those of memory BIST, the larger peak.
+The sign-off power and drop are those of memory BIST, the larger peak: 120.9 mW against
+29.9 mW for the sustained MCS-9 workload on the same routed database (run 19).
 
 ## Building and testing
 
