@@ -70,8 +70,11 @@ against 125.95 mA from the power, a worst wire at 73.5% of 70% of its limit
 and scan check stopped with an error on the routed database (``dbWire`` has
 no ``getShapes`` here), so ``make signoff`` counted it as failed; read through
 the wire decoder (b30b081), the same database passes all seven targets at
-56.3%. The sustained MCS-9 workload passed sign-off power on the routed
-database.
+56.3%. The sustained MCS-9 workload passed sign-off power and drop on the
+routed database at 29.9 mW and 5.45 mV (0.45%), and the grid check at 1.25
+times that load (6.81 mV, taps at most 8.2 mA). ``make signoff`` ended with::
+
+    signoff: 5 passed, 2 failed
 
 3 Fix that follows
 ==================
