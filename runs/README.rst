@@ -88,6 +88,9 @@ figure for the column.
 |    | run 18           |          |                |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | -0.007)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 20 | second ECO round | 0ac1311  | ECO            | clean    | 0        | clean     | --       | 0   | 1.266    | 2026-12-20-eco-second-round.rst        |
+|    | on run 18, trial |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 18. In run 19 the DRC column counts the markers of the

@@ -49,8 +49,10 @@ simulation, coverage, mutants and the register proof against the RTL pass. What 
 listed in `signoff/pending`:
 
 - hold at one endpoint a corner, by 1 and 7 ps, and one macro output 3 fF over its
-  capacitance limit, left by the single ECO round of run 18; a second round is scripted
-  (0ac1311) and has not yet been judged by a sign-off run;
+  capacitance limit, left by the single ECO round of run 18. A second round is scripted
+  (0ac1311), and `make` now runs it. In a trial on run 18's database (run 20) it cleared
+  both hold misses in the flow's own timing on sign-off's extraction, but left the
+  macro output at 0.07 pF and one antenna net; it has not been judged by a sign-off run;
 - the RTL proof's random runs, which differ from the RTL in the carry-save sum registers
   of the equalizer lanes while every register is proved; cause not found (runs 15, 19).
 
