@@ -37,7 +37,7 @@ RTL (5c6fbc3) through the whole flow to GDS, and run 19 is `make signoff` on it.
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 19 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 19 | met |
 | DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 19 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off: 24 checks pass; hold (two endpoints), electrical (one macro output, 67.25 fF against 64 fF) and rtl (random runs) fail | sign-off run 19 | open |
+| Sign-off | SIGNOFF PASS at every level | not signed off: 24 checks pass; hold (two endpoints), electrical (one macro output, 67.25 fF against 64 fF) and rtl (random runs) fail; drc, clocks and record failed only on pending rows that the run emptied, which are removed | sign-off run 19 | open |
 
 
 ## Status
