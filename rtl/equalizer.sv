@@ -379,9 +379,12 @@ module equalizer #(
   // Branch issue
   // ===========================================================================
 
+  // The index passes the end of opening in the drain, while the issue
+  // registers still load. The read is held to the three known steps.
   assign step_forced = (step_count >= 6'(FREE_STEPS));
   assign known_index = 2'(step_count - 6'(FREE_STEPS));
-  assign step_known  = (!half && step_forced) ? {opening[known_index], 2'b00} : 3'd0;
+  assign step_known  = (!half && step_forced && step_count < 6'(HALF_STEPS))
+                     ? {opening[known_index], 2'b00} : 3'd0;
 
   always_comb begin
     if (step_forced) begin
