@@ -7,6 +7,17 @@ read_stage 5_place
 
 set_dont_use $repair_dont_use
 
+# Clock wires are estimated as Metal5, where the router laid half of the
+# branch wire in run 18. With the platform's clock figure (2.5 ohm and
+# 0.145 fF a micron) a 3.9 mm branch to u_bb0 read 2.75 ns later than
+# sign-off's extraction, which put the macro leads at 0.7 to 3.2 ns.
+proc set_clock_wire_rc {} {
+  dict for {corner scale} $::rc_scale {
+    set_wire_rc -clock -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $scale}] -corner $corner
+  }
+}
+set_clock_wire_rc
+
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -755,6 +766,22 @@ proc choose_delay {error} {
   return $chosen
 }
 
+# An overshoot swaps the last delay cell for the next smaller one, so that a
+# sink never swings back and forth between two chains.
+proc swap_last_delay {sink error} {
+  global delay_estimate lead_tolerance
+  set last [[[lindex [dict get $sink delays] end] getMaster] getName]
+  set remaining [expr {[dict get $delay_estimate $last] + $error}]
+  set sink [remove_delay $sink]
+  if {$remaining > $lead_tolerance} {
+    set cell [choose_delay $remaining]
+    if {$cell ne ""} {
+      set sink [insert_delay $sink $cell]
+    }
+  }
+  return $sink
+}
+
 # Register clock pins of a clock, through every clock gate
 proc clock_registers {clock} {
   global clock_nets
@@ -850,17 +877,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
       } elseif {$error < -$lead_tolerance} {
         if {[llength [dict get $sink delays]]} {
-          # An overshoot swaps the last cell for the next smaller one, so a
-          # sink never swings back and forth between two chains.
-          set last [[[lindex [dict get $sink delays] end] getMaster] getName]
-          set remaining [expr {[dict get $delay_estimate $last] + $error}]
-          set sink [remove_delay $sink]
-          if {$remaining > $lead_tolerance} {
-            set cell [choose_delay $remaining]
-            if {$cell ne ""} {
-              set sink [insert_delay $sink $cell]
-            }
-          }
+          set sink [swap_last_delay $sink $error]
           incr open
         } else {
           set source_time [arrival [driver_of [dict get $sink source]]]
@@ -992,6 +1009,7 @@ report_tree 6_1_cts_clock_before_repair.txt
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1
 read_constraints
+set_clock_wire_rc
 estimate_parasitics -placement
 
 
@@ -1000,6 +1018,38 @@ report_worst_slack -min -digits 3
 
 repair_design -max_wire_length 800 -slew_margin 10 -match_cell_footprint
 repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+detailed_placement
+refresh
+
+# Repair and legalization moved the macro leads by up to 0.16 ns in run 18,
+# so the macro groups are trimmed once more with delay cells, and the hold
+# repair runs again on what the trim changed.
+for {set round 0} {$round < 3} {incr round} {
+  set trimmed 0
+  set sinks [lmap sink $sinks {
+    if {[dict exists $sink wrapper]} {
+      set error [sink_error $sink 0.0]
+      if {$error > $lead_tolerance} {
+        set cell [choose_delay $error]
+        if {$cell ne ""} {
+          set sink [insert_delay $sink $cell]
+          incr trimmed
+        }
+      } elseif {$error < -$lead_tolerance && [llength [dict get $sink delays]]} {
+        set sink [swap_last_delay $sink $error]
+        incr trimmed
+      }
+    }
+    set sink
+  }]
+  puts "clock: trim round $round, $trimmed macro groups changed"
+  if {!$trimmed} {
+    break
+  }
+  detailed_placement
+  refresh
+}
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 optimize_mirroring
