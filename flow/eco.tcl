@@ -45,6 +45,26 @@ proc cell_states {} {
   return $states
 }
 
+# A buffer beside one pin, on a net of its own between the pin and the cell
+proc insert_pin_buffer {iterm name location} {
+  global db block
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType [$net getSigType]
+  $iterm disconnect
+  $iterm connect $pin_net
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm X] connect $pin_net
+    [$buffer findITerm A] connect $net
+  }
+}
+
 set before [cell_states]
 
 remove_fillers
@@ -83,20 +103,53 @@ if {$eco_round == 1} {
     foreach entry $far {
       lassign $entry iterm x y
       incr far_buffers
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clock_far_$far_buffers]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set far_net [odb::dbNet_create $block clock_far_${far_buffers}_net]
-      $far_net setSigType CLOCK
-      $iterm disconnect
-      $iterm connect $far_net
-      [$buffer findITerm X] connect $far_net
-      [$buffer findITerm A] connect $net
+      insert_pin_buffer $iterm clock_far_$far_buffers [list $x $y]
     }
   }
   puts "ECO: $far_buffers clock sinks more than 400 um from their leaf driver buffered"
   global_connect
 }
+
+# A macro output that drives three quarters of its Liberty limit (64 fF on
+# the SRAMs' data outputs) gets a buffer of its own on the nearest row, just
+# outside the halo. Repair buffered such a net (u_bb0/u_macro/B_DOUT[12],
+# 67 fF in run 19) with a cell that legalization moved 200 um along the
+# macro's edge, which left the long wire on the macro pin.
+set macro_output_limit 64.0e-15
+set scene [sta::find_scene slow]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+}
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    if {[$sta_net capacitance $scene max] <= 0.75 * $macro_output_limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set best ""
+    foreach row $rows {
+      lassign $row x0 y0 x1
+      if {$x >= $x0 && $x < $x1 && ($best eq "" || abs($y0 - $y) < abs([lindex $best 1] - $y))} {
+        set best [list $x $y0]
+      }
+    }
+    incr macro_buffers
+    insert_pin_buffer $iterm macro_out_buffer_$macro_buffers $best
+  }
+}
+puts "ECO: $macro_buffers macro outputs over 75% of their capacitance limit buffered at the pin"
+global_connect
 
 # The second round also keeps 10% of capacitance in hand, since one macro
 # output ended 3 fF over its limit once the first round's nets were routed.
@@ -168,14 +221,18 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+# A reroute can break the antenna rule on another net, so repair and route
+# again up to three times (one net was left over after a single round).
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  incr antenna_rounds
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   check_placement -verbose
   detailed_route \
     -output_drc $flow_build/${eco_to}_drc.rpt \
     -verbose 1
 }
-check_antennas
+puts "ECO: $antenna_rounds antenna repair rounds, [check_antennas] nets left over their ratio"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
