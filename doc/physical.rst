@@ -329,7 +329,17 @@ The tree builder ignores clock latency set on pins, so the macro clock pins are 
 the clocks before the trees are built and joined afterwards at the trunks. The functional
 pins (``A_CLK``, ``B_CLK``) are tuned to lead the mean of their wrapper's port registers
 by 0.825 ns, and the BIST pins to lead the mean of the wrapper's BIST collar registers.
-``build/flow/6_1_cts_clock.txt`` lists the lead of every macro at both corners.
+Hold repair and legalization after the tree move the leads by up to 0.16 ns, so the macro
+groups are trimmed once more with delay cells and hold is repaired again.
+``build/flow/6_1_cts_clock.txt`` lists the lead of every macro at both corners, and the
+final stage lists the lead of every macro clock pin on sign-off's extraction.
+
+The tree estimates clock wires with the platform's Metal5 figures (0.684 ohm and
+0.0857 fF a micron before the corner's capacitance scale), because the router lays most
+branch wire there: 51% on Metal5, 24% on Metal4 and 18% on Metal3 of the 98 mm of branch
+wire in run 18. The platform's clock figure (2.49 ohm and 0.145 fF a micron) put a 3.9 mm
+branch 2.75 ns later than sign-off's extraction (``u_bb0`` ``B_CLK`` at 4.37 ns in the tree
+and 1.61 ns routed), and the routed leads of run 18 spread from 0.68 to 3.16 ns.
 
 6 Scan Chains
 =============
@@ -355,15 +365,21 @@ scale for each corner and the LEF's cut resistances, and the final stage extract
 as sign-off does. The first routed pass had used nominal capacitance and 2 ohm vias, and
 sign-off then read setup 0.46 ns worse than the flow.
 
-The routed block is repaired once more on its own extraction (``flow/eco.tcl``):
-slew and capacitance, setup with a 0.1 ns margin and hold with a 0.05 ns margin. The
+The routed block is repaired in two rounds, each on its own extraction
+(``flow/eco.tcl``): slew and capacitance, setup with a 0.1 ns margin and hold with a
+0.05 ns margin. The second round repairs what the first left, since the nets that a
+round adds are timed without wire until they are routed. The first round also buffers
+every port and every flop more than 400 um from its clock leaf's driver. In both rounds a
+macro output that drives more than 75% of its 64 fF limit gets a buffer on the nearest
+row outside the halo, because repair had buffered ``u_bb0`` ``B_DOUT[12]`` with a cell
+that legalization moved 200 um along the macro edge, which left 67 fF on the pin. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells
 that keep their master and place are locked while new and resized cells are legalized,
 every net on a new, resized or moved cell loses its wires, and those nets are routed
-again incrementally. Antenna repair and fill follow, and the stage extracts the result
-again for its report.
+again incrementally. Antenna repair and routing repeat up to three times, until no net
+breaks the ratio, and fill follows; the stage extracts the result again for its report.
 
 8 Checks
 ========
