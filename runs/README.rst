@@ -91,6 +91,21 @@ figure for the column.
 | 20 | second ECO round | 0ac1311  | ECO            | clean    | 0        | clean     | --       | 0   | 1.266    | 2026-12-20-eco-second-round.rst        |
 |    | on run 18, trial |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 21 | both ECO rounds, | 66d6260  | GDS            | clean    | 0        | clean     | --       | 0   | 1.267    | 2026-12-20-eco-macro-outputs.rst       |
+|    | macro output     |          |                |          |          |           |          |     |          |                                        |
+|    | buffers, on      |          |                |          |          |           |          |     |          |                                        |
+|    | run 18           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 22 | clock wire       | 2a2295c  | clock tree     | clean    | --       | clean     | --       | --  | 1.216    | 2026-12-20-clock-estimate.rst          |
+|    | estimate and     |          |                |          |          |           |          |     |          |                                        |
+|    | lead trim, on    |          |                |          |          |           |          |     |          |                                        |
+|    | run 18's         |          |                |          |          |           |          |     |          |                                        |
+|    | placement        |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 24 | whole sign-off   | 82497fc  | sign-off       | +0.105   | 0        | +0.060    | --       | 0   | 1.267    | 2026-12-20-eco-macro-outputs.rst       |
+|    | of run 21        |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | +0.042)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 18. In run 19 the DRC column counts the markers of the
