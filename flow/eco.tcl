@@ -151,6 +151,82 @@ foreach inst [$block getInsts] {
 puts "ECO: $macro_buffers macro outputs over 75% of their capacitance limit buffered at the pin"
 global_connect
 
+# Macro clock pins outside the lead window of review finding R6 are trimmed
+# on sign-off's extraction: delay cells go in front of the pin buffer of a
+# pin that leads too far, and come out in front of one that leads too little.
+# The tree's estimates left 16 of 36 pins outside the window after routing.
+source flow/clock_lead.tcl
+set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.14}
+set lead_target [expr {([lindex $lead_window 0] + [lindex $lead_window 1]) / 2}]
+set lead_tolerance [expr {([lindex $lead_window 1] - [lindex $lead_window 0]) / 2}]
+set trim_nets {}
+set trimmed_pins 0
+set trimmed_nets [dict create]
+foreach row [macro_leads] {
+  lassign $row iterm clock count lead
+  set pin_net [$iterm getNet]
+  set pin_buffer [[$pin_net getFirstOutput] getInst]
+  # The BIST pins of a two-port macro share one net and are trimmed once.
+  if {[dict exists $trimmed_nets [$pin_net getName]] || abs($lead - $lead_target) <= $lead_tolerance} {
+    continue
+  }
+  dict set trimmed_nets [$pin_net getName] 1
+  set buffer_input [$pin_buffer findITerm A]
+  set error [expr {$lead - $lead_target}]
+  set added {}
+  set removed {}
+  # Too late: the delay cells in front of the pin buffer come out, and a
+  # smaller one goes back where one took too much.
+  while {$error < -$lead_tolerance / 2} {
+    set delay_net [$buffer_input getNet]
+    set driver [$delay_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set delay_inst [$driver getInst]
+    set master [[$delay_inst getMaster] getName]
+    if {![dict exists $delay_cells $master] || ![string match clock_* [$delay_inst getName]]} {
+      break
+    }
+    set source_net [[$delay_inst findITerm A] getNet]
+    $buffer_input disconnect
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $delay_net
+    $buffer_input connect $source_net
+    lappend trim_nets [$source_net getName]
+    lappend removed $master
+    set error [expr {$error + [dict get $delay_cells $master]}]
+  }
+  # Too early: delay cells, largest first, while one still fits the window
+  while {$error > $lead_tolerance / 2} {
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+      if {$delay <= $error + $lead_tolerance} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set source_net [$buffer_input getNet]
+    set delay_inst [odb::dbInst_create $block [$db findMaster $chosen] clock_trim_${eco_round}_[incr trimmed_pins]]
+    $delay_inst setLocation {*}[$pin_buffer getOrigin]
+    $delay_inst setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clock_trim_${eco_round}_${trimmed_pins}_net]
+    $delay_net setSigType CLOCK
+    $buffer_input disconnect
+    $buffer_input connect $delay_net
+    [$delay_inst findITerm A] connect $source_net
+    [$delay_inst findITerm X] connect $delay_net
+    lappend added $chosen
+    set error [expr {$error - [dict get $delay_cells $chosen]}]
+  }
+  puts [format "ECO: %s/%s lead %.3f ns, %d delay cells added, %d removed, %.3f ns left off the target" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [llength $added] [llength $removed] $error]
+}
+global_connect
+
 # The second round also keeps 10% of capacitance in hand, since one macro
 # output ended 3 fF over its limit once the first round's nets were routed.
 if {$eco_round == 1} {
@@ -198,6 +274,13 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+# Nets that lost a delay cell of the lead trim lose their wires too.
+foreach name $trim_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 # Nets that repair left without any load or driver are gone already.

@@ -77,16 +77,16 @@ $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_grt.odb flow/route.tcl $(FLOW_COM
 $(FLOW_BUILD)/6_4_eco_in.spef: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/load.tcl
 	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_5_eco_in.spef: $(FLOW_BUILD)/6_4_eco.odb flow/extract.tcl flow/load.tcl
 	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
 	ECO_ROUND=2 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl flow/clock_lead.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------
