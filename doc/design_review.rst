@@ -84,13 +84,14 @@ section 8. A check that has not run yet is marked so.
      - serious
      - Macro clock pins lead their wrapper registers by 0.75 to 0.9 ns at the
        slow corner and never lag them.
-     - hold report at the macro inputs after clock tree synthesis (run 18 in
-       ``runs/``: 20 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow,
-       the others by 0.67 to 0.95 ns, and ``u_bb0`` on ``clk`` and both
-       groups of ``u_di0`` lag at fast, where hold buffers repair them), and
-       sign-off hold in every mode at both corners (run 19: no macro input
-       misses; one endpoint elsewhere misses by 6.6 ps). The window and the
-       rule of no lag at fast are not met in full.
+     - hold report at the macro inputs after clock tree synthesis and after
+       the final stage. Run 23 in ``runs/``: after the tree all 32 macro
+       clock groups lead by 0.785 to 0.889 ns at slow; on sign-off's
+       extraction of the final database 35 of 36 macro clock pins lead by
+       0.75 to 0.9 ns at slow (``u_di4`` ``A_CLK`` by 0.936 ns) and none
+       lags at fast (0.294 ns or more). Sign-off hold in every mode at both
+       corners is met in run 25 (+0.040 ns at fast, +0.060 ns at slow). One
+       pin of 36 is 36 ps over the window.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

@@ -372,7 +372,11 @@ round adds are timed without wire until they are routed. The first round also bu
 every port and every flop more than 400 um from its clock leaf's driver. In both rounds a
 macro output that drives more than 75% of its 64 fF limit gets a buffer on the nearest
 row outside the halo, because repair had buffered ``u_bb0`` ``B_DOUT[12]`` with a cell
-that legalization moved 200 um along the macro edge, which left 67 fF on the pin. The
+that legalization moved 200 um along the macro edge, which left 67 fF on the pin. Each
+round also measures the lead of every macro clock pin on its extraction and adds or
+removes delay cells in front of the pin buffer of a pin outside the window of section
+5.2 (``flow/clock_lead.tcl``); on the routed database of run 23 the tree's estimates
+had left 16 of 36 pins outside it, from 0.457 to 1.141 ns. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells

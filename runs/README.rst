@@ -102,12 +102,22 @@ figure for the column.
 |    | run 18's         |          |                |          |          |           |          |     |          |                                        |
 |    | placement        |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 23 | fourth pass,     | 7f05b30  | GDS            | clean    | 0        | clean     | 0        | 0   | 1.236    | 2026-12-20-fourth-pass.rst             |
+|    | RTL of 82497fc,  |          |                |          |          |           |          |     |          |                                        |
+|    | clock estimate,  |          |                |          |          |           |          |     |          |                                        |
+|    | lead trim        |          |                |          |          |           |          |     |          |                                        |
+|    | in the ECO       |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 | 24 | whole sign-off   | 82497fc  | sign-off       | +0.105   | 0        | +0.060    | --       | 0   | 1.267    | 2026-12-20-eco-macro-outputs.rst       |
 |    | of run 21        |          |                |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | +0.042)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 25 | make signoff on  | 7f05b30  | sign-off       | +0.146   | 0        | +0.060    | --       | 0   | 1.236    | 2026-12-20-fourth-pass.rst             |
+|    | run 23           |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | +0.040)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 18. In run 19 the DRC column counts the markers of the
-kit's deck (main and well rules); in the other rows it is the detailed
-router's count.
+routed block of run 23. In runs 19, 24 and 25 the DRC column counts the
+markers of the kit's deck (main and well rules); in the other rows it is the
+detailed router's count.

@@ -10,73 +10,81 @@ valid/ready stream. It is one flat block in IHP SG13G2 with a 104 MHz core clock
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 18 in `runs/` without its supply: deinterleave
+The picture shows the routed block of run 23 in `runs/` without its supply: deinterleave
 macros along the north edge and back to back in the middle, burst buffers along the south
 edge, the logic in the two bands between them, and fill cells in grey.
 
 ## Targets and measured figures
 
 The targets of the specification are listed below against the figures measured so far.
-Each figure names the run in `runs/` and the commit that gave it. Run 18 took the frozen
-RTL (5c6fbc3) through the whole flow to GDS, and run 19 is `make signoff` on it.
+Each figure names the run in `runs/` and the commit that gave it. Run 23 took the frozen
+RTL (82497fc) through the whole flow to GDS with the flow of 7f05b30, and run 25 is
+`make signoff` on it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.100 ns in every mode | sign-off run 19, c2cc2e9 | met |
-| Hold | at slow and fast, 50 ps uncertainty | -0.0066 ns at fast and -0.0012 ns at slow, one endpoint each | sign-off run 19, c2cc2e9 | open, second ECO round in 0ac1311 |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 19 | met |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 19 | met |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 19 | met |
-| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,614 logic cells, 49,047 in all, at three lanes | synthesis, 53d180d | size goal met, 1.4 times the estimate |
-| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 56.3% routed | run 18, 22e7cc7 | frozen |
-| Pins | sample stream west, output and test east | as specified | floorplan check on the final database of run 18, b30b081 | met |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database of run 18, b30b081 | met |
-| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,010 scan flops in 8 chains, shift through every chain passes | `make signoff`, run 19 | met |
-| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 7.56 mV (0.63%) at memory BIST power of 120.9 mW; 9.45 mV on VSS at 1.25 times | sign-off run 19 (`ir`), grid check | met |
-| Current density | 70% of the LEF DC limit on every wire and via | worst wire 73.5% of the 70% limit (a Metal1 rail beside the clock root), vias 15.2%; taps 19.6 to 30.1 mA, 125.95 mA in all against 125.95 mA from the power | grid check in run 19 | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 19 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 19 | met |
-| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 19 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off: 24 checks pass; hold (two endpoints), electrical (one macro output, 67.25 fF against 64 fF) and rtl (random runs) fail; drc, clocks and record failed only on pending rows that the run emptied, which are removed | sign-off run 19 | open |
+| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.146 ns (`func` and `bist` at slow), +4.811 ns in `shift` | sign-off run 25, 7f05b30 | met |
+| Hold | at slow and fast, 50 ps uncertainty | +0.040 ns at fast, +0.060 ns at slow, every mode | sign-off run 25, 7f05b30 | met |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 25 | met |
+| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 25 | met |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 25 | met |
+| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,606 logic cells, 49,037 in all, 9,018 flops, at three lanes | synthesis, run 23, 82497fc | size goal met, 1.4 times the estimate |
+| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 55.9% routed (64,323 cells, 1.236 mm2) | run 23, 7f05b30 | frozen |
+| Pins | sample stream west, output and test east | as specified | floorplan check on the final database, run 25 | met |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database, run 25 | met |
+| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,010 scan flops in 8 chains, shift through every chain passes on the final netlist | `make signoff`, run 25 | met |
+| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 35 of 36 macro clock pins at 0.762 to 0.890 ns, `u_di4` `A_CLK` at 0.936 ns; 0.294 ns or more at fast | final stage on sign-off's extraction, run 23, 7f05b30 | one pin 36 ps over the window |
+| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 8.39 mV (0.70%) at memory BIST power of 118.85 mW; 10.49 mV on VSS and 8.65 mV on VDD at 1.25 times | sign-off run 25 (`ir`), grid check | met |
+| Current density | 70% of the LEF DC limit on every wire and via | worst wire 74.8% of the 70% limit (a Metal1 rail beside the clock root), vias 15.8%; taps 19.2 to 29.6 mA, 123.81 mA in all against 123.80 mA from the power | grid check in run 25 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 25 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 25 | met |
+| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 25 | met |
+| Sign-off | SIGNOFF PASS at every level | not signed off: 28 checks pass; rtl fails on its random runs (138 differences in the equalizer lanes) | sign-off run 25, 7f05b30 | open |
 
 
 ## Status
 
 The block is not signed off. The frozen RTL has been taken from synthesis to a filled GDS
-(run 18) and judged by `make signoff` (run 19). Setup, DRC, LVS, routing, antenna, clocks,
-IR drop, power, placement, macros, grid, equivalence, crossings, structure, gate
-simulation, coverage, mutants and the register proof against the RTL pass. What fails is
-listed in `signoff/pending`:
+(run 23) and judged by `make signoff` (run 25). Setup and hold in every mode at both
+corners, capacitance and slew, DRC, LVS, routing, antenna, clocks, IR drop, power,
+placement, macros, grid, equivalence, crossings, structure, gate simulation, coverage,
+mutants and the register proof against the RTL pass, as do the project's floorplan and
+scan check, scan shift, four-state reset check and grid checks of both peak workloads.
+One item fails, listed in `signoff/pending`:
 
-- hold at one endpoint a corner, by 1 and 7 ps, and one macro output 3 fF over its
-  capacitance limit, left by the single ECO round of run 18. A second round is scripted
-  (0ac1311), and `make` now runs it. In a trial on run 18's database (run 20) it cleared
-  both hold misses in the flow's own timing on sign-off's extraction, but left the
-  macro output at 0.07 pF and one antenna net; it has not been judged by a sign-off run;
-- the RTL proof's random runs, which differ from the RTL in the carry-save sum registers
-  of the equalizer lanes while every register is proved; cause not found (runs 15, 19).
+- the RTL proof's random runs still differ from the RTL in the carry-save sum registers
+  of the equalizer lanes (138 differences, first in cycle 631), while every one of those
+  registers is proved. The RTL change of 82497fc removed one cause, an unknown bit that
+  every lane loaded in the drain of a first half, but not the differences. The proof
+  leaves 11 registers undecided, `closing_known[1:0]`, eight `survivor` bits and
+  `burst_row_base[0]`, whose only value once they are loaded is 0. The flow keeps every
+  flop, so these stay registers in the netlist and start each random run at a value of
+  their own. That they feed the lanes' differences is the likely cause; it is not yet
+  shown.
 
-`make signoff` also counted the floorplan check as failed, because its layer target could
-not read routed wires; that is fixed in b30b081, and the same database passes all seven
-targets.
+The RTL is frozen at 82497fc. Its last change holds the equalizer's known-step read inside
+its three bits: in the drain of a first half the index passed the end of the training
+bits while the issue registers still loaded, so every lane took an unknown bit. The change
+before it (5c6fbc3) clears the equalizer's build index on an abort, a reachable fault; the
+equalizer's unit bench aborts bursts in the build and fails without that fix. The outline
+is frozen at the figures above.
 
-The RTL is frozen at 5c6fbc3. Its last change clears the equalizer's build index on an
-abort, a reachable fault in which a burst aborted during the five-cycle table build left
-the next burst with a misaligned tap table; the equalizer's unit bench now aborts bursts
-in the build and fails without the fix. The outline is frozen at the figures above.
-
-Twenty of the 32 macro clock groups lead their registers by 0.75 to 0.9 ns at the slow
-corner in run 18 (0.67 to 0.95 ns in all), and three lag at the fast corner; hold at those
-macro inputs is met by repair, but the planned window (review finding R6) is not.
+The clock tree estimates clock wires with the platform's Metal5 figures, since the
+platform's clock figure had put long branches up to 2.75 ns later than sign-off's
+extraction (run 22), and both ECO rounds trim the macro clock leads on their own
+extraction. On the final database of run 23, 35 of the 36 macro clock pins lead their
+registers by 0.75 to 0.9 ns at slow; `u_di4` `A_CLK` leads by 0.936 ns after the second
+round's trim, and none lags at fast.
 
 The equalizer runs at three lanes, the count nearest the specification's 32,000 cells.
-Synthesis gives 43,614 logic cells, 1.4 times that estimate, within the size rule's 1.5
+Synthesis gives 43,606 logic cells, 1.4 times that estimate, within the size rule's 1.5
 times. The locked planned size of 64,000 cells is twice the specification's figure, so a
 goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead.
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-The sign-off power and drop are those of memory BIST, the larger peak: 120.9 mW against
-29.9 mW for the sustained MCS-9 workload on the same routed database (run 19).
+The sign-off power and drop are those of memory BIST, the larger peak: 118.85 mW against
+27.76 mW (6.27 mV of drop) for the sustained MCS-9 workload on the same routed database
+(run 25).
 
 ## Building and testing
 
