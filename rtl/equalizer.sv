@@ -126,14 +126,14 @@ module equalizer #(
   logic                         issue_last;
   logic                         issue_continue;
   logic                         issue_forced;
-  logic [2:0]                   issue_known;
+  logic                         issue_known;
   logic                         issue_output;
 
   logic                         error_valid;
   logic                         error_last;
   logic                         error_continue;
   logic                         error_forced;
-  logic [2:0]                   error_known;
+  logic                         error_known;
   logic                         error_output;
   logic [LANES-1:0]             error_in_a;
   logic [LANES-1:0]             error_in_b;
@@ -164,7 +164,7 @@ module equalizer #(
   logic [LANES-1:0][12:0]       candidate_metric;
   logic                         start_half;
   logic [2:0]                   start_state;
-  logic [11:0]                  start_history;
+  logic [3:0]                   start_history;
   logic                         soft_reading;
   logic                         soft_busy;
 
@@ -290,10 +290,10 @@ module equalizer #(
   always_comb begin
     if (!half) begin
       start_state   = 3'd0;
-      start_history = 12'd0;
+      start_history = 4'd0;
     end else begin
       start_state   = modulation ? {closing[0], 2'b00} : {closing[0], closing[1], closing[2]};
-      start_history = {closing[3], 2'b00, closing[2], 2'b00, closing[1], 2'b00, closing[0], 2'b00};
+      start_history = closing;
     end
   end
 
@@ -507,7 +507,7 @@ module equalizer #(
     issue_last        <= group_last;
     issue_continue    <= modulation && !step_forced && (current_base[2:0] != 3'd0);
     issue_forced      <= step_forced;
-    issue_known       <= step_known;
+    issue_known       <= step_known[2];
     issue_output      <= (step_count >= 6'(OUTPUT_DEPTH))
                       && (step_count < 6'(FREE_STEPS + OUTPUT_DEPTH));
 

@@ -13,11 +13,11 @@ module equalizer_acs #(
   input  logic                          modulation,
   input  logic                          start,
   input  logic [2:0]                    start_state,
-  input  logic [11:0]                   start_history,
+  input  logic [3:0]                    start_history,
   input  logic                          ahead_valid,
   input  logic                          ahead_last,
   input  logic                          ahead_forced,
-  input  logic [2:0]                    ahead_known,
+  input  logic                          ahead_known,
   input  logic                          group_valid,
   input  logic                          group_last,
   input  logic                          group_continue,
@@ -60,7 +60,7 @@ module equalizer_acs #(
   logic [7:0]                         best_valid;
   logic                               closing;
   logic                               closing_forced;
-  logic [2:0]                         closing_known;
+  logic                               closing_known;
   logic                               bypass;
   logic [7:0][3:0][2:0]               exchanged;
   logic                               path_clk;
@@ -77,15 +77,13 @@ module equalizer_acs #(
     smaller = (difference >= 13'h1000);
   endfunction
 
+  // A known symbol and a GMSK symbol have phase 0 or 4, so the two low bits
+  // are written as constants. A survivor bit that only ever loads 0 is then
+  // no flip-flop in any netlist.
   function automatic logic [2:0] new_phase(input logic [2:0] state, input logic forced,
-                                           input logic [2:0] known);
-    if (forced) begin
-      new_phase = known;
-    end else if (modulation) begin
-      new_phase = state;
-    end else begin
-      new_phase = {state[2], 2'b00};
-    end
+                                           input logic known);
+    new_phase[2]   = forced ? known : state[2];
+    new_phase[1:0] = (!forced && modulation) ? state[1:0] : 2'b00;
   endfunction
 
   // ===========================================================================
@@ -229,7 +227,10 @@ module equalizer_acs #(
       for (int state = 0; state < 8; state++) begin
         path_metric[state] <= 13'd0;
         path_valid[state]  <= (3'(state) == start_state);
-        survivor[state]    <= start_history;
+        // Training phases are 0 or 4
+        for (int slot = 0; slot < 4; slot++) begin
+          survivor[state][slot] <= {start_history[slot], 2'b00};
+        end
       end
     end else begin
       path_metric <= best_metric;
