@@ -616,13 +616,16 @@ the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
-The RTL is frozen at the commit that held the equalizer's known-step read
-inside its three bits. In the drain of a first half the read index passed the
-end of the training bits while the issue registers still loaded, so every
-lane took an unknown bit, which synthesis made 0, and the RTL proof's random
-runs found 138 differences in the lanes' carry-save registers. The change
-before it cleared the equalizer's build index on an abort. Changes after the
-freeze need a failing test, a report or a review finding as their reason.
+The RTL is frozen at the commit that stores only the equalizer's known phase
+bit that can be 1. Its two low bits, and eight survivor bits behind them, only
+ever loaded 0, so the RTL proof read them as constants while the netlist kept
+them as flip-flops, and the proof's random runs found 138 differences in the
+lanes' carry-save registers. The change before it held the known-step read
+inside its three bits, since in the drain of a first half the index passed
+the end of the training bits while every lane still loaded an unknown bit;
+the one before that cleared the equalizer's build index on an abort. Changes
+after the freeze need a failing test, a report or a review finding as their
+reason.
 
 11 Test
 =======

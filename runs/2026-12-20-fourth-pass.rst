@@ -138,7 +138,13 @@ proof leaves 11 registers undecided (``closing_known[1:0]``, eight
 ``survivor`` bits and ``burst_row_base[0]``), whose only value once loaded
 is 0; the flow keeps every flop, so they start each random run at a value of
 their own. That they feed the differences is the likely cause, not yet
-shown. Storing only the bit of ``closing_known`` that can be 1 would take
-two of these registers out of both designs; it needs a new pass from
-synthesis (about two and a half hours at eight threads, and 25 minutes of
-sign-off), which was not started.
+shown by sign-off. A differential simulation of the equalizer alone, with
+the RTL read as the proof reads it and the netlist from the flow's synthesis,
+traced the lanes' differences to ``survivor[0]`` and ``survivor[1]`` starting
+at 1, and found none once these flops start at 0; it did not reproduce the
+cycle, 631, at which sign-off saw the first difference. 18974de stores only the
+bit of ``closing_known`` that can be 1 and writes the constant phase bits as
+constants; in the same simulation no netlist flop then sits on an RTL
+constant and no difference is left. ``burst_row_base[0]`` is not covered by
+that change and was not simulated. It needs a new pass from synthesis,
+about two and a half hours at eight threads, and 25 minutes of sign-off.

@@ -17,9 +17,9 @@ edge, the logic in the two bands between them, and fill cells in grey.
 ## Targets and measured figures
 
 The targets of the specification are listed below against the figures measured so far.
-Each figure names the run in `runs/` and the commit that gave it. Run 23 took the frozen
-RTL (82497fc) through the whole flow to GDS with the flow of 7f05b30, and run 25 is
-`make signoff` on it.
+Each figure names the run in `runs/` and the commit that gave it. Run 23 took the RTL of
+82497fc through the whole flow to GDS with the flow of 7f05b30, and run 25 is
+`make signoff` on it. The RTL has changed once since (18974de, see Status).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -56,18 +56,22 @@ One item fails, listed in `signoff/pending`:
   of the equalizer lanes (138 differences, first in cycle 631), while every one of those
   registers is proved. The RTL change of 82497fc removed one cause, an unknown bit that
   every lane loaded in the drain of a first half, but not the differences. The proof
-  leaves 11 registers undecided, `closing_known[1:0]`, eight `survivor` bits and
-  `burst_row_base[0]`, whose only value once they are loaded is 0. The flow keeps every
-  flop, so these stay registers in the netlist and start each random run at a value of
-  their own. That they feed the lanes' differences is the likely cause; it is not yet
-  shown.
+  leaves 11 registers undecided, among them `closing_known[1:0]` and eight `survivor`
+  bits, whose only value once loaded is 0: the proof's reading of the RTL holds them
+  constant, while the flow keeps them as flops that start each random run at a value of
+  their own. A differential simulation of the equalizer, with the RTL read the way the
+  proof reads it, traced the lanes' differences to `survivor[0]` and `survivor[1]`
+  starting at 1, though not at the cycle where sign-off saw the first one. 18974de stores only the known phase bit that can be 1; in the same
+  simulation no netlist flop then sits on an RTL constant and no difference is left.
+  That RTL has not yet been taken through the flow and judged by sign-off.
 
-The RTL is frozen at 82497fc. Its last change holds the equalizer's known-step read inside
-its three bits: in the drain of a first half the index passed the end of the training
-bits while the issue registers still loaded, so every lane took an unknown bit. The change
-before it (5c6fbc3) clears the equalizer's build index on an abort, a reachable fault; the
-equalizer's unit bench aborts bursts in the build and fails without that fix. The outline
-is frozen at the figures above.
+The RTL is frozen at 18974de, whose change (above) keeps function and follows the report
+of run 25. Runs 23 and 25 carry the RTL of 82497fc, which holds the equalizer's
+known-step read inside its three bits: in the drain of a first half the index passed the
+end of the training bits while the issue registers still loaded, so every lane took an
+unknown bit. The change before it (5c6fbc3) clears the equalizer's build index on an
+abort, a reachable fault; the equalizer's unit bench aborts bursts in the build and fails
+without that fix. The outline is frozen at the figures above.
 
 The clock tree estimates clock wires with the platform's Metal5 figures, since the
 platform's clock figure had put long branches up to 2.75 ns later than sign-off's
