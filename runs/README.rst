@@ -116,6 +116,13 @@ figure for the column.
 |    | run 23           |          |                |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | +0.040)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 26 | fifth pass,      | 18974de  | GDS            | clean    | 0        | clean     | 0        | 0   | 1.231    | 2026-12-20-fifth-pass.rst              |
+|    | RTL of 18974de   |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 27 | make signoff on  | 18974de  | sign-off       | +0.329   | 0        | +0.079    | --       | 0   | 1.231    | 2026-12-20-fifth-pass.rst              |
+|    | run 26           |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | +0.047)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 23. In runs 19, 24 and 25 the DRC column counts the

@@ -39,18 +39,19 @@ Each figure names the run in `runs/` and the commit that gave it. Run 23 took th
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 25 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 25 | met |
 | DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 25 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off: 28 checks pass; rtl fails on its random runs (138 differences in the equalizer lanes) | sign-off run 25, 7f05b30 | open |
+| Sign-off | SIGNOFF PASS at every level | not signed off: in run 27 (RTL of 18974de, setup +0.329 ns, hold +0.047 ns) 27 checks pass; clocks fails on one pin's clock slew (173.68 ps against 150 ps at typical) and rtl stays open on its random runs (138 differences); run 25 (RTL of 82497fc) passed 28 checks and failed rtl alone | sign-off runs 25 (7f05b30) and 27 (8371211) | open |
 
 
 ## Status
 
-The block is not signed off. The frozen RTL has been taken from synthesis to a filled GDS
-(run 23) and judged by `make signoff` (run 25). Setup and hold in every mode at both
+The block is not signed off. The RTL of 82497fc has been taken from synthesis to a filled
+GDS (run 23) and judged by `make signoff` (run 25), and the RTL of 18974de likewise
+(runs 26 and 27). In run 25 setup and hold in every mode at both
 corners, capacitance and slew, DRC, LVS, routing, antenna, clocks, IR drop, power,
 placement, macros, grid, equivalence, crossings, structure, gate simulation, coverage,
 mutants and the register proof against the RTL pass, as do the project's floorplan and
 scan check, scan shift, four-state reset check and grid checks of both peak workloads.
-One item fails, listed in `signoff/pending`:
+One item fails there; what fails is listed in `signoff/pending`:
 
 - the RTL proof's random runs still differ from the RTL in the carry-save sum registers
   of the equalizer lanes (138 differences, first in cycle 631), while every one of those
@@ -61,9 +62,14 @@ One item fails, listed in `signoff/pending`:
   constant, while the flow keeps them as flops that start each random run at a value of
   their own. A differential simulation of the equalizer, with the RTL read the way the
   proof reads it, traced the lanes' differences to `survivor[0]` and `survivor[1]`
-  starting at 1, though not at the cycle where sign-off saw the first one. 18974de stores only the known phase bit that can be 1; in the same
-  simulation no netlist flop then sits on an RTL constant and no difference is left.
-  That RTL has not yet been taken through the flow and judged by sign-off.
+  starting at 1, though not at the cycle where sign-off saw the first one. 18974de
+  stores only the known phase bit that can be 1; in the same simulation no netlist flop then sits on an RTL constant and no difference is left.
+  Taken through the flow (run 26) and judged (run 27), 18974de removed those registers
+  from the netlist, but the same 138 differences stayed, first in cycle 619; the cause
+  is not found;
+- in run 27 one clock pin, `u_blind_detector/detect_tsc[1]`, has 173.68 ps of clock slew
+  at typical against 150 ps, in every mode; run 25's layout had none, and no ECO round
+  has repaired it yet.
 
 The RTL is frozen at 18974de, whose change (above) keeps function and follows the report
 of run 25. Runs 23 and 25 carry the RTL of 82497fc, which holds the equalizer's
