@@ -619,8 +619,9 @@ at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 The RTL is frozen at the commit that stores only the equalizer's known phase
 bit that can be 1. Its two low bits, and eight survivor bits behind them, only
 ever loaded 0, so the RTL proof read them as constants while the netlist kept
-them as flip-flops, and the proof's random runs found 138 differences in the
-lanes' carry-save registers. The change before it held the known-step read
+them as flip-flops. A simulation of the equalizer alone blamed them for the
+138 differences that the proof's random runs find in the lanes' carry-save
+registers, but the differences stayed once they were gone. The change before it held the known-step read
 inside its three bits, since in the drain of a first half the index passed
 the end of the training bits while every lane still loaded an unknown bit;
 the one before that cleared the equalizer's build index on an abort. Changes

@@ -146,5 +146,5 @@ cycle, 631, at which sign-off saw the first difference. 18974de stores only the
 bit of ``closing_known`` that can be 1 and writes the constant phase bits as
 constants; in the same simulation no netlist flop then sits on an RTL
 constant and no difference is left. ``burst_row_base[0]`` is not covered by
-that change and was not simulated. It needs a new pass from synthesis,
-about two and a half hours at eight threads, and 25 minutes of sign-off.
+that change and was not simulated. Its pass and sign-off (runs 26 and 27) removed those
+registers from the netlist, but the same 138 differences stayed.
