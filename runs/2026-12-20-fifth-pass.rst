@@ -90,10 +90,10 @@ this GDS::
 
 Setup slack is +0.329 ns and hold slack +0.047 ns (fast) and +0.079 ns
 (slow); the drop is 7.71 mV (0.64%) at the memory BIST power of 118.80 mW.
-Of the project's own steps, the floorplan and scan targets, the scan shift
-through all eight chains, the four-state reset check and the grid check at
-1.25 times the memory BIST power passed; the sustained workload's power and
-drop had not finished when this record was written.
+All six of the project's own steps passed: the floorplan and scan targets,
+the scan shift through all eight chains, the four-state reset check, and the
+power, drop and grid checks of both peak workloads (``signoff: 6 passed, 1
+failed``, the failure being the sign-off run itself).
 
 4 Not met
 =========
