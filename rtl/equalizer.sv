@@ -89,6 +89,8 @@ module equalizer #(
   logic [1:0]                   read_pointer;
   logic [QUEUE_DEPTH-1:0][9:0]  queue_i;
   logic [QUEUE_DEPTH-1:0][9:0]  queue_q;
+  logic [9:0]                   head_sample_i;
+  logic [9:0]                   head_sample_q;
 
   logic                         in_step;
   logic                         start_step;
@@ -375,6 +377,21 @@ module equalizer #(
     end
   end
 
+  // The read pointer counts 0 to 2. Its unused code reads entry 2, so that
+  // the read is defined in every state and no state reads an unknown word.
+  always_comb begin
+    case (read_pointer)
+      2'd0:    head_sample_i = queue_i[0];
+      2'd1:    head_sample_i = queue_i[1];
+      default: head_sample_i = queue_i[2];
+    endcase
+    case (read_pointer)
+      2'd0:    head_sample_q = queue_q[0];
+      2'd1:    head_sample_q = queue_q[1];
+      default: head_sample_q = queue_q[2];
+    endcase
+  end
+
   // ===========================================================================
   // Branch issue
   // ===========================================================================
@@ -502,8 +519,8 @@ module equalizer #(
     issue_in_b        <= lane_in_b;
     issue_select_a    <= lane_select_a;
     issue_select_b    <= lane_select_b;
-    issue_sample_i    <= queue_i[read_pointer];
-    issue_sample_q    <= queue_q[read_pointer];
+    issue_sample_i    <= head_sample_i;
+    issue_sample_q    <= head_sample_q;
     issue_last        <= group_last;
     issue_continue    <= modulation && !step_forced && (current_base[2:0] != 3'd0);
     issue_forced      <= step_forced;

@@ -58,8 +58,20 @@ module equalizer_tap_table (
   // Stage 1: phase-0 entry, sum and difference of one tap
   // ===========================================================================
 
-  assign selected_i = signed'(tap_i[load_index]);
-  assign selected_q = signed'(tap_q[load_index]);
+  // The load index counts 0 to 4. Its unused codes select tap 4, so that the
+  // selection is defined in every state.
+  function automatic logic [12:0] tap_at(input logic [4:0][12:0] tap,
+                                         input logic [2:0]       index);
+    tap_at = tap[4];
+    for (int k = 0; k < 4; k++) begin
+      if (index == 3'(k)) begin
+        tap_at = tap[k];
+      end
+    end
+  endfunction
+
+  assign selected_i = signed'(tap_at(tap_i, load_index));
+  assign selected_q = signed'(tap_at(tap_q, load_index));
 
   // Divided by eight, rounded half up
   assign rounded_i = 11'((14'(selected_i) + 14'sd4) >>> 3);
