@@ -616,17 +616,28 @@ the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
-The RTL is frozen at the commit that stores only the equalizer's known phase
-bit that can be 1. Its two low bits, and eight survivor bits behind them, only
-ever loaded 0, so the RTL proof read them as constants while the netlist kept
-them as flip-flops. A simulation of the equalizer alone blamed them for the
-138 differences that the proof's random runs find in the lanes' carry-save
-registers, but the differences stayed once they were gone. The change before it held the known-step read
-inside its three bits, since in the drain of a first half the index passed
-the end of the training bits while every lane still loaded an unknown bit;
-the one before that cleared the equalizer's build index on an abort. Changes
-after the freeze need a failing test, a report or a review finding as their
-reason.
+The RTL is frozen at the commit that reads the equalizer's sample queue and tap
+selection inside their range. The queue's read pointer counts 0 to 2 in two bits
+and the table's load index 0 to 4 in three, so their unused codes read past the
+end of the queue and of the tap list: an unknown value in the RTL, which the
+netlist resolves on its own. The RTL proof takes an unknown as either value in a
+register's next state, but a register fed by such a register then holds a word
+of its own in each design. This is the project's reading of the 138 differences
+that the proof's random runs found in the lanes' carry-save registers, one edge
+after the issue registers load the queue head. The unused codes now read the
+last entry; no other read of the equalizer can pass an end. Other units still
+read past the end of an array for index values that should never occur (the
+front end's carrier tables, the burst reader's buffer select, the block
+decoder's address tables and others, listed by reading the RTL through Yosys and
+not each examined): the proof accepts them, and no random run has reported them.
+The change before it stores only the equalizer's known phase bit that can be 1
+(two low bits and eight survivor bits behind them only ever loaded 0); a
+simulation of the equalizer alone had blamed those bits for the differences,
+which stayed once they were gone. The one before that held the known-step read
+inside its three bits, since in the drain of a first half the index passed the
+end of the training bits while every lane still loaded an unknown bit, and the
+one before that cleared the equalizer's build index on an abort. Changes after
+the freeze need a failing test, a report or a review finding as their reason.
 
 11 Test
 =======
