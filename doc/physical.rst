@@ -370,13 +370,23 @@ The routed block is repaired in two rounds, each on its own extraction
 0.05 ns margin. The second round repairs what the first left, since the nets that a
 round adds are timed without wire until they are routed. The first round also buffers
 every port and every flop more than 400 um from its clock leaf's driver. In both rounds a
-macro output that drives more than 75% of its 64 fF limit gets a buffer on the nearest
+register clock pin with more than 0.2 ns of slew at slow gets a buffer beside it: sign-off
+holds clock slew to 150 ps at typical, and in run 26 ``u_blind_detector``
+``detect_tsc[1]``, 330 um from a leaf buffer that drove 0.33 pF of wire to sinks 1 mm
+apart, had 284 ps at slow and 174 ps at typical (0.2 ns at slow is about 122 ps at
+typical). In both rounds a macro output that drives more than 75% of its 64 fF limit gets a buffer on the nearest
 row outside the halo, because repair had buffered ``u_bb0`` ``B_DOUT[12]`` with a cell
 that legalization moved 200 um along the macro edge, which left 67 fF on the pin. Each
 round also measures the lead of every macro clock pin on its extraction and adds or
 removes delay cells in front of the pin buffer of a pin outside the window of section
 5.2 (``flow/clock_lead.tcl``); on the routed database of run 23 the tree's estimates
-had left 16 of 36 pins outside it, from 0.457 to 1.141 ns. The
+had left 16 of 36 pins outside it, from 0.457 to 1.141 ns. The trim counts each delay
+cell at a fixed estimate, and run 26 ended with 5 of 36 pins outside the window. Timing
+the lead again after each change does not help before routing (run 28): a removed delay
+cell hands its wire to the net in front of it, which the extraction does not yet hold,
+so the lead looked right while ``u_di0`` ``A_CLK`` ended 0.12 ns behind its registers and
+0.61 ns short of hold at slow. A pin that leads too little with no delay cell in front
+of it cannot be advanced there. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells

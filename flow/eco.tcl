@@ -110,6 +110,30 @@ if {$eco_round == 1} {
   global_connect
 }
 
+# A register clock pin whose extracted slew at slow passes 0.2 ns gets a
+# buffer of its own beside it, in both rounds. Sign-off holds clock slew to
+# 150 ps at typical. In run 26 u_blind_detector/detect_tsc[1] had 284 ps at
+# slow and 174 ps at typical (a ratio of 0.61): its leaf buffer drove 0.33 pF
+# of wire to sinks 1 mm apart, and the pin was 330 um from it, inside the
+# far-sink distance. 0.2 ns at slow is about 122 ps at typical.
+set clock_slew_limit 0.200
+set slew_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_limit} {
+    lassign [$iterm getAvgXY] - x y
+    incr slew_buffers
+    puts [format "ECO: %s clock slew %.3f ns at slow" [get_full_name $pin] $slew]
+    insert_pin_buffer $iterm clock_slew_${eco_round}_$slew_buffers [list $x $y]
+  }
+}
+puts "ECO: $slew_buffers register clock pins over $clock_slew_limit ns of slew at slow buffered"
+global_connect
+
 # A macro output that drives three quarters of its Liberty limit (64 fF on
 # the SRAMs' data outputs) gets a buffer of its own on the nearest row, just
 # outside the halo. Repair buffered such a net (u_bb0/u_macro/B_DOUT[12],
