@@ -620,24 +620,26 @@ The RTL is frozen at the commit that reads the equalizer's sample queue and tap
 selection inside their range. The queue's read pointer counts 0 to 2 in two bits
 and the table's load index 0 to 4 in three, so their unused codes read past the
 end of the queue and of the tap list: an unknown value in the RTL, which the
-netlist resolves on its own. The RTL proof takes an unknown as either value in a
-register's next state, but a register fed by such a register then holds a word
-of its own in each design. This is the project's reading of the 138 differences
-that the proof's random runs found in the lanes' carry-save registers, one edge
-after the issue registers load the queue head. The unused codes now read the
-last entry; no other read of the equalizer can pass an end. Other units still
-read past the end of an array for index values that should never occur (the
-front end's carrier tables, the burst reader's buffer select, the block
-decoder's address tables and others, listed by reading the RTL through Yosys and
-not each examined): the proof accepts them, and no random run has reported them.
-The change before it stores only the equalizer's known phase bit that can be 1
-(two low bits and eight survivor bits behind them only ever loaded 0); a
-simulation of the equalizer alone had blamed those bits for the differences,
-which stayed once they were gone. The one before that held the known-step read
-inside its three bits, since in the drain of a first half the index passed the
-end of the training bits while every lane still loaded an unknown bit, and the
-one before that cleared the equalizer's build index on an abort. Changes after
-the freeze need a failing test, a report or a review finding as their reason.
+netlist resolves on its own. The unused codes now read the last entry; no other
+read of the equalizer can pass an end. The change was made because the proof's
+random runs found 138 differences in the lanes' carry-save registers, one edge
+after the issue registers load the queue head, and an unknown that the proof
+accepts as either value could let the two designs load different words. Taken
+through the flow (run 29) and judged (run 30), it left 137 differences in the
+same registers, so that reading does not hold and the cause is still not found.
+Other units still read past the end of an array for index values that should
+never occur (the front end's carrier tables, the burst reader's buffer select,
+the block decoder's address tables and others, listed by reading the RTL through
+Yosys and not each examined): the proof accepts them, and no random run has
+reported them. The change before it stores only the equalizer's known phase bit
+that can be 1 (two low bits and eight survivor bits behind them only ever loaded
+0); a simulation of the equalizer alone had blamed those bits for the
+differences, which stayed once they were gone. The one before that held the
+known-step read inside its three bits, since in the drain of a first half the
+index passed the end of the training bits while every lane still loaded an
+unknown bit, and the one before that cleared the equalizer's build index on an
+abort. Changes after the freeze need a failing test, a report or a review
+finding as their reason.
 
 11 Test
 =======

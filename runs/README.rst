@@ -123,8 +123,23 @@ figure for the column.
 |    | run 26           |          |                |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | +0.047)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 28 | ECO trial: clock | 657b234+ | first ECO      | clean    | 0        | -0.605    | --       | 0   | --       | 2026-12-21-eco-clock-slew.rst          |
+|    | slew rule and    |          | round          |          |          |           |          |     |          |                                        |
+|    | lead trim timed  |          |                |          |          |           |          |     |          |                                        |
+|    | again, run 26    |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 29 | sixth pass,      | 43fd636  | GDS            | clean    | 0        | clean     | 0        | 0   | 1.228    | 2026-12-21-sixth-pass.rst              |
+|    | RTL of 657b234   |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 30 | make signoff on  | 43fd636  | sign-off       | +0.172   | 0        | +0.061    | --       | 0   | 1.228    | 2026-12-21-sixth-pass.rst              |
+|    | run 29           |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | +0.038)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 31 | clocks alone on  | 43fd636+ | sign-off       | --       | --       | --        | --       | --  | 1.228    | 2026-12-21-sixth-pass.rst              |
+|    | run 29           |          | (clocks)       |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 23. In runs 19, 24 and 25 the DRC column counts the
+routed block of run 29. In runs 19, 24, 25, 27 and 30 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.
