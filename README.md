@@ -40,7 +40,7 @@ is `make signoff` on it.
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 30 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 30 | met |
 | DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 30 | met |
-| Sign-off | SIGNOFF PASS at every level | not signed off: in run 30 27 checks pass; rtl stays open on its random runs (137 differences) and clocks failed only on a pending row with nothing left under it, since removed (run 31) | sign-off runs 30 (43fd636) and 31 | open |
+| Sign-off | SIGNOFF PASS at every level | not signed off: in run 30 27 checks pass; rtl stays open on its random runs (137 differences) and clocks failed only on a pending row with nothing left under it, and passes without it (run 31); rtl's random runs are the one item left | sign-off runs 30 (43fd636) and 31 | open |
 
 
 ## Status
@@ -63,8 +63,8 @@ both peak workloads. What is open is listed in `signoff/pending`:
   removed the differences; the cause is not found;
 - clocks failed in run 30 only because the pending row of run 27's clock slew had nothing
   left under it (the check reports such a row as a failure). The worst register clock pin
-  now has 109.7 ps at typical against 150 ps; the row is removed, and run 31 judges the
-  check again on the same database.
+  now has 109.7 ps at typical against 150 ps; the row is removed, and the check alone on
+  the same database (run 31) passes, 24 of 24 items.
 
 Run 27 (RTL of 18974de) had failed clock slew on one pin, `u_blind_detector/detect_tsc[1]`
 at 173.68 ps at typical: it sat 330 um from a leaf buffer that drove 0.33 pF of wire.
