@@ -143,7 +143,13 @@ failure being the sign-off run itself):
   619 and 631, and the registers that the report names differ first in the
   same cycle.
 - ``u_bb0`` ``B_CLK`` leads its registers by 0.503 ns at slow, outside the
-  R6 window of 0.75 to 0.9 ns (35 of 36 pins inside).
+  R6 window of 0.75 to 0.9 ns (35 of 36 pins inside). The first round
+  found it at 0.668 ns and took out one delay cell counted at 0.33 ns; the
+  second found it at 1.046 ns and added one, and it ended at 0.503 ns. Both
+  changes sit in front of the pin buffer, at the far end of the branch
+  wire, where a delay cell's input slew and the wire that a removal hands
+  on make the real delay differ from the estimate (as in run 28). A delay
+  cell behind the pin buffer, where the slew is sharp, was not tried.
 
 5 Clocks alone (run 31)
 =======================
