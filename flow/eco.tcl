@@ -176,9 +176,10 @@ puts "ECO: $macro_buffers macro outputs over 75% of their capacitance limit buff
 global_connect
 
 # Macro clock pins outside the lead window of review finding R6 are trimmed
-# on sign-off's extraction: delay cells go in front of the pin buffer of a
-# pin that leads too far, and come out in front of one that leads too little.
-# The tree's estimates left 16 of 36 pins outside the window after routing.
+# on sign-off's extraction: delay cells go behind the pin buffer of a pin
+# that leads too far, and come out behind it, then in front of it, for one
+# that leads too little. The tree's estimates left 16 of 36 pins outside the
+# window after routing.
 source flow/clock_lead.tcl
 set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.14}
 set lead_target [expr {([lindex $lead_window 0] + [lindex $lead_window 1]) / 2}]
@@ -186,10 +187,22 @@ set lead_tolerance [expr {([lindex $lead_window 1] - [lindex $lead_window 0]) / 
 set trim_nets {}
 set trimmed_pins 0
 set trimmed_nets [dict create]
+# A delay cell that the trim adds goes behind the pin buffer, between it and
+# the macro pin, where its input slew is the buffer's. In front of the pin
+# buffer it sat at the far end of the branch wire: in run 29 a cell counted
+# at 0.25 ns made u_bb0 B_CLK 0.54 ns later, and the pin ended at 0.503 ns.
+proc is_trim_cell {inst} {
+  global delay_cells
+  return [expr {[dict exists $delay_cells [[$inst getMaster] getName]] && [string match clock_trim_* [$inst getName]]}]
+}
 foreach row [macro_leads] {
   lassign $row iterm clock count lead
   set pin_net [$iterm getNet]
+  # The pin buffer is the first cell back from the pin that the trim did not add.
   set pin_buffer [[$pin_net getFirstOutput] getInst]
+  while {[is_trim_cell $pin_buffer]} {
+    set pin_buffer [[[[$pin_buffer findITerm A] getNet] getFirstOutput] getInst]
+  }
   # The BIST pins of a two-port macro share one net and are trimmed once.
   if {[dict exists $trimmed_nets [$pin_net getName]] || abs($lead - $lead_target) <= $lead_tolerance} {
     continue
@@ -199,8 +212,26 @@ foreach row [macro_leads] {
   set error [expr {$lead - $lead_target}]
   set added {}
   set removed {}
-  # Too late: the delay cells in front of the pin buffer come out, and a
-  # smaller one goes back where one took too much.
+  # Too late: the trim's own delay cells behind the pin buffer come out
+  # first, the one nearest the pin first.
+  while {$error < -$lead_tolerance / 2} {
+    set trim_driver [[$pin_net getFirstOutput] getInst]
+    if {![is_trim_cell $trim_driver]} {
+      break
+    }
+    set master [[$trim_driver getMaster] getName]
+    set inner_net [[$trim_driver findITerm A] getNet]
+    set inner_driver [$inner_net getFirstOutput]
+    $inner_driver disconnect
+    odb::dbInst_destroy $trim_driver
+    odb::dbNet_destroy $inner_net
+    $inner_driver connect $pin_net
+    lappend trim_nets [$pin_net getName]
+    lappend removed $master
+    set error [expr {$error + [dict get $delay_cells $master]}]
+  }
+  # Then the delay cells in front of the pin buffer, and a smaller one goes
+  # back where one took too much.
   while {$error < -$lead_tolerance / 2} {
     set delay_net [$buffer_input getNet]
     set driver [$delay_net getFirstOutput]
@@ -233,16 +264,18 @@ foreach row [macro_leads] {
     if {$chosen eq ""} {
       break
     }
-    set source_net [$buffer_input getNet]
+    # The new cell takes the pin net's driver onto a net of its own and
+    # drives the pin net itself.
+    set inner_driver [$pin_net getFirstOutput]
     set delay_inst [odb::dbInst_create $block [$db findMaster $chosen] clock_trim_${eco_round}_[incr trimmed_pins]]
     $delay_inst setLocation {*}[$pin_buffer getOrigin]
     $delay_inst setPlacementStatus PLACED
     set delay_net [odb::dbNet_create $block clock_trim_${eco_round}_${trimmed_pins}_net]
     $delay_net setSigType CLOCK
-    $buffer_input disconnect
-    $buffer_input connect $delay_net
-    [$delay_inst findITerm A] connect $source_net
-    [$delay_inst findITerm X] connect $delay_net
+    $inner_driver disconnect
+    $inner_driver connect $delay_net
+    [$delay_inst findITerm A] connect $delay_net
+    [$delay_inst findITerm X] connect $pin_net
     lappend added $chosen
     set error [expr {$error - [dict get $delay_cells $chosen]}]
   }
