@@ -87,12 +87,12 @@ section 8. A check that has not run yet is marked so.
      - hold report at the macro inputs after clock tree synthesis and after
        the final stage. Run 29 in ``runs/`` (the frozen RTL): after the
        tree 30 of 32 macro clock groups lead by 0.75 to 0.9 ns at slow (two
-       BIST groups at 0.902 and 0.905 ns); on sign-off's extraction of the
-       final database 35 of 36 macro clock pins lead by 0.75 to 0.9 ns at
-       slow (``u_bb0`` ``B_CLK`` by 0.503 ns) and none lags at fast (0.241
-       ns or more). Sign-off hold in every mode at both corners is met in
-       run 30 (+0.038 ns at fast, +0.061 ns at slow). One pin of 36 is
-       0.25 ns short of the window.
+       BIST groups at 0.902 and 0.905 ns). With the ECO trim's delay cells
+       behind the pin buffer (run 32), on sign-off's extraction of the final
+       database all 36 macro clock pins lead by 0.752 to 0.896 ns at slow
+       and none lags at fast (0.241 ns or more). Sign-off hold in every mode
+       at both corners is met in run 33 (+0.021 ns at fast, +0.037 ns at
+       slow).
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

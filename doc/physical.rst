@@ -378,15 +378,19 @@ typical). In both rounds a macro output that drives more than 75% of its 64 fF l
 row outside the halo, because repair had buffered ``u_bb0`` ``B_DOUT[12]`` with a cell
 that legalization moved 200 um along the macro edge, which left 67 fF on the pin. Each
 round also measures the lead of every macro clock pin on its extraction and adds or
-removes delay cells in front of the pin buffer of a pin outside the window of section
+removes delay cells around the pin buffer of a pin outside the window of section
 5.2 (``flow/clock_lead.tcl``); on the routed database of run 23 the tree's estimates
 had left 16 of 36 pins outside it, from 0.457 to 1.141 ns. The trim counts each delay
 cell at a fixed estimate, and run 26 ended with 5 of 36 pins outside the window. Timing
 the lead again after each change does not help before routing (run 28): a removed delay
 cell hands its wire to the net in front of it, which the extraction does not yet hold,
 so the lead looked right while ``u_di0`` ``A_CLK`` ended 0.12 ns behind its registers and
-0.61 ns short of hold at slow. A pin that leads too little with no delay cell in front
-of it cannot be advanced there. The
+0.61 ns short of hold at slow. The trim's delay cells go behind the pin buffer, between
+it and the macro pin, where the input slew is the buffer's: in front of it, at the far
+end of the branch wire, a cell counted at 0.25 ns made ``u_bb0`` ``B_CLK`` 0.54 ns later
+in run 29. The trim takes its own cells out first, then the tree's in front of the pin
+buffer. With this all 36 pins are in the window in run 32. A pin that leads too little
+with no delay cell to take out cannot be advanced there. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells

@@ -149,7 +149,8 @@ failure being the sign-off run itself):
   changes sit in front of the pin buffer, at the far end of the branch
   wire, where a delay cell's input slew and the wire that a removal hands
   on make the real delay differ from the estimate (as in run 28). A delay
-  cell behind the pin buffer, where the slew is sharp, was not tried.
+  cell behind the pin buffer, where the slew is sharp, was not tried in
+  this pass; run 32 tries it (``2026-12-21-lead-trim-behind.rst``).
 
 5 Clocks alone (run 31)
 =======================

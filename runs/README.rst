@@ -138,8 +138,17 @@ figure for the column.
 | 31 | clocks alone on  | 43fd636+ | sign-off       | --       | --       | --        | --       | --  | 1.228    | 2026-12-21-sixth-pass.rst              |
 |    | run 29           |          | (clocks)       |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 32 | both ECO rounds  | 2cc8d08  | GDS            | clean    | 0        | clean     | 0        | 0   | 1.228    | 2026-12-21-lead-trim-behind.rst        |
+|    | of run 29, trim  |          |                |          |          |           |          |     |          |                                        |
+|    | behind the pin   |          |                |          |          |           |          |     |          |                                        |
+|    | buffer           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 33 | make signoff on  | 2cc8d08  | sign-off       | +0.172   | 0        | +0.037    | --       | 0   | 1.228    | 2026-12-21-lead-trim-behind.rst        |
+|    | run 32           |          |                |          |          | (fast     |          |     |          |                                        |
+|    |                  |          |                |          |          | +0.021)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 29. In runs 19, 24, 25, 27 and 30 the DRC column counts the
+routed block of run 32. In runs 19, 24, 25, 27, 30 and 33 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.
