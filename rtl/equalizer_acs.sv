@@ -222,8 +222,17 @@ module equalizer_acs #(
     .gated_clk (path_clk)
   );
 
-  always_ff @(posedge path_clk) begin
-    if (start) begin
+  // The lanes read the survivors on every datapath edge, also in the build
+  // and accept cycles before the first start, whose results nothing uses.
+  // Eight survivor bits only ever load 0 (see new_phase), so synthesis makes
+  // them constants. The reset makes the RTL agree with that from reset on;
+  // without it, those registers kept their start values until the first start.
+  always_ff @(posedge path_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_metric <= '0;
+      path_valid  <= '0;
+      survivor    <= '0;
+    end else if (start) begin
       for (int state = 0; state < 8; state++) begin
         path_metric[state] <= 13'd0;
         path_valid[state]  <= (3'(state) == start_state);
