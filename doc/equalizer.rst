@@ -293,7 +293,11 @@ validity and survivors have one open only in a half start and an exchange, so no
 them needs a hold path. The burst control stays on the ungated clock.
 
 A core reset returns the equalizer to idle with no soft value pending. Registers of the
-datapath have no reset and are loaded for every burst before they are used.
+datapath have no reset and are loaded for every burst before their results are used,
+except the path state: survivors, path metrics and path flags are reset. The lanes load
+on every datapath edge, also in the build and accept cycles before the first start, and
+read the survivors there. Eight survivor bits only ever load 0 and are constants in the
+netlist, and the reset makes the RTL agree with them before the first start.
 
 burst_abort in any cycle of a burst returns the equalizer to idle in the next cycle. No
 further soft value follows, and answers to requests made before the abort are ignored.

@@ -616,29 +616,35 @@ the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
-The RTL is frozen at the commit that reads the equalizer's sample queue and tap
-selection inside their range. The queue's read pointer counts 0 to 2 in two bits
-and the table's load index 0 to 4 in three, so their unused codes read past the
-end of the queue and of the tap list: an unknown value in the RTL, which the
-netlist resolves on its own. The unused codes now read the last entry; no other
-read of the equalizer can pass an end. The change was made because the proof's
-random runs found 138 differences in the lanes' carry-save registers, one edge
-after the issue registers load the queue head, and an unknown that the proof
-accepts as either value could let the two designs load different words. Taken
-through the flow (run 29) and judged (run 30), it left 137 differences in the
-same registers, so that reading does not hold and the cause is still not found.
-Other units still read past the end of an array for index values that should
-never occur (the front end's carrier tables, the burst reader's buffer select,
-the block decoder's address tables and others, listed by reading the RTL through
-Yosys and not each examined): the proof accepts them, and no random run has
-reported them. The change before it stores only the equalizer's known phase bit
-that can be 1 (two low bits and eight survivor bits behind them only ever loaded
-0); a simulation of the equalizer alone had blamed those bits for the
-differences, which stayed once they were gone. The one before that held the
-known-step read inside its three bits, since in the drain of a first half the
-index passed the end of the training bits while every lane still loaded an
-unknown bit, and the one before that cleared the equalizer's build index on an
-abort. Changes after the freeze need a failing test, a report or a review
+The RTL is frozen at the commit that resets the equalizer's path state
+(survivors, path metrics and path flags). The lanes load their carry-save
+registers on every datapath edge, also in the build and accept cycles before a
+burst's first start, and then read the survivors as they came out of reset.
+Eight survivor bits only ever load 0, so synthesis makes them constants, while
+the unreset RTL held them at their start values until the first start. The
+proof's random runs, in which those registers could start at 1, found 137 or 138
+differences in the lanes' carry-save registers from the first build of a run
+on, although every register was proved. The reset was found by adding resets to
+one group of equalizer registers at a time and judging each scan netlist with
+the rtl check alone (``runs/2026-12-21-rtl-random-runs.rst``); it removed every
+difference, and resets on the tap table, the lanes, the issue pipeline, the
+best metrics or the closing phase did not. Every flop of the kit has a reset
+pin, so the reset replaces tie cells.
+
+The change before it reads the equalizer's sample queue and tap selection inside
+their range: the queue's read pointer counts 0 to 2 in two bits and the table's
+load index 0 to 4 in three, and their unused codes read past the end of the
+queue and of the tap list, an unknown value in the RTL. The unused codes now
+read the last entry. Other units still read past the end of an array for index
+values that should never occur (the front end's carrier tables, the burst
+reader's buffer select, the block decoder's address tables and others, listed by
+reading the RTL through Yosys and not each examined): the proof accepts them,
+and no random run has reported them. The change before that stores only the
+equalizer's known phase bit that can be 1 (two low bits and eight survivor bits
+behind them only ever loaded 0), the one before it held the known-step read
+inside its three bits, since in the drain of a first half the index passed the
+end of the training bits while every lane still loaded an unknown bit, and the
+one before that cleared the equalizer's build index on an abort. Changes after the freeze need a failing test, a report or a review
 finding as their reason.
 
 11 Test

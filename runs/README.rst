@@ -147,6 +147,12 @@ figure for the column.
 |    | run 32           |          |                |          |          | (fast     |          |     |          |                                        |
 |    |                  |          |                |          |          | +0.021)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 34 | rtl check alone  | 66d0225+ | sign-off (rtl) | --       | --       | --        | --       | --  | --       | 2026-12-21-rtl-random-runs.rst         |
+|    | on run 29's      | trials,  |                |          |          |           |          |     |          |                                        |
+|    | databases and on | d1bf73c  |                |          |          |           |          |     |          |                                        |
+|    | scan netlists of |          |                |          |          |           |          |     |          |                                        |
+|    | trial RTL        |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 32. In runs 19, 24, 25, 27, 30 and 33 the DRC column counts the
