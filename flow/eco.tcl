@@ -252,32 +252,56 @@ foreach row [macro_leads] {
     lappend removed $master
     set error [expr {$error + [dict get $delay_cells $master]}]
   }
-  # Too early: delay cells, largest first, while one still fits the window
-  while {$error > $lead_tolerance / 2} {
-    set chosen ""
-    foreach {cell delay} $delay_cells {
-      if {$delay <= $error + $lead_tolerance} {
-        set chosen $cell
-        break
+  # Too early: the set of up to three delay cells whose counted delay leaves
+  # the lead nearest the target, fewer cells on a tie. Taking the largest cell
+  # that still fitted had left run 35's u_di1 A_CLK 0.064 ns short of the
+  # target on its estimate (one 0.33 ns cell for 0.266 ns) and at 0.749 ns on
+  # sign-off's extraction; two 0.14 ns cells leave it 0.014 ns short.
+  if {$error > $lead_tolerance / 2} {
+    set best_cells {}
+    set best_left $error
+    set masters [dict keys $delay_cells]
+    set choices [list {}]
+    foreach first $masters {
+      lappend choices [list $first]
+      foreach second $masters {
+        lappend choices [list $first $second]
+        foreach third $masters {
+          lappend choices [list $first $second $third]
+        }
       }
     }
-    if {$chosen eq ""} {
-      break
+    foreach cells $choices {
+      set total 0.0
+      foreach cell $cells {
+        set total [expr {$total + [dict get $delay_cells $cell]}]
+      }
+      set left [expr {$error - $total}]
+      if {abs($left) < abs($best_left) - 1e-6
+          || (abs(abs($left) - abs($best_left)) <= 1e-6 && [llength $cells] < [llength $best_cells])} {
+        set best_cells $cells
+        set best_left $left
+      }
     }
-    # The new cell takes the pin net's driver onto a net of its own and
-    # drives the pin net itself.
-    set inner_driver [$pin_net getFirstOutput]
-    set delay_inst [odb::dbInst_create $block [$db findMaster $chosen] clock_trim_${eco_round}_[incr trimmed_pins]]
-    $delay_inst setLocation {*}[$pin_buffer getOrigin]
-    $delay_inst setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block clock_trim_${eco_round}_${trimmed_pins}_net]
-    $delay_net setSigType CLOCK
-    $inner_driver disconnect
-    $inner_driver connect $delay_net
-    [$delay_inst findITerm A] connect $delay_net
-    [$delay_inst findITerm X] connect $pin_net
-    lappend added $chosen
-    set error [expr {$error - [dict get $delay_cells $chosen]}]
+    # The new cells go in largest first, each taking the pin net's driver
+    # onto a net of its own and driving the pin net itself.
+    foreach chosen [lsort -command {apply {{a b} {
+        global delay_cells
+        return [expr {[dict get $delay_cells $a] < [dict get $delay_cells $b] ? 1 : -1}]
+      }}} $best_cells] {
+      set inner_driver [$pin_net getFirstOutput]
+      set delay_inst [odb::dbInst_create $block [$db findMaster $chosen] clock_trim_${eco_round}_[incr trimmed_pins]]
+      $delay_inst setLocation {*}[$pin_buffer getOrigin]
+      $delay_inst setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block clock_trim_${eco_round}_${trimmed_pins}_net]
+      $delay_net setSigType CLOCK
+      $inner_driver disconnect
+      $inner_driver connect $delay_net
+      [$delay_inst findITerm A] connect $delay_net
+      [$delay_inst findITerm X] connect $pin_net
+      lappend added $chosen
+      set error [expr {$error - [dict get $delay_cells $chosen]}]
+    }
   }
   puts [format "ECO: %s/%s lead %.3f ns, %d delay cells added, %d removed, %.3f ns left off the target" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [llength $added] [llength $removed] $error]
