@@ -153,8 +153,15 @@ figure for the column.
 |    | scan netlists of |          |                |          |          |           |          |     |          |                                        |
 |    | trial RTL        |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 35 | seventh pass,    | 99e8538  | GDS            | clean    | 0        | clean     | 0        | 0   | 1.234    | 2026-12-21-seventh-pass.rst            |
+|    | RTL of d1bf73c   |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 36 | make signoff on  | 99e8538  | sign-off       | +0.134   | 0        | +0.060    | --       | 0   | 1.234    | 2026-12-21-seventh-pass.rst            |
+|    | run 35: SIGNOFF  |          |                |          |          | (fast     |          |     |          |                                        |
+|    | PASS             |          |                |          |          | +0.026)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 32. In runs 19, 24, 25, 27, 30 and 33 the DRC column counts the
+routed block of run 35. In runs 19, 24, 25, 27, 30, 33 and 36 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.
