@@ -90,9 +90,11 @@ section 8. A check that has not run yet is marked so.
        BIST groups at 0.902 and 0.905 ns). With the ECO trim's delay cells
        behind the pin buffer (run 32), on sign-off's extraction of the final
        database all 36 macro clock pins lead by 0.752 to 0.896 ns at slow
-       and none lags at fast (0.241 ns or more). Sign-off hold in every mode
-       at both corners is met in run 33 (+0.021 ns at fast, +0.037 ns at
-       slow).
+       and none lags at fast (0.241 ns or more). With the trim picking the
+       delay cells nearest the window's middle (run 38, the frozen RTL from
+       an empty build folder) all 36 lead by 0.762 to 0.897 ns at slow and
+       by 0.287 ns or more at fast, and sign-off hold in every mode at both
+       corners is met (+0.030 ns at fast, +0.060 ns at slow).
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

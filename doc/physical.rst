@@ -389,8 +389,11 @@ so the lead looked right while ``u_di0`` ``A_CLK`` ended 0.12 ns behind its regi
 it and the macro pin, where the input slew is the buffer's: in front of it, at the far
 end of the branch wire, a cell counted at 0.25 ns made ``u_bb0`` ``B_CLK`` 0.54 ns later
 in run 29. The trim takes its own cells out first, then the tree's in front of the pin
-buffer. With this all 36 pins are in the window in run 32. A pin that leads too little
-with no delay cell to take out cannot be advanced there. The
+buffer. With this all 36 pins are in the window in run 32. A pin that leads too much
+gets the set of up to three delay cells whose counted delay leaves its lead nearest the
+window's middle: taking the largest cell that fitted left ``u_di1`` ``A_CLK`` 1 ps short in
+run 35, and with the nearest set all 36 pins are in the window in run 38 (0.762 to 0.897
+ns). A pin that leads too little with no delay cell to take out cannot be advanced there. The
 extraction runs in a session of its own (``flow/extract.tcl``), because it changes the
 routed wires of the database that it reads, and the detailed router then stopped on
 non-orthogonal segments of 102 nets. Cells

@@ -111,6 +111,8 @@ and lock, design and bench pass. The RTL freeze moves to d1bf73c, which run
 5 Not done
 ==========
 
-- The floorplan database's failure was not examined.
+- The floorplan database's failure was not examined here; run 38 found its
+  cause (*Run record: nearest delay-cell trim, all macro clock pins in R6*,
+  section 5).
 - The trials ran at the scan database only; run 36 judges the change on the
   final layout.

@@ -160,8 +160,17 @@ figure for the column.
 |    | run 35: SIGNOFF  |          |                |          |          | (fast     |          |     |          |                                        |
 |    | PASS             |          |                |          |          | +0.026)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 37 | ECO rounds of    | 2f4307a  | GDS (sign-off  | clean    | 0        | clean     | --       | --  | 1.234    | 2026-12-21-nearest-trim.rst            |
+|    | run 35 again,    |          | cut off)       |          |          |           |          |     |          |                                        |
+|    | nearest trim     |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 38 | make signoff     | 45472ac  | sign-off       | +0.137   | 0        | +0.060    | 0        | 0   | 1.234    | 2026-12-21-nearest-trim.rst            |
+|    | from an empty    |          |                |          |          | (fast     |          |     |          |                                        |
+|    | build: SIGNOFF   |          |                |          |          | +0.030)   |          |     |          |                                        |
+|    | PASS, R6 36/36   |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 35. In runs 19, 24, 25, 27, 30, 33 and 36 the DRC column counts the
+routed block of run 38. In runs 19, 24, 25, 27, 30, 33, 36 and 38 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

@@ -10,43 +10,44 @@ valid/ready stream. It is one flat block in IHP SG13G2 with a 104 MHz core clock
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of run 35 in `runs/` without its supply: deinterleave
+The picture shows the routed block of run 38 in `runs/` without its supply: deinterleave
 macros along the north edge and back to back in the middle, burst buffers along the south
 edge, the logic in the two bands between them, and fill cells in grey.
 
 ## Targets and measured figures
 
 The targets of the specification are listed below against the figures measured so far.
-Each figure names the run in `runs/` and the commit that gave it. Run 35 took the RTL of
-d1bf73c, the frozen RTL, through the whole flow to GDS with the flow of 2cc8d08 (commit
-99e8538), and run 36 is `make signoff` on that GDS.
+Each figure names the run in `runs/` and the commit that gave it. Run 38 is `make signoff`
+from an empty build folder at 45472ac: the frozen RTL of d1bf73c through the whole flow to
+GDS, with the macro clock trim of 2f4307a, and the sign-off run on that GDS.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.134 ns (`func` and `bist` at slow), +8.598 ns in `shift` | sign-off run 36, 99e8538 | met |
-| Hold | at slow and fast, 50 ps uncertainty | +0.026 ns at fast (`u_bb3` `B_ADDR[7]`) and +0.060 ns at slow (`bist`), every mode | sign-off run 36, 99e8538 | met |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 36 | met |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 36 | met |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 36 | met |
-| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,560 logic cells, 48,850 in all, 9,008 flops, at three lanes | synthesis, run 35, d1bf73c | size goal met, 1.4 times the estimate |
-| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 55.9% routed (64,256 cells, 1.234 mm2) | run 35, 99e8538 | frozen |
-| Pins | sample stream west, output and test east | as specified | floorplan check on the final database, run 36 | met |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database, run 36 | met |
-| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,000 scan flops in 8 chains, shift through every chain passes on the final netlist | `make signoff`, run 36 | met |
-| Clock slew | sign-off's bar: 150 ps at typical on every register clock pin | 105.1 ps worst (`u_burst_reader/start_channel[0]`), every mode | sign-off run 36 | met |
-| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 35 of 36 macro clock pins in the window; `u_di1` `A_CLK` at 0.749 ns, 1 ps short; none lags at fast | final stage on sign-off's extraction, run 35, 99e8538 | open (1 pin) |
-| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 7.44 mV (0.62%) at memory BIST power of 119.36 mW; 9.30 mV on VSS and 8.50 mV on VDD at 1.25 times | sign-off run 36 (`ir`), grid check | met |
-| Current density | 70% of the LEF DC limit on every wire and via | worst wire 78.0% of the 70% limit (a Metal1 rail beside the clock root), vias 16.4%; taps 19.3 to 29.7 mA, 124.35 mA in all against 124.34 mA from the power | grid check in run 36 | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 36 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 36 | met |
-| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 36 | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: 29 checks pass, 5 not applicable | sign-off run 36, 99e8538 | met |
+| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.137 ns (`func` and `bist` at slow), +8.599 ns in `shift` | sign-off run 38, 45472ac | met |
+| Hold | at slow and fast, 50 ps uncertainty | +0.030 ns at fast (`bist`, `u_di0` `A_BIST_ADDR[9]`), +0.045 ns in `func` at fast, +0.060 ns at slow (`bist`), every mode | sign-off run 38, 45472ac | met |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 38 | met |
+| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 38 | met |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 38 | met |
+| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 43,560 logic cells, 48,850 in all, 9,008 flops, at three lanes | synthesis, run 38, 45472ac | size goal met, 1.4 times the estimate |
+| Outline | 1.6:1, 56% utilization | core 3,756.00 x 2,347.38 um (die 3,765.60 x 2,362.50 um, `die_area_um2` 8,896,230), 55.9% routed (64,255 cells, 1.234 mm2) | run 38, 45472ac | frozen |
+| Pins | sample stream west, output and test east | as specified | floorplan check on the final database, run 38 | met |
+| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database, run 38 | met |
+| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,000 scan flops in 8 chains, shift through every chain passes on the final netlist | `make signoff`, run 38 | met |
+| Clock slew | sign-off's bar: 150 ps at typical on every register clock pin | 105.2 ps worst (`u_burst_reader/start_channel[0]`), every mode | sign-off run 38 | met |
+| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 36 of 36 macro clock pins lead by 0.762 to 0.897 ns at slow; none lags at fast (0.287 ns or more) | final stage on sign-off's extraction, run 38, 45472ac | met |
+| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 7.44 mV (0.62%) at memory BIST power of 119.37 mW; 9.30 mV on VSS and 8.50 mV on VDD at 1.25 times | sign-off run 38 (`ir`), grid check | met |
+| Current density | 70% of the LEF DC limit on every wire and via | worst wire 78.0% of the 70% limit (a Metal1 rail beside the clock root), vias 16.4%; taps 19.3 to 29.7 mA, 124.35 mA in all against 124.34 mA from the power | grid check in run 38 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | sign-off run 38 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 38 | met |
+| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers; LVS passes | sign-off run 38 | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: 29 checks pass, 5 not applicable | sign-off run 38, 45472ac | met |
 
 
 ## Status
 
-The block signs off: the verdict of run 36 is SIGNOFF PASS. The frozen RTL (d1bf73c) has
-been taken from synthesis to a filled GDS (run 35) and judged by `make signoff` (run 36).
+The block signs off: the verdict of run 38 is SIGNOFF PASS. `make signoff` took the frozen
+RTL (d1bf73c) from an empty build folder through synthesis to a filled GDS and judged it
+(run 38, 45472ac).
 Setup and hold in every mode at both corners, capacitance, slew and fanout, DRC, LVS,
 routing, antenna, clock slew and port skew, IR drop, power, placement, macros, grid,
 equivalence, crossings, structure, gate simulation, coverage, mutants and the RTL proof
@@ -58,32 +59,43 @@ carry-save registers since run 25, while every register was proved. Run 34 judge
 check alone on scan netlists of trial RTL and found the cause: the lanes load on every
 datapath edge, also in the build and accept cycles before a burst's first start, and then
 read survivor bits that only ever load 0, which synthesis makes constants while the
-unreset RTL held their start values. d1bf73c resets the equalizer's path state, and run 36
-finds no difference.
+unreset RTL held their start values. d1bf73c resets the equalizer's path state, and runs 36
+and 38 find no difference.
+
+Review finding R6 is met: all 36 macro clock pins lead their registers by 0.762 to 0.897
+ns at slow in run 38, and none lags at fast. Run 35 had left `u_di1` `A_CLK` at 0.749 ns,
+1 ps short, after the second ECO round had added the largest delay cell that fitted the
+window; 2f4307a makes the trim pick the delay cells whose estimate lies nearest the
+window's middle.
 
 Still open:
 
-- Review finding R6: `u_di1` `A_CLK` leads by 0.749 ns in run 35, 1 ps short of the
-  window. The second ECO round had added one 0.33 ns delay cell where its estimate left
-  the pin 0.064 ns below the window's middle. Run 37 repeats both ECO rounds with a trim
-  that picks the delay cells nearest the middle.
 - The locked planned size of 64,000 cells misstates the specification's 32,000 (pending
   row `lock_cells`).
 
+Weaknesses found and not mended:
+
+- The flow's own extraction writes two nets of the cloned burst clock gate,
+  `clone_1_u_softbit_writer/u_burst_clock_gate.u_cell` and `clonenet_1_u_softbit_writer/burst_clk`,
+  under names that its timing session does not find again (STA-1648 and STA-1650, 260
+  warnings in each ECO round of run 38), so the ECO rounds' and the final stage's own
+  timing and lead report take those nets without parasitics. Sign-off extracts on its own
+  and times them (run 38).
+- Hold at the fast corner is met by +0.030 ns (run 38), the smallest margin of the block.
 The clock tree estimates clock wires with the platform's Metal5 figures, since the
 platform's clock figure had put long branches up to 2.75 ns later than sign-off's
 extraction (run 22), and both ECO rounds trim the macro clock leads on their own
 extraction.
 
 The equalizer runs at three lanes, the count nearest the specification's 32,000 cells.
-Synthesis gives 43,560 logic cells (run 35), 1.4 times that estimate, within the size rule's 1.5
+Synthesis gives 43,560 logic cells (runs 35 and 38), 1.4 times that estimate, within the size rule's 1.5
 times. The locked planned size of 64,000 cells is twice the specification's figure, so a
 goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead.
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-The sign-off power and drop are those of memory BIST, the larger peak: 119.36 mW against
-28.31 mW (5.33 mV of drop) for the sustained MCS-9 workload on the same routed database
-(run 36).
+The sign-off power and drop are those of memory BIST, the larger peak: 119.37 mW against
+28.32 mW (5.33 mV of drop) for the sustained MCS-9 workload on the same routed database
+(run 38).
 
 ## Building and testing
 
