@@ -17,8 +17,11 @@ With three equalizer lanes the placed cells cover 1.077 mm2 (57,269 cells, scan 
 ties and placement repair included), and the clock tree and its repair are allowed 15%
 more, which gives 1.239 mm2. At 56% utilization, counted as cells and macros over the
 core, the core needs 8.81 mm2, and at an aspect ratio of 1.6 that is 3,756 x 2,347 um.
-``flow/floorplan.tcl`` carries the placed area and the allowance and derives the outline
-from them.
+The outline was frozen at RTL freeze with the figures of the following table, and the
+specification's limits hold the die area to at most 8,896,230 um2. ``flow/floorplan.tcl``
+places the frozen die and core figures as they stand, so that no later change of an area
+figure can move them, and the floorplan check fails a database whose die or core differs
+from them by one database unit.
 
 The outline figures are listed in the following table. The core is a whole number of
 sites and rows, and its lower left corner lies on the row and track grid.

@@ -10,19 +10,19 @@ read_constraints
 # Plan figures
 # ----------------------------------------------------------------------------
 
-# The core is a 1.6:1 rectangle at 56% utilization, counted as standard
-# cells and macros over the core. The cell area is the placed area at three
-# equalizer lanes plus the growth that the clock tree and its repair add.
-set placed_cell_area   1077012.0
-set tree_growth        0.15
-set utilization        0.56
-set aspect_ratio       1.6
+# The outline is frozen at RTL freeze. Its derivation from the placed cell
+# area, the tree's growth, 56% utilization and a 1.6:1 aspect ratio stands in
+# the physical design document, and the floorplan check holds these figures.
+set die_width      3765.60
+set die_height     2362.50
+set core_width     3756.00
+set core_height    2347.38
+set margin_x       4.80
+set margin_y       7.56
 
 set site_width     0.48
 set row_height     3.78
 set track_y        0.42
-set margin_x       [expr {10 * $site_width}]
-set margin_y       [expr {2 * $row_height}]
 set halo           40.0
 set channel        40.0
 set pin_pitch      5.04
@@ -47,22 +47,9 @@ remove_buffers
 set db     [ord::get_db]
 set micron [[$db getTech] getDbUnitsPerMicron]
 
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-  }
-}
-set core_area   [expr {($placed_cell_area * (1 + $tree_growth) + $macro_area) / $utilization}]
-set core_rows   [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($core_height * $aspect_ratio / $site_width)}]
-set core_width  [expr {$core_sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: core %d sites by %d rows, %.2f x %.2f um, die %.2f x %.2f um" \
-  $core_sites $core_rows $core_width $core_height $die_width $die_height]
+puts [format "outline: core %.2f x %.2f um (%d sites by %d rows), die %.2f x %.2f um" \
+  $core_width $core_height [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] \
+  $die_width $die_height]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

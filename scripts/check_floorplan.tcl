@@ -32,6 +32,8 @@ proc microns {value} {
 # A placed database sits about two points below that, a routed one at it.
 set utilization_range {53.0 57.5}
 set aspect_ratio      1.6
+set frozen_die        {0.00 0.00 3765.60 2362.50}
+set frozen_core       {4.80 7.56 3760.80 2354.94}
 set halo              40.0
 set signal_layers     {Metal2 Metal3 Metal4}
 set west_pins         {fe_clk fe_rst_n fe_valid fe_data*}
@@ -80,6 +82,24 @@ verdict utilization [expr {$utilization >= [lindex $utilization_range 0] && $uti
   [format "%.1f%% of the core (cells and macros), target %s%%" $utilization [join $utilization_range " to "]]
 verdict outline [expr {abs($ratio - $aspect_ratio) < 0.02}] \
   [format "core %.2f x %.2f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $ratio]
+
+# Frozen outline, compared in database units
+proc box_units {box} {
+  global micron
+  set units {}
+  foreach value $box {
+    lappend units [expr {round($value * $micron)}]
+  }
+  return $units
+}
+
+set die [$block getDieArea]
+set die_units  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_units [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict frozen [expr {$die_units eq [box_units $frozen_die] && $core_units eq [box_units $frozen_core]}] \
+  [format "die %.2f x %.2f um, core (%.2f %.2f) to (%.2f %.2f) um, frozen die %s, core %s" \
+    [microns [$die dx]] [microns [$die dy]] {*}[lmap value $core_units {microns $value}] \
+    [join [lrange $frozen_die 2 3] " x "] [join $frozen_core " "]]
 
 # ----------------------------------------------------------------------------
 # Macro rows and orientations
