@@ -498,6 +498,25 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200
 
+# The tree builder clones a clock gate into the top module under the gate's
+# hierarchical name, slash included. No module instance carries that prefix,
+# so the timing session misses the clone in every SPEF (STA-1648, STA-1650).
+# The slashes give way to underscores.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+    $inst rename [string map {/ _} [$inst getName]]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clonenet_* [$net getName]] && [string first / [$net getName]] >= 0} {
+    $net rename [string map {/ _} [$net getName]]
+    incr renamed
+  }
+}
+puts "clock: $renamed clone names without a hierarchy divider"
+
 # A gated clock of a few dozen sinks gets one root buffer for all of them
 # from the tree builder. Such nets are split into groups of eight by place,
 # each behind a buffer of its own.

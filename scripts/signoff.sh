@@ -33,6 +33,12 @@ record=${RECORD:+--record}
 step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out $record | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
+step "flow timing finds every parasitic net" bash -c '
+    logs="build/flow/logs/6_4_eco.log build/flow/logs/6_5_eco.log build/flow/logs/6_final.log"
+    for log in $logs; do [ -s "$log" ] || { echo "missing $log"; exit 1; }; done
+    count=$(cat $logs | grep -c -E "STA-(1648|1650)")
+    echo "STA-1648 and STA-1650 warnings in the ECO and final logs: $count"
+    [ "$count" -eq 0 ]'
 step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-directory check-floorplan
 step "scan shift" make --no-print-directory scan-sim SCAN_NETLIST=$out/layout/final.v
 step "four-state reset" make --no-print-directory xcheck XCHECK_NETLISTS="build/flow/1_synth.v $out/layout/final.v"
