@@ -9,10 +9,11 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 *bdec Physical Design*, section 4. This document gives the loads of the two peak
 workloads and the static drop and current density that they cause in the grid.
 
-The figures of sections 2 to 4 are estimates. They rest on the placed database of the
-first full netlist in the first outline, before clock tree synthesis and routing, and
-the SRAM power rests on access counts. Section 5 gives the routed block's figures from the
-sign-off power and IR checks.
+Section 5 gives the figures of the final layout from the sign-off power and IR checks
+of both workloads (sign-off run 38, commit 45472ac). They replace the figures of sections
+2 to 4, which are estimates on the placed database of the first full netlist in the first
+outline, before clock tree synthesis and routing, with the SRAM power taken from access
+counts.
 
 1 Grid
 ======
@@ -50,8 +51,8 @@ The grid of the measured database is listed in the following table for each rail
 The measured database has a die of 3,594.72 x 2,256.66 um. ``flow/pdn.tcl`` now takes
 the TopMetal1 pitch as a 24th of the die width (149.78 um on this die), so that every tap
 pair is centred on its nominal place, which moves each tap by less than 2 um. The grid on
-the present outline is given in *bdec Physical Design*, sections 1 and 4.1. None of the
-figures below has been measured on it.
+the present outline is given in *bdec Physical Design*, sections 1 and 4.1, and section 5.4
+lists it as built. None of the figures of sections 2 to 4 has been measured on it.
 
 The macro grids hold far more cuts than the drop requires (171 Via4 and 52 TopVia1 per
 rail and 1P macro for 1.5 mV at 12.8 mA), because ``pdngen`` fills every crossing of a
@@ -197,44 +198,307 @@ each layer in memory BIST is listed in the following table, as a share of that 7
 In memory BIST no wire or via exceeds 39% of the allowed current. The sustained workload
 reaches 53%, on the VSS Metal1 rail beside the equalizer's clock gate (1,686.2, 567.0 um).
 
-5 Routed block
-==============
+5 Sign-off Results
+==================
 
-The sign-off runs of the routed frozen RTL (``runs/2026-12-20-signoff-third.rst``, run
-19) give the figures of this section, with the grid fed only at the ten taps. Memory BIST
-draws 120.9 mW at the typical corner, 94.6 mW of it in the macros and 15.6 mW in the clock
-tree, with a static drop of 7.56 mV (0.63%). The sustained MCS-9 workload draws 29.9 mW,
-15.2 mW of it in the clock tree, with a drop of 5.45 mV (0.45%). Memory BIST is therefore
-the power workload of sign-off. ``scripts/grid_check.py`` on the tables of both runs gives
-the figures of the following table at 1.25 times.
+The figures of this section are those of sign-off run 38 at commit 45472ac, on the final
+layout with extracted parasitics, and they will be renewed by the next sign-off. Memory
+BIST is the workload of the sign-off power and IR checks. The sustained MCS-9 workload on
+four carriers is judged by the same two checks on the same layout
+(``signoff run --only power,ir``), with the bench's ``sustained_from_ns`` and
+``sustained_to_ns`` as its window. The power is that of the typical corner (1.2 V, 25 C),
+with the activity of the netlist simulation over each window, and the solver feeds each
+rail only at its five taps. ``scripts/grid_check.py`` judges the solver's tables, and
+``make grid-report`` writes the tables of this section and the drop maps of section 5.6
+to ``build/handoff/grid``.
 
-+----------------------------+------------------------------+------------------------------+
-| Item                       | Memory BIST                  | Sustained MCS-9              |
-+============================+==============================+==============================+
-| Worst drop, VDD            | 8.27 mV                      | 5.56 mV                      |
-+----------------------------+------------------------------+------------------------------+
-| Worst drop, VSS            | 9.45 mV                      | 6.81 mV                      |
-+----------------------------+------------------------------+------------------------------+
-| Tap currents, VDD, north   | 19.66, 23.22, 28.83 mA       | largest 8.20 mA              |
-| (west to east)             |                              |                              |
-+----------------------------+------------------------------+------------------------------+
-| Tap currents, VDD, south   | 28.22, 26.01 mA              |                              |
-+----------------------------+------------------------------+------------------------------+
-| Tap currents, VSS, north   | 26.14, 30.06, 26.23 mA       | largest 7.33 mA              |
-+----------------------------+------------------------------+------------------------------+
-| Tap currents, VSS, south   | 23.90, 19.61 mA              |                              |
-+----------------------------+------------------------------+------------------------------+
-| Taps together, each rail   | 125.95 mA                    | 31.12 mA                     |
-+----------------------------+------------------------------+------------------------------+
-| Worst wire                 | Metal1 rail, 73.5% of 70%    | Metal1 rail, 73.7% of 70%    |
-+----------------------------+------------------------------+------------------------------+
-| Worst via                  | rail stack, 15.2% of 70%     | rail stack, 15.2% of 70%     |
-+----------------------------+------------------------------+------------------------------+
+5.1 Power and Drop
+------------------
 
-The drop and the rail current peak beside the clock root in both workloads, where the
-trunk and branch buffers of the east connector stand close together and run in every
-cycle. The taps and straps, sized for 45 mA a tap, carry at most 30.1 mA. The second
-pass (run 17) gave 12.27 mV and 86% of 70% on the same rail with a denser clock root.
+The power and the worst static drop of each rail are listed in the following table.
+
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)              |
++=================+===========+======+=============+==============+================+==================================+
+| Memory BIST     | 119.37 mW | VDD  | 6.80 mV     | 8.50 mV      | 35.4%          | clock_branch_31 (3442.5, 1212.9) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Memory BIST     | 119.37 mW | VSS  | 7.44 mV     | 9.30 mV      | 38.8%          | clock_branch_27 (3432.8, 1216.8) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Sustained MCS-9 | 28.32 mW  | VDD  | 4.63 mV     | 5.79 mV      | 24.1%          | clock_branch_31 (3442.5, 1212.9) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Sustained MCS-9 | 28.32 mW  | VSS  | 5.33 mV     | 6.66 mV      | 27.7%          | clock_branch_27 (3432.8, 1216.8) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+
+Memory BIST draws 4.2 times the power of the sustained workload, and its worst drop at
+1.25 times is 9.30 mV on VSS, 39% of the specification's limit. Both workloads have their
+worst pins at the clock root in the east connector (``clock_branch_31`` on VDD and
+``clock_branch_27`` on VSS), where the trunk and branch buffers stand close together and
+switch in every cycle. The drop at 1.0 times is the solver's own figure, and the drop at
+1.25 times is that figure scaled, since the static solve is linear in the load.
+
+5.2 Taps
+--------
+
+The current of each tap at 1.25 times the workload's power is listed in the following
+table.
+
++----------------+----------+-----------+-----------+------------+------------+
+| Edge           | Position | VDD, BIST | VSS, BIST | VDD, MCS-9 | VSS, MCS-9 |
++================+==========+===========+===========+============+============+
+| North          | 1/6      | 19.46 mA  | 25.84 mA  | 3.37 mA    | 4.50 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 1/2      | 22.97 mA  | 29.74 mA  | 4.38 mA    | 6.05 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 5/6      | 28.58 mA  | 26.01 mA  | 6.21 mA    | 5.94 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 1/3      | 27.68 mA  | 23.45 mA  | 7.66 mA    | 6.88 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 2/3      | 25.65 mA  | 19.31 mA  | 7.87 mA    | 6.12 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| Total          |          | 124.35 mA | 124.34 mA | 29.50 mA   | 29.50 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+| From the power |          | 124.34 mA | 124.34 mA | 29.50 mA   | 29.50 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+
+In memory BIST the three north taps carry 57% of the VDD current and 66% of the VSS
+current, against the 57% planned (*bdec Physical Design*, section 4.2). On each rail the
+taps together carry the current of the power divided by 1.2 V to within 0.01 mA.
+
+5.3 Current Density
+-------------------
+
+The worst current density of each layer at 1.25 times the workload's power is listed in
+the following table as a share of the layer's DC limit in the technology LEF. The target
+is 70%.
+
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Layer     | DC limit     | VDD, BIST      | VSS, BIST      | VDD, MCS-9     | VSS, MCS-9     |
++===========+==============+================+================+================+================+
+| Metal1    | 1 mA/um      | 54.6%          | 38.7%          | 54.7%          | 38.5%          |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via1      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal2    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via2      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal3    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via3      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal4    | 2 mA/um      | 9.3%           | 6.8%           | 2.7%           | 1.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via4      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal5    | 2 mA/um      | 16.6%          | 11.2%          | 3.7%           | 3.1%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia1   | 1.4 mA a cut | 3.6%           | 3.4%           | 3.3%           | 2.4%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal1 | 15 mA/um     | 5.4%           | 6.7%           | 1.2%           | 1.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia2   | 10 mA a cut  | 1.1%           | 1.0%           | 0.3%           | 0.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal2 | 16 mA/um     | 2.7%           | 2.1%           | 0.6%           | 0.6%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+
+Metal2 and Metal3 carry supply only in the rail stacks, whose pads hold no wire segment
+of their own. The worst wire is the same VDD Metal1 rail beside the clock root in both
+workloads, with 0.240 and 0.241 mA at 1.25 times. Its current is set by the clock buffers
+that it feeds, which switch in every cycle in both modes, so it does not follow the macro
+power. The worst element of each rail is listed in the following table.
+
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Workload        | Rail | Layer  | Place (x, y um)  | Current                 | Share of DC limit |
++=================+======+========+==================+=========================+===================+
+| Memory BIST     | VDD  | Metal1 | (3412.8, 1213.4) | 0.240 mA on 0.44 um     | 54.6%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VDD  | Via4   | (3412.6, 1213.4) | 0.0459 mA a cut, 4 cuts | 11.5%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Metal1 | (3443.0, 1217.2) | 0.170 mA on 0.44 um     | 38.7%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Via4   | (3491.0, 1217.2) | 0.0333 mA a cut, 4 cuts | 8.3%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Metal1 | (3412.8, 1213.4) | 0.241 mA on 0.44 um     | 54.7%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1213.4) | 0.0459 mA a cut, 4 cuts | 11.5%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Metal1 | (3443.0, 1217.2) | 0.170 mA on 0.44 um     | 38.5%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Via4   | (3491.0, 1217.2) | 0.0332 mA a cut, 4 cuts | 8.3%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+
+The second pass (run 17) had 86% of the 70% target on the same rail with a denser clock
+root, and run 38 has 78% of it (54.6% of the DC limit).
+
+5.4 Sizing
+----------
+
+The grid was sized by hand for a peak of 185 mW, 193 mA per rail at 1.25 times
+(*bdec Physical Design*, sections 4.2 to 4.4). The sizes of ``flow/pdn.tcl``, the figures
+that they were sized for and the figures of memory BIST at 1.25 times in run 38 are listed
+in the following table. Shares are of the DC limit of the technology LEF.
+
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Element            | Size                          | Sized for               | Run 38, memory BIST at 1.25   |
++====================+===============================+=========================+===============================+
+| Tap pin,           | 30 um                         | 45 mA, 9.4%             | 29.74 mA (VSS, north 1/2),    |
+| TopMetal2          |                               |                         | 6.2%                          |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Edge strap,        | 40 um, 6 um from the other    | 27.7 mA, 4.3%, 6.3 mV   | 17.20 mA (VDD, north), 2.7%   |
+| TopMetal2          | rail, 100 TopVia2 cuts at     | spreading               |                               |
+|                    | each TopMetal1 strap          |                         |                               |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Mesh, TopMetal2    | 21 straps of 20 um at 100 um  | not counted             | below the edge straps         |
+|                    | per rail, 50 TopVia2 cuts at  |                         |                               |
+|                    | each TopMetal1 strap          |                         |                               |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| TopMetal1 strap    | 10 um at 156.90 um, 24 on VDD | 8.0 mA, 5.3%, 4.9 mV    | 10.02 mA (VSS, under the      |
+|                    | and 23 on VSS                 | transport               | south tap at 1/3), 6.7%       |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Macro strap,       | 6 um at 59.53 um (1P) and     | 0.43 mA, 0.2 mV with    | 1.99 mA (VDD, DI3), 16.6%     |
+| Metal5             | 56.39 um (2P)                 | the macro vias          |                               |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Macro vias         | 24,192 to 29,376 Via4 and     | at least 171 Via4 and   | TopVia1 0.0508 mA a cut       |
+|                    | 1,584 to 2,376 TopVia1 cuts   | 52 TopVia1 cuts         | (VDD, DI3), 3.6%              |
+|                    | per rail and macro            |                         |                               |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Rail stack, Via1   | 4 cuts a layer at each        | 44 uA a stack, 1.3 mV   | 0.184 mA a stack (VDD, clock  |
+| to TopVia1         | crossing of a rail and a      | with the rails          | root), 11.5%                  |
+|                    | TopMetal1 strap               |                         |                               |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Metal1 rail        | 0.44 um                       | 22 uA, 5.0%             | 0.240 mA (VDD, clock root),   |
+|                    |                               |                         | 54.6%                         |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+| Whole grid         | five taps per rail            | 193 mA, 12.7 mV         | 124.34 mA, 9.30 mV (VSS)      |
++--------------------+-------------------------------+-------------------------+-------------------------------+
+
+Scaled to the sizing load of 193 mA, the measured drop is 14.4 mV against the hand
+estimate of 12.7 mV, and the largest tap carries 46.1 mA against the 45 mA that the taps
+were sized for. The hand figures take the cell current as spread evenly over the rows, so
+they miss the clock root, where a rail stack carries four times and a Metal1 rail eleven
+times the hand figure. The taps, straps and macro grids carry less than their hand
+figures.
+
+The straps and via arrays of the run 38 database, which confirm these sizes, are listed in
+the following table, for each rail. It is counted from the database that the tables were
+solved on.
+
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Element               | Rail | Layer     | Width or array   | Count | Pitch     | Cuts each |
++=======================+======+===========+==================+=======+===========+===========+
+| Wire                  | VDD  | Metal1    | 0.44 um          | 461   | 7.56 um   |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | Metal5    | 6.00 um          | 88    | 59.53 um  |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal1 | 10.00 um         | 24    | 156.90 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal2 | 20.00 um         | 21    | 100.00 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal2 | 40.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Tap pin               | VDD  | TopMetal2 | 30.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | Metal1    | 0.44 um          | 461   | 7.56 um   |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | Metal5    | 6.00 um          | 74    | 59.53 um  |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal1 | 10.00 um         | 23    | 156.90 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal2 | 20.00 um         | 21    | 100.00 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal2 | 40.00 um         | 4     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Tap pin               | VSS  | TopMetal2 | 30.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via1      | 1.52 x 0.44 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via2      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via3      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via4      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | Via4      | 2.81 x 6.00 um   | 4,304 |           | 72        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | Via4      | 4.42 x 6.00 um   | 896   |           | 108       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia1   | 10.00 x 1.26 um  | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | TopVia1   | 10.00 x 6.00 um  | 431   |           | 66        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia2   | 10.00 x 20.00 um | 504   |           | 50        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia2   | 10.00 x 40.00 um | 48    |           | 100       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via1      | 1.52 x 0.44 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via2      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via3      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via4      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | Via4      | 2.81 x 6.00 um   | 3,592 |           | 72        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | Via4      | 4.42 x 6.00 um   | 768   |           | 108       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia1   | 10.00 x 1.26 um  | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | TopVia1   | 10.00 x 6.00 um  | 368   |           | 66        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia2   | 10.00 x 20.00 um | 483   |           | 50        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia2   | 10.00 x 40.00 um | 46    |           | 100       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+
+The cuts of each macro grid are listed in the following table, for each rail.
+
++-------------------------------------------------+----------+----------------+----------+----------------+
+| Macros                                          | VDD Via4 | VDD TopVia1    | VSS Via4 | VSS TopVia1    |
++=================================================+==========+================+==========+================+
+| BB0, BB1, BB2, BB3                              | 28,224   | 1,848 to 2,310 | 24,192   | 1,584 to 1,980 |
++-------------------------------------------------+----------+----------------+----------+----------------+
+| DI0, DI1, DI2, DI3, DI4, DI5, DI6, DI7, DI8, TB | 29,376   | 1,980 to 2,376 | 24,480   | 1,650 to 1,980 |
++-------------------------------------------------+----------+----------------+----------+----------------+
+
+5.5 Headroom
+------------
+
+The headroom of each workload is listed in the following table. A static solve is linear
+in the load, so the drop and every current scale with the power while the load's
+distribution is held.
+
++-----------------+-----------+---------------------+-------------------------+
+| Workload        | Power     | 24 mV at 1.25 times | 70% at 1.25 times       |
++=================+===========+=====================+=========================+
+| Memory BIST     | 119.37 mW | VSS, 307.9 mW       | Metal1 on VDD, 153.1 mW |
++-----------------+-----------+---------------------+-------------------------+
+| Sustained MCS-9 | 28.32 mW  | VSS, 102.1 mW       | Metal1 on VDD, 36.2 mW  |
++-----------------+-----------+---------------------+-------------------------+
+
+Memory BIST reaches the 24 mV limit at 1.25 times first on VSS, at 307.9 mW, which is 2.58
+times its power. If the whole load grew in proportion, the VDD Metal1 rail beside the
+clock root would reach 70% of its DC limit first, at 153.1 mW, which is 1.28 times the
+memory BIST power. That rail's current does not grow with the macro power, so for a rise
+in macro power alone the figure is pessimistic. The figures of the sustained workload
+rest on the same scaling, and its Metal1 rail carries the same current as in memory BIST.
+
+5.6 Drop Maps
+-------------
+
+The drop maps of memory BIST at 1.25 times are shown below. Each pixel is about 7.8 um
+square and shows the worst pin drop inside it, on one colour scale for both rails. Grey
+areas hold no pin: the macros, which the solver's table gives as one point each, and the
+40 um halos around them. ``make grid-report`` draws the maps from the solver's voltage
+tables, and the copies in ``runs/`` are those of run 38.
+
+.. figure:: ../runs/drop_vdd.png
+
+   VDD drop of memory BIST at 1.25 times 119.37 mW (sign-off run 38), worst 8.50 mV.
+
+.. figure:: ../runs/drop_vss.png
+
+   VSS drop of memory BIST at 1.25 times 119.37 mW (sign-off run 38), worst 9.30 mV.
 
 6 Runs
 ======
@@ -272,11 +536,13 @@ on the rails.
 ``scripts/grid_check.py`` judges what the sign-off IR check measures but does not judge.
 It reads the solver's tables ``NET.voltage.csv`` and ``NET.current.csv`` (amperes), the
 database that they were solved on and the technology LEF, and scales the currents by
-1.25, since the tables are solved at the workload's power.
+1.25, since the tables are solved at the workload's power. ``--scale 1`` judges the
+tables at the workload's own power.
 
 .. code-block:: sh
 
    python3 scripts/grid_check.py --signoff build/signoff/bdec
+   python3 scripts/grid_check.py --signoff build/signoff/bdec-workload --scale 1
    python3 scripts/grid_check.py --tables DIR --power-mw 138.74 --odb DATABASE
 
 Its items are listed in the following table, for each rail.
@@ -307,3 +573,16 @@ stops it with exit code 2. With one rail-stack via raised to 2 mA, the check rep
 it failed 36 TopMetal2 segments, the tap pins among them. With the power doubled, the
 balance failed on both rails (``taps carry 125.46 mA against 250.90 mA from the power,
 50.0% apart``).
+
+``make grid-report`` runs after ``make signoff`` and writes ``build/handoff/grid``. For
+each workload it holds the check's report at 1.0 and 1.25 times, a table of the figures
+(``figures.csv``) and the drop map of each rail, and beside them the grid as built
+(``grid.csv``) and the tables of section 5 (``tables.rst``). The reports are the check's
+own and are the same as its output in ``make signoff``. The target stops with exit code 2
+on a missing file, a line that it cannot read, or a current table with fewer segments than
+the solver's log counts resistors, since a table cut at a line end still reads cleanly.
+With the sustained workload's VSS current table cut short, it stopped with ``grid report:
+cannot run: .../ir/VSS.current.csv holds 321173 segments, the solver's log 562463``, with
+one voltage changed to ``1.1x99686`` it stopped with ``VDD.voltage.csv: '1.1x99686' is not
+a number``, and without ``VDD.voltage.csv`` it stopped with ``.../ir/VDD.voltage.csv not
+found``.
