@@ -12,6 +12,9 @@ all: place
 
 include flow/flow.mk
 include scripts/dft.mk
+-include scripts/grid.mk
+-include scripts/handoff.mk
+-include scripts/paths.mk
 
 # ------------------------------------------------------------------------------
 # Test cases and benches
