@@ -4,185 +4,548 @@ bdec Integration Notes
 
 bdec is a flat hard block for IHP SG13G2 that decodes the GSM/EDGE uplink
 bursts of 12 carriers. It takes a 32-bit sample stream on a 26 MHz clock and
-sends decoded blocks on a 32-bit valid/ready stream on a 104 MHz clock. These
-notes give what the chip needs to place, supply, clock, reset and test it. The
-ports and their behaviour are specified in *bdec Interface*.
+sends decoded blocks on a 32-bit valid/ready stream on a 104 MHz clock. It holds
+14 SRAM macros and has one supply and one ground, which enter at five taps per
+rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
+reset and test the block. The ports and their behaviour are specified in
+*bdec Interface*.
 
-1 Outline and pins
-==================
+The block signs off in run 38 (``make signoff`` at commit 45472ac, verdict
+SIGNOFF PASS). Every figure below comes from that run unless it names another,
+and the figures will be renewed after the next sign-off run.
 
-The outline is a rectangle with a 1.6:1 aspect ratio at 56% utilization. The
-first outline, sized from the planned cell area, was too small for the cells as
-built, and the outline was derived again (*bdec Specification*, section 10). It
-is frozen at a die of 3,765.60 x 2,362.50 um (8,896,230 um2) with a core of
-3,756.00 x 2,347.38 um (*bdec Physical Design*, section 1), and the chip must
-reserve that outline. The pins are placed as the following table lists.
+1 Outline
+=========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 11 49 40
+The outline is a rectangle with a 1.6:1 aspect ratio. It was frozen at RTL
+freeze and is the one derived in *bdec Physical Design*, section 1. Its figures
+are listed in the following table.
 
-   * - Edge
-     - Pins
-     - Height along the edge
-   * - west
-     - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_data``
-     - band of the burst buffers
-   * - east
-     - ``clk``, ``rst_n``
-     - east connector between the two logic bands
-   * - east
-     - output stream, scan and BIST pins
-     - upper logic band
-   * - north, south
-     - none
-     - supply taps only
+============== ====================================================
+Item           Value
+============== ====================================================
+Die            3,765.60 x 2,362.50 um (8,896,230 um2)
+Core           3,756.00 x 2,347.38 um, lower left corner at (4.80, 7.56) um
+Utilization    55.9% of the core, cells and macros (run 38)
+Layers         Metal1 to TopMetal1 for signals and grid, over the whole outline
+TopMetal2      supply only (section 4)
+============== ====================================================
 
-Signal pins are on Metal3, 5.04 um apart. Signals inside the block use Metal1 to
-TopMetal1, including tracks over the macros. TopMetal2 carries supply only,
-so the chip may route nothing across the block on that layer except the supply
-connection.
+The chip must reserve the whole die. The block routes signals and its grid on
+Metal1 to TopMetal1 up to the die edge, over the macros as well, so the chip
+routes nothing across the outline on those layers.
 
-2 Supply
+2 Pins
+======
+
+Every signal pin lies on the east or west edge on Metal3, at a pitch of
+5.04 um. The sample stream and its clock and reset enter on the west edge at
+the height of the burst buffers. ``clk`` and ``rst_n`` enter on the east edge
+between the two logic bands, where the clock root stands, and the output
+stream and the test pins leave on the east edge at the height of the decoder.
+The north and south edges carry only the supply taps of section 3.
+
+The pins of the final database of run 38 are listed in the following table.
+Each pin is a box that reaches 0.80 um into the die from its edge and is
+0.20 um wide, and the centre is given in die coordinates. A bus is given as one
+row, with the centres of its lowest and highest pins. The table is printed by
+``scripts/pin_table.tcl`` (``openroad -threads 2 -exit scripts/pin_table.tcl``
+on ``build/flow/6_final.odb``, run 38).
+
+=================== === ==== ====== =========== ================================================
+Pin                 Dir Edge Layer  Size        Centre, um
+=================== === ==== ====== =========== ================================================
+``fe_clk``          in  west Metal3 0.80 x 0.20 x 0.40, y 545.58
+``fe_rst_n``        in  west Metal3 0.80 x 0.20 x 0.40, y 550.62
+``fe_valid``        in  west Metal3 0.80 x 0.20 x 0.40, y 555.66
+``fe_data[31:0]``   in  west Metal3 0.80 x 0.20 x 0.40, y 560.70 to 716.94 ([0] to [31])
+``clk``             in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,203.30
+``rst_n``           in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,208.34
+``out_valid``       out east Metal3 0.80 x 0.20 x 3,765.20, y 1,608.60
+``out_ready``       in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,613.64
+``out_last``        out east Metal3 0.80 x 0.20 x 3,765.20, y 1,618.68
+``out_data[31:0]``  out east Metal3 0.80 x 0.20 x 3,765.20, y 1,623.72 to 1,779.96 ([0] to [31])
+``test_mode``       in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,785.00
+``scan_en``         in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,790.04
+``scan_in[7:0]``    in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,795.08 to 1,830.36 ([0] to [7])
+``scan_out[7:0]``   out east Metal3 0.80 x 0.20 x 3,765.20, y 1,835.40 to 1,870.68 ([0] to [7])
+``bist_en``         in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,875.72
+``bist_start``      in  east Metal3 0.80 x 0.20 x 3,765.20, y 1,880.76
+``bist_done``       out east Metal3 0.80 x 0.20 x 3,765.20, y 1,885.80
+``bist_fail[13:0]`` out east Metal3 0.80 x 0.20 x 3,765.20, y 1,890.84 to 1,956.36 ([0] to [13])
+=================== === ==== ====== =========== ================================================
+
+Every input is timed with an ``sg13g2_buf_4`` driver and every output with a
+load of 20 fF. A weaker driver or a larger load takes from the budgets of
+section 6.
+
+3 Supply
 ========
+
+3.1 Taps
+--------
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. The
-macros' array supply is joined to ``VDD`` inside the block. Supply enters only
-at five taps per rail on TopMetal2, where the chip's core ring drops in. Each
-rail has three taps on the north edge and two on the south edge, placed as
-pairs with VDD on the west side, at the positions in the following table.
+macros' array supply is joined to ``VDD`` inside the block. Each rail enters
+at five tap pins on TopMetal2, three on the north edge at 1/6, 1/2 and 5/6 of
+the die width and two on the south edge at 1/3 and 2/3. The taps stand in
+pairs with ``VDD`` on the west side. Each pin is 30 um wide and runs from the
+die edge into the block's own edge strap, where the chip's core ring drops in.
+The taps of the final database of run 38 are listed in the following table,
+which ``scripts/pin_table.tcl`` prints with the pin table.
 
-===== ============= ======================================
-Edge  Taps per rail Position along the edge, from the west
-===== ============= ======================================
-north 3             1/6, 1/2 and 5/6 of the die width
-south 2             1/3 and 2/3 of the die width
-===== ============= ======================================
+======= ===== ===== ========= ======== ==============================================
+Pin     Dir   Edge  Layer     Centre x Box, um
+======= ===== ===== ========= ======== ==============================================
+``VDD`` inout north TopMetal2 588.38   x 573.38 to 603.38, y 2,294.94 to 2,362.50
+``VSS`` inout north TopMetal2 666.83   x 651.83 to 681.83, y 2,248.94 to 2,362.50
+``VDD`` inout south TopMetal2 1,215.98 x 1,200.98 to 1,230.98, y 0.00 to 93.56
+``VSS`` inout south TopMetal2 1,294.43 x 1,279.43 to 1,309.43, y 0.00 to 47.56
+``VDD`` inout north TopMetal2 1,843.58 x 1,828.58 to 1,858.58, y 2,294.94 to 2,362.50
+``VSS`` inout north TopMetal2 1,922.03 x 1,907.03 to 1,937.03, y 2,248.94 to 2,362.50
+``VDD`` inout south TopMetal2 2,471.18 x 2,456.18 to 2,486.18, y 0.00 to 93.56
+``VSS`` inout south TopMetal2 2,549.63 x 2,534.63 to 2,564.63, y 0.00 to 47.56
+``VDD`` inout north TopMetal2 3,098.78 x 3,083.78 to 3,113.78, y 2,294.94 to 2,362.50
+``VSS`` inout north TopMetal2 3,177.23 x 3,162.23 to 3,192.23, y 2,248.94 to 2,362.50
+======= ===== ===== ========= ======== ==============================================
 
-The north edge carries more taps because the deinterleave row along it draws
-more than the burst-buffer row along the south edge. The current of each tap at
-peak load is given in *bdec Power Grid*, section 2.2. The block's grid is
-designed to hold its static drop within 2% of 1.2 V per rail at 1.25 times
-peak power, measured from the taps, and this is signed off on the routed
-block. The chip's drop up to the taps adds to it, so the chip's budget for the
-block must leave that share to the block.
+Every tap must be connected. The grid is signed off with the supply entering
+at these ten pins only, and a tap left open puts its current on its neighbours.
 
-Peak load is the larger of two workloads: memory BIST on all 14 macros at once,
-and a sustained run of back-to-back MCS-9 blocks on four carriers. Memory BIST
-is the larger by far, as *bdec Power Grid*, section 2.1, shows.
+3.2 Tap currents
+----------------
 
-3 Clocks
+Peak load is the larger of two workloads: memory BIST on all 14 macros at
+once, and a sustained run of back-to-back MCS-9 blocks on four carriers. In run
+38 the sign-off power is 119.37 mW for memory BIST and 28.32 mW for the
+sustained workload, at the typical corner. The current of each tap at 1.25
+times that power is listed in the following table, for sizing the drops of the
+chip's ring. Each figure is the current through the part of the pin between the
+die edge and the block's edge strap, from ``python3 scripts/grid_check.py
+--signoff build/signoff/bdec`` (memory BIST) and ``--signoff
+build/signoff/bdec-workload`` (sustained MCS-9) on the sign-off IR tables of run
+38.
+
+===== ======== ==== ========== ================ ====================
+Edge  Position Rail Centre x   Memory BIST, mA  Sustained MCS-9, mA
+===== ======== ==== ========== ================ ====================
+north 1/6      VDD  588.38     19.46            3.37
+north 1/6      VSS  666.83     25.84            4.50
+north 1/2      VDD  1,843.58   22.97            4.38
+north 1/2      VSS  1,922.03   29.74            6.05
+north 5/6      VDD  3,098.78   28.58            6.21
+north 5/6      VSS  3,177.23   26.01            5.94
+south 1/3      VDD  1,215.98   27.68            7.66
+south 1/3      VSS  1,294.43   23.45            6.88
+south 2/3      VDD  2,471.18   25.65            7.87
+south 2/3      VSS  2,549.63   19.31            6.12
+all   five     VDD             124.35           29.50
+all   five     VSS             124.34           29.50
+===== ======== ==== ========== ================ ====================
+
+The taps together carry the power divided by 1.2 V in both workloads (124.34 mA
+and 29.50 mA). Memory BIST is the peak by four times. The largest tap current is
+29.74 mA, and the tap pins and edge straps were sized for 45 mA a tap
+(*bdec Physical Design*, section 4.2).
+
+3.3 Drop
+--------
+
+The specification's limit is a static drop of 2% of 1.2 V (24 mV) per rail at
+1.25 times peak power. The worst drop inside the block, measured from the taps,
+is listed in the following table. Both places lie beside the clock root in
+the east connector.
+
+================ ==== ============= ===================================
+Workload         Rail Drop at 1.25  Place (um)
+================ ==== ============= ===================================
+Memory BIST      VDD  8.50 mV       clock branch buffer (3,442.5, 1,212.9)
+Memory BIST      VSS  9.30 mV       clock branch buffer (3,432.8, 1,216.8)
+Sustained MCS-9  VDD  5.79 mV       clock branch buffer (3,442.5, 1,212.9)
+Sustained MCS-9  VSS  6.66 mV       clock branch buffer (3,432.8, 1,216.8)
+================ ==== ============= ===================================
+
+The drops of the chip and of the block add. When the chip holds the whole path
+from its supply to the block's cells within 24 mV, its ring may therefore drop
+at most 24 - 9.30 = 14.70 mV at the taps with the currents of section 3.2. The
+macros' currents enter the grid at the supply pins of their abstract views,
+so the drop inside a macro is not included, and in that respect the figures
+are estimates.
+
+4 TopMetal2 and keep-out
+========================
+
+TopMetal2 carries supply only, and the block has no signal wire on it. The
+block's TopMetal2 shapes in the final database of run 38 are listed in the
+following table, from south to north.
+
+=================== ==== ======================== ==================================================
+Shapes              Rail y, um                    x, um
+=================== ==== ======================== ==================================================
+south edge strap    VSS  7.56 to 47.56            191.13 to 3,652.93, cut at the two VDD taps
+south edge strap    VDD  53.56 to 93.56           112.68 to 3,731.38
+mesh, 21 straps     VSS  133.56 to 153.56, then   191.13 to 3,652.93
+                         every 100 um to 2,153.56
+mesh, 21 straps     VDD  183.56 to 203.56, then   112.68 to 3,731.38
+                         every 100 um to 2,203.56
+north edge strap    VSS  2,248.94 to 2,288.94     191.13 to 3,652.93
+north edge strap    VDD  2,294.94 to 2,334.94     112.68 to 3,731.38, cut at the three VSS taps
+tap pins            both die edge to edge strap   section 3.1
+=================== ==== ======================== ==================================================
+
+The mesh straps are 20 um wide with 30 um between them. The chip connects to
+the block's grid only through the ten tap pins, from the die edge. Elsewhere it
+may use TopMetal2 over the block for its own supply, never for a signal, at
+least 5.0 um from the block's shapes, which is the kit's space beside a
+TopMetal2 line wider than 5 um (TM2.bR). The regions left free in this way are
+listed in the following table.
+
+================================= ================================= ==========
+Region                            Extent, um                        Free, um
+================================= ================================= ==========
+west strip                        x 0 to 112.68, full height        107.68
+east strip                        x 3,731.38 to 3,765.60            29.22
+north strip, outside the taps     y 2,334.94 to 2,362.50            22.56
+south strip, outside the taps     y 0 to 7.56                       2.56
+above the south edge straps       y 93.56 to 133.56, full width     30.00
+between mesh straps, 41 gaps      30 um each, full width            20.00
+below the north edge straps       y 2,203.56 to 2,248.94            35.38
+================================= ================================= ==========
+
+The free widths are the extents less 5.0 um on each side that borders a block
+shape. The 6 um gaps between the two edge straps of an edge leave nothing. The
+abstract of section 9 closes TopMetal2 in the same way and closes Metal1 to
+TopMetal1 over the whole outline except at the signal pins.
+
+5 Clocks
 ========
+
+5.1 Clock ports
+---------------
 
 The clocks are listed in the following table.
 
-========== ========= ============================ ===============================
-Port       Frequency Source                       Relation
-========== ========= ============================ ===============================
-``clk``    104 MHz   8 times the 13 MHz reference core clock, also the BIST clock
-``fe_clk`` 26 MHz    the digital front end        asynchronous to ``clk``
-both       25 MHz    the chip's scan clock        scan shift only
-========== ========= ============================ ===============================
+========== ========= ============================= ===============================
+Port       Frequency Source                        Relation
+========== ========= ============================= ===============================
+``clk``    104 MHz   8 times the 13 MHz reference  core clock, also the BIST clock
+``fe_clk`` 26 MHz    the digital front end         asynchronous to ``clk``
+both       25 MHz    the chip's scan clock         scan shift only
+========== ========= ============================= ===============================
 
-The block contains no clock generator. Its clock gates, in every unit and
-memory wrapper, create no generated clocks, and their test enable is
-``scan_en``. The clocks cross only through internal two-port buffers and
-two-flop synchronizers, so the chip needs no relation between ``clk`` and
-``fe_clk``. The port budgets count from the mean arrival of the clock at the
-block's registers, and the Liberty view gives that arrival as the latency of
-each clock port.
+The block contains no clock generator. Its clock gates create no generated
+clocks, and their test enable is ``scan_en``. The clocks cross only through
+the two-port burst buffers and two-flop synchronizers, and the chip needs no
+relation between ``clk`` and ``fe_clk``.
 
-4 Resets
+5.2 Insertion delay
+-------------------
+
+The insertion delay of each clock from its port to the register clock pins is
+listed in the following table for mode ``func``. The figures come from OpenSTA
+sessions on the final database of run 38 with sign-off's extraction of that
+run, one corner per session, with the port driven by ``sg13g2_buf_4`` and 5%
+OCV as in the constraints. Each register's figure is the rising-edge arrival
+midway between early and late, which is the figure from which the port budgets
+of section 6 count. The macro clock pins lead their wrapper registers by design
+(*bdec Specification*, section 9.3) and are given apart.
+
+========== ======== ========= ========= ========= ========= ==================
+Clock      Corner   Registers Minimum   Mean      Maximum   Macro clock pins
+========== ======== ========= ========= ========= ========= ==================
+``clk``    slow     7,967     3.086 ns  3.372 ns  4.088 ns  2.460 to 2.719 ns
+``clk``    fast     7,967     1.295 ns  1.427 ns  1.775 ns  1.029 to 1.164 ns
+``fe_clk`` slow     792       2.194 ns  2.295 ns  2.726 ns  1.407 to 1.567 ns
+``fe_clk`` fast     792       0.923 ns  0.965 ns  1.182 ns  0.593 to 0.668 ns
+========== ======== ========= ========= ========= ========= ==================
+
+The mean of ``clk`` at slow equals sign-off's ``clock_latency_ns`` of run 38
+(3.372 ns), and its spread from minimum to maximum equals sign-off's clock skew
+(1.002 ns). In mode ``bist`` the 249 flip-flops of the BIST controller and
+collars join ``clk`` at 3.227 to 3.713 ns at slow and 1.362 to 1.600 ns at
+fast, and the mean stays at 3.372 and 1.427 ns. The earliest arrival, early
+and with derate, is 2.932 ns for ``clk`` and 2.084 ns for ``fe_clk`` at slow,
+and the latest, late and with derate, is 4.293 ns and 2.862 ns.
+
+To balance the block against the chip's other sinks of the same clock, the chip
+should take the mean as the block's insertion delay at each corner.
+
+6 Port budgets
+==============
+
+Port budgets count from the mean arrival of the clock at the block's registers
+(section 5.2), not from the clock port. An input delay of 4.3 ns on ``clk``
+therefore means that the data reaches the pin at most 4.3 ns after the mean
+register clock edge, which is 3.372 ns after the port edge at slow. The modes
+differ in their periods and in the inputs that they hold, as the following
+table lists.
+
+====== ========================= =====================================================
+Mode   Periods                   Inputs held
+====== ========================= =====================================================
+func   9.615 ns and 38.46 ns     ``test_mode``, ``scan_en`` and ``bist_en`` at 0
+bist   9.615 ns and 38.46 ns     ``bist_en`` at 1, ``test_mode`` and ``scan_en`` at 0
+shift  40 ns on both clocks      ``test_mode`` at 1, ``scan_en`` free
+====== ========================= =====================================================
+
+The budgets of each mode are listed in the following table. A held input is not
+timed. Every minimum input and output delay is 0 ns, and the setup uncertainty
+of 0.3 ns and the hold uncertainty of 50 ps apply inside the block.
+
+=============================================== ========== ========== ========== ==========
+Ports                                           Clock      func       bist       shift
+=============================================== ========== ========== ========== ==========
+``fe_valid``, ``fe_data``                       ``fe_clk`` in 15 ns   in 15 ns   in 15 ns
+``out_ready``                                   ``clk``    in 4.3 ns  in 4.3 ns  in 4.3 ns
+``out_valid``, ``out_last``, ``out_data``       ``clk``    out 4.8 ns out 4.8 ns out 4.8 ns
+``bist_start``, ``scan_in[6:0]``                ``clk``    in 4.8 ns  in 4.8 ns  in 4.8 ns
+``bist_en``                                     ``clk``    held 0     held 1     in 4.8 ns
+``bist_done``, ``bist_fail``, ``scan_out[6:0]`` ``clk``    out 4.8 ns out 4.8 ns out 4.8 ns
+``scan_in[7]``                                  ``fe_clk`` in 4.8 ns  in 4.8 ns  in 4.8 ns
+``scan_out[7]``                                 ``fe_clk`` out 4.8 ns out 4.8 ns out 4.8 ns
+``test_mode``                                   both       held 0     held 0     held 1
+``scan_en``                                     both       held 0     held 0     in 4.8 ns
+=============================================== ========== ========== ========== ==========
+
+``rst_n`` and ``fe_rst_n`` carry a maximum delay of 9.6 ns from the port and no
+removal check, because each is released through a synchronizer inside the
+block. In run 38 the worst setup
+slack is +0.137 ns in ``func`` and ``bist`` at slow, and every mode meets hold
+at slow and fast (section 10).
+
+7 Resets
 ========
 
-``rst_n`` and ``fe_rst_n`` are active low and may be asserted at any time,
-asynchronously, and released in either order. Each is released through a
-synchronizer inside the block, so the chip needs no release timing. A normal
-start-up proceeds as follows.
+``rst_n`` resets the core and ``fe_rst_n`` the front end. Both are active low
+and may be asserted at any time, asynchronously, and released in either order.
+Each is released through a two-flop synchronizer on its own clock and needs no
+release timing from the chip. Counting the first rising clock edge after the port
+rises as edge 1, the logic behind the port is in reset up to and including
+edge 2, and edge 3 is the first at which a port accepts a transfer. No port accepts a transfer
+while the logic behind it is in reset. A normal start-up proceeds as follows.
 
 1. Hold both resets asserted while both clocks run, with ``test_mode``,
    ``scan_en``, ``bist_en`` and ``bist_start`` at 0.
 2. Release both resets.
-3. Send the configuration words of every channel in use.
+3. Send the configuration words of every channel in use. They are taken from
+   edge 3 on.
 4. Send the start word, a timeslot-end word that comes at least 100 ``fe_clk``
    cycles after the later release (*bdec Interface*, section 6.1), then the
    stream.
 
-A reset of one domain alone is allowed in operation. A core-only reset loses the
-blocks queued for output and keeps the configuration. A front-end reset clears
-the configuration, which must then be sent again, and closes every partly
-received block as incomplete.
+A reset of one domain alone is allowed in operation. What it does is listed in
+the following table, and the outcome at the ports is specified in
+*bdec Interface*, section 6.
 
-5 Memory BIST
-=============
+====================== ==============================================================
+Reset                  Effect
+====================== ==============================================================
+``rst_n`` alone        The blocks queued for output or in decoding are lost. A record
+                       being sent stops without ``out_last``, and ``out_valid`` is low
+                       from the assertion on. The configuration table is kept, and
+                       configuration words are taken throughout. The timeslot in
+                       progress on the stream is lost, and after release the core
+                       reports itself up no earlier than 31 ``clk`` cycles later.
+``fe_rst_n`` alone     The configuration table is cleared, and every channel must be
+                       configured again. The stream is ignored in reset. The core drops
+                       the burst in flight and closes every partly received block as
+                       incomplete, in channel order after the blocks that had already
+                       closed. Those are decoded and sent as usual.
+both                   The outcome of both. The start-up above then applies.
+====================== ==============================================================
 
-BIST runs at 104 MHz on ``clk`` and is controlled from the chip's test
-controller through ``bist_en``, ``bist_start``, ``bist_done`` and ``bist_fail``.
-The sequence of *bdec Interface*, section 4, must be followed exactly,
-because the macros forbid any access in the cycle before and after their BIST
-enable changes. In particular ``bist_en`` changes only while both resets are
-asserted, and ``fe_rst_n`` stays asserted through the test. The length of a
-test is given in *Memories and BIST*, section 2.3. All 14 macros run at once,
-which is one of the two peak loads of section 2.
+After either reset the front end discards headers and samples until the next
+start word, which the chip sends as in step 4. A block is decoded only when all
+four of its bursts arrived after the last reset. With ``test_mode`` at 1 the
+synchronizers are bypassed and each reset port drives its domain's reset
+directly, so both resets must stay released during scan shift.
 
-6 Scan
+8 Test
 ======
 
-The block has eight scan chains, seven on ``clk`` (chains 0 to 6) and one on
-``fe_clk`` (chain 7), with inputs ``scan_in`` and outputs ``scan_out``. Shift
-runs at 25 MHz on both clocks with ``test_mode`` at 1 and ``scan_en`` at 1.
-With ``test_mode`` at 1 the reset ports act directly, and every macro is held
-disabled. The chain order and lengths are part of the hand-off netlist and the
-scan report.
+8.1 Scan
+--------
 
-7 Hand-off views
+Every flip-flop is a scan flip-flop except the first stage of each synchronizer.
+The block has eight chains, which the following table lists as stitched in run
+38. No chain mixes clocks, and none needs a lockup latch.
+
+===== ========== ====== ================ =================
+Chain Clock      Length Input            Output
+===== ========== ====== ================ =================
+0     ``clk``    1,173  ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``    1,173  ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``    1,173  ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``    1,173  ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``    1,173  ``scan_in[4]``   ``scan_out[4]``
+5     ``clk``    1,173  ``scan_in[5]``   ``scan_out[5]``
+6     ``clk``    1,174  ``scan_in[6]``   ``scan_out[6]``
+7     ``fe_clk`` 788    ``scan_in[7]``   ``scan_out[7]``
+===== ========== ====== ================ =================
+
+Shift runs at 25 MHz (40 ns) on both clocks with ``test_mode`` and ``scan_en``
+at 1 and both resets released. With ``test_mode`` at 1 every macro is held
+disabled, and shift cannot disturb the memories. Capture takes ``scan_en`` to 0
+with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 38
+the shift simulation on the final netlist moved a marker through every chain in
+exactly its length and passed. It shifted the chains of one clock at a time with
+the other clock stopped, so shifting both clocks together has not been
+simulated. Mode ``shift`` meets setup by +4.88 ns at
+slow and hold by +0.042 ns at fast. The chain order is part of the hand-off
+netlist.
+
+8.2 Memory BIST
+---------------
+
+Memory BIST runs a March C- test on all 14 macros at once at 104 MHz on
+``clk``, controlled through ``bist_en``, ``bist_start``, ``bist_done`` and
+``bist_fail``. The macros forbid any access in the cycle before and after their
+BIST enable changes, so the following sequence must be kept exactly.
+
+1. Assert ``rst_n`` and ``fe_rst_n``, then raise ``bist_en``.
+2. Release ``rst_n`` and keep ``fe_rst_n`` asserted for the whole test.
+3. Raise ``bist_start``. It is read from the third rising edge of ``clk`` after
+   ``rst_n`` rises.
+4. Wait for ``bist_done``, then read ``bist_fail``. Both hold until ``rst_n`` is
+   asserted.
+5. Assert ``rst_n``, lower ``bist_en``, and release both resets.
+
+A test takes 10,249 ``clk`` cycles (98.5 us) from ``bist_start`` to
+``bist_done``, and it draws the peak power of section 3.2. Each bit of
+``bist_fail`` is the sticky fail flag of one macro's collar, as the following
+table lists. A bit at 1 means that at least one read of that macro returned a
+value other than expected.
+
+====== ========== ==================================== ==========================
+Bits   Macros     Instances                            Memory
+====== ========== ==================================== ==========================
+[3:0]  BB0 to BB3 ``u_bb0`` to ``u_bb3``               burst buffers, 1024 x 32
+[12:4] DI0 to DI8 ``u_di0`` to ``u_di8``               deinterleave banks, 1024 x 64
+[13]   TB         ``u_tb``                             traceback store, 1024 x 64
+====== ========== ==================================== ==========================
+
+A run with ``test_mode`` at 1 sets every bit, because test mode holds every
+memory enable low. The test and its coverage are described in
+*Memories and BIST*, section 2.
+
+9 Hand-off views
 ================
 
-The views of the following table are handed over. They are written from the
-final routed database.
-
-======= ==========================================================================================
-View    Content
-======= ==========================================================================================
-GDS     the layout, for merging into the chip
-LEF     the abstract with pins, blockages and the supply taps
-Liberty timing views at the slow (1.08 V, 125 C) and fast corners, written one corner to a session
-netlist the final Verilog netlist with scan
-SPEF    the extracted parasitics at the slow and fast corners
-SDC     constraints for each mode (``func``, ``shift``, ``bist``)
-======= ==========================================================================================
-
-The SDC files state the clocks, the port budgets of *bdec Specification*,
-section 9.4, and the case analysis of each mode. Every timing exception in them
-carries its reason. The SRAM timing comes from the kit's Liberty views of the
-macros at both corners.
-
-8 Status
-========
-
-The block is at the trial netlist stage, and sign-off is open. The following
-table gives the stage reached by each part of the work.
+The views are written from the final routed database and from the sign-off
+run that judged it. None of them is committed. After ``make signoff``, the
+command ``make handoff`` builds them into ``build/handoff/`` and reads each
+one back in OpenROAD. It never reruns a flow stage, and it stops when an
+input is missing, when a session ends in an error, or when a log holds any
+warning. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 30 56
 
-   * - Part
-     - Stage
-   * - RTL and bench
-     - Every unit is joined at the top. The nine runs of the top-level bench
-       pass at three and at four lanes. Their coverage and mutant figures are
-       given in *bdec Test Plan*, section 9.
-   * - Synthesis and placement
-     - The flow runs from synthesis through the power grid and scan to
-       placement. At four lanes the placed design overfills the first
-       outline, and the outline is being derived again.
-   * - Clock tree, routing and sign-off
-     - Not yet run, so no routed database exists and none of the views of
-       section 7 has been written.
-   * - Power grid
-     - Built by the flow. Static drop and current density on the two peak
-       workloads are estimated on the placed database (*bdec Power Grid*). The
-       sign-off IR check waits for a routed database.
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``gds/bdec.gds``
+     - the filled layout that sign-off judged
+   * - LEF
+     - ``lef/bdec.lef``
+     - the abstract with its outline, signal pins on Metal3, the ten supply
+       taps on TopMetal2 (``VDD`` with USE POWER, ``VSS`` with USE GROUND)
+       and obstructions
+   * - Liberty
+     - ``lib/bdec_CORNER.lib``
+     - timing models in functional mode at the slow (1.08 V, 125 C), typical
+       (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, one corner to a session
+   * - netlist
+     - ``netlist/bdec.v``, ``netlist/bdec_pg.v``
+     - the final netlist with scan, without and with supply pins, and without
+       fill cells
+   * - SPEF
+     - ``spef/bdec_CORNER.spef``
+     - sign-off's extraction at the slow, typical and fast corners
+   * - SDC
+     - ``sdc/bdec_MODE.sdc``
+     - the constraints of ``func``, ``shift`` and ``bist``, which source no
+       other file
+   * - reports
+     - ``reports/``, ``grid/``
+     - static drop and current density of memory BIST and of the sustained
+       MCS-9 workload, with the grid check of each
+   * - list
+     - ``MANIFEST.txt``
+     - every file with its size, checksum, source, the commit and the
+       sign-off verdict
 
-The README lists which targets are met.
+The obstructions close Metal1 to TopMetal1 over the whole outline, except
+one track pitch around each signal pin, so the chip can route to the pins
+from the edge and never across the block. TopMetal2 is closed over the
+block's supply grid and 5 um beyond it, which is the kit's space beside a
+wide line (TM2.bR), except on the taps themselves. The rest of TopMetal2 is
+left to the chip. In run 38 these are 43 bands of 20 to 35 um that cross the
+whole width between y = 98.56 um and y = 2,243.94 um, one between each pair
+of mesh straps. Any chip wiring there must keep to the chip's rule that
+TopMetal2 carries supply only.
+
+The SDC files are written back by the timer from the committed constraints on
+the final database with the slow and fast parasitics loaded. The port budgets
+therefore name, by its clock pin, the register whose clock arrival is nearest
+the mean at both corners, and no file of the tools is needed to read them.
+The reasons of the exceptions are given in the committed constraints. The
+Liberty models are written from the functional SDC without its port drivers,
+since a driving cell would be counted into every arc. Their arcs hold the
+block's clock tree, and they carry no OCV derate, port delay or load, which
+come from the chip's own constraints.
+
+The SPEF files name their nets with ``|`` as the divider, because a few
+clock nets of the tree carry a ``/`` in their names. A reader that takes the
+divider from the file finds every net. The read-back, whose log is
+``readback.log``, does the following:
+
+1. It compares the abstract's outline, pins, supply taps and obstructed
+   layers with the final database.
+2. It times each Liberty model under a one-instance top built from the
+   abstract's pins.
+3. It links the netlist, reads the SPEF of all three corners with no net or
+   instance missing and no driver unannotated, and times the functional mode.
+4. It reads each mode's SDC on the netlist and writes it again, and the
+   commands must come out exactly as they went in, so that no exception,
+   case or budget is lost.
+
+10 Known weaknesses
+===================
+
+The weaknesses that the chip should know of are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Item
+     - Figure
+     - Source
+   * - Hold margin
+     - +0.030 ns at fast in mode ``bist``, at ``u_di0`` ``A_BIST_ADDR[9]``,
+       the smallest of the block. In ``func`` the smallest is +0.045 ns at
+       fast.
+     - sign-off run 38
+   * - Setup margin
+     - +0.137 ns at slow in ``func`` and ``bist``
+     - sign-off run 38
+   * - Rail current density
+     - a Metal1 rail beside the clock root carries 78.0% of the 70% limit
+       at 1.25 times memory BIST power
+     - grid check, run 38
+   * - Bit error rate of the 8PSK equalizer
+     - not measured. The bench compares every output word with the bit-exact
+       model (*bdec Specification*, section 12), so it shows that the block
+       equals the model, not how many bits the model equalizes wrongly on the
+       test channels.
+     - no run
+   * - Figures of the standard
+     - three puncturing and header rules could not be confirmed against the
+       text of 3GPP TS 45.003, section 5.1: the MCS-3 P3 steps that send a bit
+       of the punctured offsets (60, 96, 174 and 270), the 12 positions of each
+       MCS-7 puncturing scheme left unsent beyond the period, and bit 136 of
+       the type 2 header as a repetition of the last coded bit
+     - *Channel decoding*, section 8
