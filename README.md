@@ -108,7 +108,7 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | installs what CI needs and runs `make ci` |
-| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants, the unit benches, synthesis to placement, the floorplan and scan check, and the early sign-off of the placed database |
+| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants (6 threads), the unit benches, and beside them synthesis to placement (8 threads), the floorplan and scan check, and the early sign-off of the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model in `model/` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan and placement under `build/flow/` |
@@ -117,6 +117,9 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | `make picture` | the layout picture in `runs/` |
 | `make routed-picture` | the routed layout picture in `runs/` |
 | `make signoff` | the whole sign-off run and the project's own checks on the final layout; `RECORD=1` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`: the hand-off views in `build/handoff/` (GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF, a standalone SDC of each mode, the grid reports), each read back in OpenROAD |
+| `make grid-report` | after `make signoff`: drop, tap currents, current density per layer and drop maps of both peak workloads in `build/handoff/grid/` |
+| `make path-report` | after `make signoff`: worst paths, hold at every macro input, clock insertion, and the flow's own slack beside sign-off's, in `build/reports/paths/` |
 
 `build/` is never committed. Each stage saves its database there, and `make` rebuilds
 every result from the committed files.
