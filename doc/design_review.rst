@@ -225,3 +225,15 @@ not yet been through a review of the kind described above.
        section 2.3).
      - run ``single`` of the decoder's unit bench, and ``block_cycles`` of run
        ``workload``
+   * - array reads kept inside their range after RTL freeze
+     - Run 34 showed that state which RTL and netlist resolve differently
+       gives the two different behaviour. Reads past the end of an array are
+       of that class: unknown in the RTL, the multiplexer's value in the
+       netlist. Of the reads listed in *bdec Test Plan*, section 10, five could
+       leave their range (front end carrier tables, detector training
+       position, derotator weight, USF code rows, drop flags of the block
+       tracker), and the RTL now keeps them inside. Twelve assertions in the
+       RTL check the index of every read whose range the RTL holds, three of
+       the changed ones among them. The RTL freeze moves to this change.
+     - every RTL run of the top-level and unit benches, with the assertions;
+       the whole flow and sign-off again from an empty build folder

@@ -616,7 +616,20 @@ the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
-The RTL is frozen at the commit that resets the equalizer's path state
+The RTL is frozen at the commit that keeps every array read inside its
+range. Run 34 showed that state which RTL and netlist resolve differently gives
+the two different behaviour, and a read past the end of an array is of that
+class (an unknown value in the RTL, the multiplexer's value in the netlist).
+Every such read was listed with Yosys (*bdec Test Plan*, section 10). Five
+could leave their range in some cycle, even one whose result is unused: the
+front end's carrier tables for carrier fields 12 to 15, the detector's training
+sign between passes, the derotator's weight, which wrapped to 7 while idle, the
+USF code rows for bit indexes past 11, and the block tracker's drop flags for an
+unreset query channel. The RTL now keeps those reads inside the array. Twelve
+assertions in the RTL, which every bench run judges, check the index of every
+read whose range the RTL holds, three of the changed ones among them.
+
+The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
 registers on every datapath edge, also in the build and accept cycles before a
 burst's first start, and then read the survivors as they came out of reset.
@@ -635,11 +648,7 @@ The change before it reads the equalizer's sample queue and tap selection inside
 their range: the queue's read pointer counts 0 to 2 in two bits and the table's
 load index 0 to 4 in three, and their unused codes read past the end of the
 queue and of the tap list, an unknown value in the RTL. The unused codes now
-read the last entry. Other units still read past the end of an array for index
-values that should never occur (the front end's carrier tables, the burst
-reader's buffer select, the block decoder's address tables and others, listed by
-reading the RTL through Yosys and not each examined): the proof accepts them,
-and no random run has reported them. The change before that stores only the
+read the last entry. The change before that stores only the
 equalizer's known phase bit that can be 1 (two low bits and eight survivor bits
 behind them only ever loaded 0), the one before it held the known-step read
 inside its three bits, since in the drain of a first half the index passed the

@@ -737,3 +737,169 @@ check passed. The four additions of section 9 each failed their run on the
 mutant named there, the test-mode pass with ``bist_fail`` at ``3eff`` and
 the fourth period of ``psk_schemes`` with wrong payloads and failed data checks
 in its MCS-5 and first MCS-6 record.
+
+10 Array index ranges
+=====================
+
+A read whose index passes the declared range of its array or vector gives an
+unknown value in RTL simulation, while the netlist gives whatever its
+multiplexer gives there. Every such read of the RTL was found with Yosys
+(``read_slang`` and ``proc``, then each multiplexer that Yosys pads with
+unknown values and each computed part select) and read in the RTL. Verilator's
+lint (``-Wall``) reports none of them. The reads are listed in the following
+table. Where the RTL holds the index in range, an assertion checks it. Where
+the index can leave the range in any cycle, even one whose result is not used,
+the RTL was changed so that the read stays inside the array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 14 9 35 14
+
+   * - Array
+     - Unit
+     - Index
+     - Range
+     - Why in range, or the change
+     - Assertion
+   * - ``carrier_active``, ``carrier_count`` (12)
+     - front end
+     - ``word_carrier`` (4 bits)
+     - 0 to 11
+     - The field of any word, and of idle cycles, can be 12 to 15. The RTL
+       now reads an entry only for carriers 0 to 11, and gives 0 otherwise.
+     - none
+   * - ``header_pending`` (12 bits)
+     - front end
+     - ``word_carrier``
+     - 0 to 11
+     - Read only with a header or configuration word, which the front end
+       takes only for carriers 0 to 11.
+     - ``fe_forced_carrier``
+   * - ``header_present``, ``carrier_place``, ``carrier_tag`` (12),
+       ``table_tsc`` (8 by 12)
+     - front end
+     - ``header_carrier`` (4 bits)
+     - 0 to 11
+     - The lowest pending carrier or the forced carrier, both below 12.
+     - ``fe_header_carrier``
+   * - ``training`` (26 bits)
+     - detector
+     - 25 less the training position (5 bits)
+     - 0 to 25
+     - The position is not reset and leaves the sequence between passes. The
+       RTL now gives the sign 0 for a position past 25. The assertion holds
+       the position below 26 in every step.
+     - ``detector_training_position``
+   * - cosine and sine digit tables (7 bits)
+     - derotator, both copies
+     - ``weight`` (3 bits)
+     - 0 to 6
+     - The weight wrapped to 7 after every 8PSK sample and was read while
+       idle. It now stays at 0 between samples.
+     - ``derotator_weight``
+   * - ``opening`` (3 bits)
+     - equalizer
+     - ``known_index`` (2 bits)
+     - 0 to 2
+     - Read only in steps 58 to 60 of the first half.
+     - ``equalizer_opening_step``
+   * - ``SYMBOL`` (104)
+     - MCS-5 address
+     - ``group`` (7 bits)
+     - 0 to 103
+     - Reset to 0, and back to 0 after 103.
+     - ``mcs5_group_symbol``
+   * - punctured offsets (12 groups of 3 bits)
+     - puncturing
+     - ``group`` (4 bits)
+     - 0 to 11
+     - Set to 0 at every pass start and back to 0 after the pattern's last
+       group, which is at most 11. It steps only during a walk, which starts
+       after the pattern is loaded.
+     - ``puncture_period_group``
+   * - ``bank_value`` (9)
+     - deinterleave read
+     - ``answer_bank`` of each of the three slots (4 bits)
+     - 0 to 8
+     - Read only for a slot that read a bank.
+     - ``read_answer_bank0`` to ``read_answer_bank2``
+   * - ``usf_value`` (3 bits)
+     - block check
+     - ``emit_left`` (2 bits)
+     - 0 to 2
+     - Read only in the emit phase, which counts 2 down to 0.
+     - ``check_usf_bit``
+   * - USF code rows (3 of 12 bits)
+     - block check
+     - ``decoded_index[3:0]``
+     - 0 to 11
+     - The index passes 11 while no precoded bit is received. The rows are
+       now padded with zeros to 16 bits. The assertion holds every precoded
+       bit below 12.
+     - ``check_row_bit``
+   * - ``blocked`` (96 flags)
+     - block tracker
+     - ``drop_query_channel`` (7 bits)
+     - 0 to 95
+     - The query channel is not reset and can hold 96 to 127 until the first
+       header. The RTL now reads a flag only below 96, and gives 0 otherwise.
+     - none
+
+Every other variable index of the RTL covers its array exactly. Examples are
+the burst reader's buffer select (2 bits, four buffers), the configuration
+table's timeslot (3 bits, eight), the USF distance search (3 bits, eight
+counters), the nibble of a deinterleave word (4 bits, 16 nibbles of 64 bits)
+and the Viterbi path metrics (6 bits, 64 states).
+
+In the top-level runs of section 4 on the RTL before the change, the carrier
+field reached 15 in idle cycles, the training position left the sequence, the
+USF row index reached 15 and the derotator's weight sat at 7 while idle, in
+all nine runs. The query channel stays in range there, because the bench
+starts from zeros, and its change rests on the register having no reset.
+
+The assertions are immediate assertions in the RTL of each unit, in a
+section headed "Index range checks", in the same way as the BIST_EN rule of
+the deinterleave memory wrapper. They judge every clock edge with the unit's
+reset released, so every RTL run of the top-level bench (section 4) and of the
+unit benches (section 7) carries them, and a failure stops the run. Synthesis
+removes them. A synthesis of the same RTL without them gave nearly the same
+netlist: three units differ by -392 to +279 um2 of cell area, and the whole by
+-149 um2.
+
+Each assertion was seen to fail once. A copy of one RTL file with the index
+forced out of range, listed in the following table, made the assertion fail
+in a build of the top-level bench with that copy in place of the committed
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Change in the copy
+   * - ``fe_header_carrier``
+     - the carrier chosen with nothing pending set to 12
+   * - ``fe_forced_carrier``
+     - every carrier field raised by 4 and taken, the forced header carrier
+       lowered by 4 again
+   * - ``detector_training_position``
+     - the training position raised by 7
+   * - ``derotator_weight``
+     - the weight wrapping to 7 again, as before the change
+   * - ``equalizer_opening_step``
+     - the opening index raised by 1
+   * - ``mcs5_group_symbol``
+     - the group returning to 0 after 104 instead of 103
+   * - ``puncture_period_group``
+     - the group set to 12 at a pass start
+   * - ``read_answer_bank0`` to ``read_answer_bank2``
+     - the answer bank of the one slot raised by 7
+   * - ``check_usf_bit``
+     - the emit count starting at 3
+   * - ``check_row_bit``
+     - 13 precoded bits for the 12-bit USF code
+
+Writes with an index that can pass the range (the configuration and carrier
+tables, the pending flags and the drop flags) were not examined in the same
+way. The scan with Yosys was made at three lanes only, so reads that other lane
+counts would add were not listed.

@@ -311,7 +311,8 @@ module blind_detector (
   end
 
   assign index     = value_index - 5'(delay);
-  assign sign      = training[5'd25 - index];
+  // Between passes the index leaves the sequence, and the sign is then 0.
+  assign sign      = index <= 5'd25 && training[5'd25 - index];
   assign in_window = index >= 5'd5 && index <= 5'd20;
 
   // ---------------------------------------------------------------------------
@@ -475,6 +476,17 @@ module blind_detector (
         detect_tap_i[tap] = best_tap_i[tap];
         detect_tap_q[tap] = best_tap_q[tap];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n && stepping) begin
+      detector_training_position: assert (index < 26);
     end
   end
 

@@ -189,7 +189,7 @@ module block_check (
   // Hamming distance of the precoded bits to each of the eight codewords.
   // The search keeps the lowest USF value among equal distances.
   logic [3:0]  distance [8];
-  logic [11:0] row [3];
+  logic [15:0] row [3];
   logic [2:0]  candidate;
   logic [3:0]  best_distance;
   logic        precoded_bit;
@@ -207,8 +207,10 @@ module block_check (
     .gated_clk (distance_clk)
   );
 
+  // Rows are padded with zeros to the 16 values of the 4-bit bit index,
+  // which passes 11 while the decoder is idle.
   for (genvar row_index = 0; row_index < 3; row_index++) begin : gen_row
-    assign row[row_index] = usf_q == 2'd2 ? TWELVE_ROW[row_index] : SIX_ROW[row_index];
+    assign row[row_index] = 16'(usf_q == 2'd2 ? TWELVE_ROW[row_index] : SIX_ROW[row_index]);
   end
 
   for (genvar value = 0; value < 8; value++) begin : gen_distance
@@ -311,6 +313,20 @@ module block_check (
         block_pass           <= pass_now;
         check_flags[slot_q]  <= pass_now;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n && phase == EMIT) begin
+      check_usf_bit: assert (emit_left < 3);
+    end
+    if (rst_n && precoded_bit) begin
+      check_row_bit: assert (decoded_index[3:0] < 12);
     end
   end
 

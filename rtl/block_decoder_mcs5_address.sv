@@ -106,4 +106,15 @@ module block_decoder_mcs5_address (
     position     <= (offset < 9'd156) ? offset : offset + 9'd36;
   end
 
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      mcs5_group_symbol: assert (group < 104);
+    end
+  end
+
 endmodule

@@ -234,4 +234,15 @@ module block_decoder_puncture (
 
   assign punctured = period_bits ^ (applies ? 3'(1 << lane) : 3'd0);
 
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      puncture_period_group: assert (group < 12);
+    end
+  end
+
 endmodule

@@ -325,4 +325,23 @@ module block_decoder_read (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (answer_read[0]) begin
+        read_answer_bank0: assert (answer_bank[0] < 9);
+      end
+      if (answer_read[1]) begin
+        read_answer_bank1: assert (answer_bank[1] < 9);
+      end
+      if (answer_read[2]) begin
+        read_answer_bank2: assert (answer_bank[2] < 9);
+      end
+    end
+  end
+
 endmodule

@@ -320,11 +320,12 @@ module block_tracker (
     end
   end
 
+  // The query channel is not reset and may pass 95 before the first header.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_query_busy <= 1'b0;
     end else begin
-      drop_query_busy <= blocked[drop_query_channel];
+      drop_query_busy <= drop_query_channel < 7'd96 && blocked[drop_query_channel];
     end
   end
 

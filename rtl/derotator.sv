@@ -98,6 +98,7 @@ module derotator (
 
   // A GMSK sample takes one step at weight 2^0. An 8PSK sample takes seven,
   // from weight 2^6 down to 2^0, and holds the input register meanwhile.
+  // The weight stays at 0 between samples, so the table reads stay in range.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stepping <= 1'b0;
@@ -107,7 +108,9 @@ module derotator (
       weight   <= 3'd5;
     end else if (stepping) begin
       stepping <= weight != 3'd0;
-      weight   <= weight - 3'd1;
+      if (weight != 3'd0) begin
+        weight <= weight - 3'd1;
+      end
     end
   end
 
@@ -278,6 +281,17 @@ module derotator (
         out_i <= accumulator_i[12:0];
         out_q <= accumulator_q[12:0];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      derotator_weight: assert (weight < 7);
     end
   end
 

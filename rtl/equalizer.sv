@@ -636,4 +636,15 @@ module equalizer #(
     .soft_last       (soft_last)
   );
 
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n && !half && step_forced && step_count < 6'(HALF_STEPS)) begin
+      equalizer_opening_step: assert (known_index < 3);
+    end
+  end
+
 endmodule

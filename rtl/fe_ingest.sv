@@ -121,8 +121,9 @@ module fe_ingest (
   logic       carrier_load;
   logic       carrier_clk;
 
-  assign sample_active  = carrier_active[word_carrier];
-  assign sample_count   = carrier_count[word_carrier];
+  // Carrier fields 12 to 15 read no entry, so RTL and netlist agree in every cycle.
+  assign sample_active  = carrier_ok && carrier_active[word_carrier];
+  assign sample_count   = carrier_ok ? carrier_count[word_carrier] : 8'd0;
   assign sample_counted = take_sample && sample_active && sample_count != COUNT_OVER;
   assign carrier_load   = take_end || take_header || sample_counted;
 
@@ -354,6 +355,20 @@ module fe_ingest (
                                             table_tsc[header_timeslot][header_carrier],
                                             header_carrier,
                                             16'd0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      fe_header_carrier: assert (header_carrier < 12);
+      if (take_header || take_config) begin
+        fe_forced_carrier: assert (word_carrier < 12);
+      end
     end
   end
 
