@@ -28,9 +28,11 @@ step() {
 }
 
 # Whole sign-off run; SIGNOFF OPEN still counts as a miss here. RECORD=1
-# renews runs/signoff.csv, which is then committed.
+# renews runs/signoff.csv, which is then committed. RELEASE=1 applies the
+# release bars, under which any open item fails.
 record=${RECORD:+--record}
-step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out $record | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
+release=${RELEASE:+--release}
+step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
 step "flow timing finds every parasitic net" bash -c '
