@@ -44,13 +44,20 @@ report_tns -digits 3
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Cells that repair moves or adds are routed again incrementally.
-global_route -start_incremental
+# Cells that repair moves or adds are routed again incrementally. The
+# incremental router can stop on an overflow that its own reroutes leave
+# (GRT-0232 at the first setup move in run 39, where the whole route had
+# ended with none), so it may pass congestion here. The whole design is then
+# routed again with congestion iterations, which must end with no overflow.
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -match_cell_footprint
 repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/6_2_grt_congestion_repair.rpt
+
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $flow_build/6_2_grt_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
