@@ -44,20 +44,19 @@ report_tns -digits 3
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Cells that repair moves or adds are routed again incrementally. The
-# incremental router can stop on an overflow that its own reroutes leave
-# (GRT-0232 at the first setup move in run 39, where the whole route had
-# ended with none), so it may pass congestion here. The whole design is then
-# routed again with congestion iterations, which must end with no overflow.
-global_route -start_incremental -allow_congestion
+# Repair runs on the parasitics of the whole route, without the incremental
+# router. In run 39 its reroutes of repaired nets broke at the first setup
+# move (GRT-0232), and with congestion allowed an edge's usage wrapped round
+# (GRT-0229, usage 65535 against 3100), while the whole route had ended with
+# no overflow. The whole design is routed again after repair, with
+# congestion iterations, and must end with no overflow.
 repair_design -slew_margin 10 -match_cell_footprint
 repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/6_2_grt_congestion_repair.rpt
 
 global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $flow_build/6_2_grt_congestion_final.rpt
+  -congestion_report_file $flow_build/6_2_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
