@@ -286,6 +286,13 @@ Metal5 pads under a TopMetal1 strap block about 2 um of the strap's 10 um width.
 These are hand figures on the planned loads. The static drop and current density are
 measured at sign-off on both peak workloads, and those results replace the table above.
 
+The global router keeps 35% of Metal2, 50% of Metal3 and 85% of the layers above for
+signals, so that detailed routing finds pin access. Repair after global routing runs on
+the parasitics of the whole route, and the whole design is then routed again and must
+end with no overflow. The incremental router is not used there: in runs 39 to 41 its
+reroute of the first repaired net stopped the stage (GRT-0232, and GRT-0229 with an edge
+usage of 65,535 against 3,100), while the whole route had ended with no overflow.
+
 5 Clock Tree
 ============
 
@@ -419,4 +426,5 @@ breaks the ratio, and fill follows; the stage extracts the result again for its 
   outside the east connector,
 - a chain count, chain clock or chain end other than planned, a synchronizer first stage
   in a chain, or a flop in no chain,
-- a signal routing limit above TopMetal1, or a signal shape on TopMetal2.
+- a signal routing limit above TopMetal1, or a signal shape on TopMetal2,
+- a die or core that differs by one database unit from the frozen outline of section 1.

@@ -169,6 +169,18 @@ figure for the column.
 |    | build: SIGNOFF   |          |                |          |          | +0.030)   |          |     |          |                                        |
 |    | PASS, R6 36/36   |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 39 | make signoff,    | 842dc60  | global route   | -0.844   | -14.681  | -0.437    | 0        | --  | 1.226    | 2026-12-21-release.rst                 |
+|    | clean clone,     |          | (GRT-0232 in   | (before  |          |           |          |     |          |                                        |
+|    | 8 threads        |          | repair)        | repair)  |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 40 | global route     | 6ec05db  | global route   | -0.844   | -14.681  | -0.437    | 0        | --  | 1.226    | 2026-12-21-release.rst                 |
+|    | stage on run     |          | (GRT-0229 in   | (before  |          |           |          |     |          |                                        |
+|    | 39's tree        |          | repair)        | repair)  |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 41 | make signoff,    | 6ec05db  | global route   | -0.844   | -14.681  | -0.437    | 0        | --  | 1.226    | 2026-12-21-release.rst                 |
+|    | clean clone,     |          | (GRT-0229 in   | (before  |          |           |          |     |          |                                        |
+|    | 12 threads       |          | repair)        | repair)  |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 38. In runs 19, 24, 25, 27, 30, 33, 36 and 38 the DRC column counts the

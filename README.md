@@ -45,6 +45,14 @@ GDS, with the macro clock trim of 2f4307a, and the sign-off run on that GDS.
 
 ## Status
 
+The RTL freeze moved to e1c7627, which keeps every array read inside its range and asserts
+the range where the RTL holds it (*bdec Test Plan*, section 10). The figures below the
+status are those of run 38 on the earlier RTL. Runs 39 to 41, `make signoff` from clean
+clones of that RTL, stopped in global routing at the incremental router (GRT-0232 and
+GRT-0229); b873777 repairs there without it, and run 42, `make signoff RELEASE=1` from a
+clean clone of b873777, has not yet been recorded. Until it is, the RTL of e1c7627 is not
+signed off.
+
 The block signs off: the verdict of run 38 is SIGNOFF PASS. `make signoff` took the frozen
 RTL (d1bf73c) from an empty build folder through synthesis to a filled GDS and judged it
 (run 38, 45472ac).
@@ -75,12 +83,10 @@ Still open:
 
 Weaknesses found and not mended:
 
-- The flow's own extraction writes two nets of the cloned burst clock gate,
-  `clone_1_u_softbit_writer/u_burst_clock_gate.u_cell` and `clonenet_1_u_softbit_writer/burst_clk`,
-  under names that its timing session does not find again (STA-1648 and STA-1650, 260
-  warnings in each ECO round of run 38), so the ECO rounds' and the final stage's own
-  timing and lead report take those nets without parasitics. Sign-off extracts on its own
-  and times them (run 38).
+- The flow's own extraction had written two nets of the cloned burst clock gate under names
+  that its timing session did not find again (STA-1648 and STA-1650, 260 warnings in each
+  ECO round of run 38). fbf6c6e renames the clones after the tree, and `make signoff` fails
+  when the ECO or final logs hold either warning.
 - Hold at the fast corner is met by +0.030 ns (run 38), the smallest margin of the block.
 The clock tree estimates clock wires with the platform's Metal5 figures, since the
 platform's clock figure had put long branches up to 2.75 ns later than sign-off's
