@@ -6,11 +6,11 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # The first round repairs the routed database and buffers ports and far
-# clock sinks. The second repairs what the first left, since the nets that
-# a round adds are timed without wire until they are routed.
+# clock sinks. The second and third repair what the round before left, since
+# the nets that a round adds are timed without wire until they are routed.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_from  [dict get {1 6_3_route 2 6_4_eco} $eco_round]
-set eco_to    [dict get {1 6_4_eco 2 6_5_eco} $eco_round]
+set eco_from  [dict get {1 6_3_route 2 6_4_eco 3 6_5_eco} $eco_round]
+set eco_to    [dict get {1 6_4_eco 2 6_5_eco 3 6_6_eco} $eco_round]
 read_stage $eco_from
 
 set_dont_use $repair_dont_use

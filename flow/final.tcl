@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-read_stage 6_5_eco
+read_stage 6_6_eco
 
 # ----------------------------------------------------------------------------
 # Hand-off files

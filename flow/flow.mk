@@ -61,7 +61,7 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON
 cts:   $(FLOW_BUILD)/6_1_cts.odb
 grt:   $(FLOW_BUILD)/6_2_grt.odb
 route: $(FLOW_BUILD)/6_3_route.odb
-eco:   $(FLOW_BUILD)/6_5_eco.odb
+eco:   $(FLOW_BUILD)/6_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds:   $(FLOW_BUILD)/6_final.gds
 
@@ -86,7 +86,16 @@ $(FLOW_BUILD)/6_5_eco_in.spef: $(FLOW_BUILD)/6_4_eco.odb flow/extract.tcl flow/l
 $(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
 	ECO_ROUND=2 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_5_eco.odb flow/final.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+# A third round mends what the second round's routing left: in run 42 one
+# tap table endpoint missed setup by 0.012 ns at slow and one macro clock pin
+# led by 0.918 ns after it.
+$(FLOW_BUILD)/6_6_eco_in.spef: $(FLOW_BUILD)/6_5_eco.odb flow/extract.tcl flow/load.tcl
+	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_6_extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_6_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+	ECO_ROUND=3 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_6_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_6_eco.odb flow/final.tcl flow/clock_lead.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
 
 # ----------------------------------------------------------------------------

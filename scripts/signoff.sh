@@ -29,14 +29,18 @@ step() {
 
 # Whole sign-off run; SIGNOFF OPEN still counts as a miss here. RECORD=1
 # renews runs/signoff.csv, which is then committed. RELEASE=1 applies the
-# release bars, under which any open item fails.
+# release bars, under which any open item fails, in a run of its own.
 record=${RECORD:+--record}
 release=${RELEASE:+--release}
+if [ -n "$record" ] && [ -n "$release" ]; then
+    echo "signoff: the release bars compare with the record, so RELEASE=1 runs after a RECORD=1 run"
+    exit 1
+fi
 step "signoff" bash -c "signoff run signoff/bdec.toml -j $threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
 step "flow timing finds every parasitic net" bash -c '
-    logs="build/flow/logs/6_4_eco.log build/flow/logs/6_5_eco.log build/flow/logs/6_final.log"
+    logs="build/flow/logs/6_4_eco.log build/flow/logs/6_5_eco.log build/flow/logs/6_6_eco.log build/flow/logs/6_final.log"
     for log in $logs; do [ -s "$log" ] || { echo "missing $log"; exit 1; }; done
     count=$(cat $logs | grep -c -E "STA-(1648|1650)")
     echo "STA-1648 and STA-1650 warnings in the ECO and final logs: $count"
