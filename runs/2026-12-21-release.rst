@@ -3,14 +3,16 @@ Run record: closure and release 1.0
 =====================================================================
 
 :Date:     2026-12-21
-:Commit:   b873777 (RTL of e1c7627), the release commit
+:Commit:   e47de4c (RTL of e1c7627), the release commit
 :Stages:   run 39: ``make signoff RECORD=1 RELEASE=1 NUM_CORES=8`` from a
            clean clone at 842dc60, stopped in global routing; run 40: the
            global route stage of 6ec05db on run 39's tree database, stopped;
            run 41: the same command from a clean clone at 6ec05db with 12
            threads, stopped in global routing; run 42: the same from a clean
-           clone at b873777 with 12 threads, synthesis to GDS and sign-off
-           with the release bars
+           clone at b873777 with 12 threads, synthesis to the second ECO
+           round and GDS, its sign-off step refused; run 43: the same clone
+           fast-forwarded to e47de4c, the third ECO round, the final stage,
+           GDS and ``make signoff RECORD=1 NUM_CORES=12``
 
 1 Changes since run 38
 ======================
@@ -41,6 +43,10 @@ listed in the following table.
 +----------+------------------------------------------------------------+
 | 6ec05db, | Repair after global routing runs without the incremental   |
 | b873777  | router, and the whole design is routed again after it.     |
++----------+------------------------------------------------------------+
+| e47de4c  | A third ECO round repairs what the second round's routing  |
+|          | left, and ``make signoff`` refuses the release bars in the |
+|          | same run as the record.                                    |
 +----------+------------------------------------------------------------+
 
 Scripts for the hand-off views (``make handoff``), the grid report of both
@@ -131,21 +137,94 @@ and routes the whole design again after repair with congestion iterations
 and without ``-allow_congestion``, so that detailed routing still starts only
 from a route with no overflow.
 
-6 Run 42
-========
+
+6 Run 42: synthesis to the second ECO round
+===========================================
 
 Run 42 is ``make signoff RECORD=1 RELEASE=1 NUM_CORES=12`` from a clean clone
 of b873777 with an empty build folder. Synthesis, placement and the tree gave
-the same figures as runs 39 and 41. Its global route stage passed: repair took
-the slow corner's setup from -0.844 ns to -0.513 ns on the estimate of the
-route before repair, and the whole route after repair ended with no overflow
-(13.59% of the resources) after one extra iteration::
+the same figures as runs 39 and 41. The stages are listed in the following
+table.
 
-    slow setup: worst -0.526 ns, total -5.730 ns
-    slow hold: worst -0.793 ns, total -30.607 ns
-    fast hold: worst -0.637 ns, total -51.901 ns
-    grt: 64923 cells, cell area 1233445 um2, macro area 3696131 um2, utilization 55.9%
++--------------------------+------------------------------------------------+
+| Stage                    | Figures                                        |
++==========================+================================================+
+| Synthesis                | 50,265 cells (48,850 in run 38); 199 s         |
++--------------------------+------------------------------------------------+
+| Placement                | 60,136 cells, 54.9% of the core, setup slack   |
+|                          | 0.000 ns at slow; 522 s                        |
++--------------------------+------------------------------------------------+
+| Tree                     | 64,415 cells, 55.8%; setup -0.141 ns at slow   |
+|                          | (tap table), hold clean; 285 s                 |
++--------------------------+------------------------------------------------+
+| Global route             | no overflow before or after repair (13.57% and |
+|                          | 13.59% of the resources); setup -0.844 ns      |
+|                          | before repair and -0.526 ns after it on the    |
+|                          | router's estimate, hold -0.793 ns at slow;     |
+|                          | 1,333 s                                        |
++--------------------------+------------------------------------------------+
+| Detailed route           | 0 violations; 90 antenna nets after the main   |
+|                          | pass, 0 after repair and a second routing;     |
+|                          | 2,072 s                                        |
++--------------------------+------------------------------------------------+
+| First ECO round          | on extraction before it: setup -0.065 ns, hold |
+|                          | -0.031 ns at slow and -0.084 ns at fast; 78    |
+|                          | far clock sinks and 17 macro outputs buffered, |
+|                          | 16 macro clock pins trimmed, 146 hold buffers, |
+|                          | 343 new or resized cells; 1,775 s              |
++--------------------------+------------------------------------------------+
+| Second ECO round         | on extraction before it: setup -0.038 ns, hold |
+|                          | -0.015 ns at slow; 3 macro clock pins trimmed, |
+|                          | 42 hold buffers, 47 new or resized cells;      |
+|                          | 966 s                                          |
++--------------------------+------------------------------------------------+
+| Final (after round two)  | 65,491 cells, 1,240,181 um2, 56.0%; setup      |
+|                          | -0.012 ns at slow on the final extraction; 35  |
+|                          | of 36 macro clock pins in the R6 window        |
++--------------------------+------------------------------------------------+
 
-Run 38 had stood at -0.318 ns of setup after repair at this stage, with its
-repaired nets rerouted as they changed. Detailed routing, the ECO rounds and
-sign-off were still running when this record was written.
+Repair at global routing now works on the whole route's estimate, so it left
+the slow corner at -0.526 ns against run 38's -0.318 ns, and the ECO rounds
+on extracted parasitics took up the rest. No stage printed STA-1648 or
+STA-1650 (0 in the ECO and final logs, against 650 in run 38).
+
+The endpoint that the second round left, and the pin outside the R6 window::
+
+    u_equalizer/u_tap_table/_1782_/Y (sg13g2_o21ai_1)   cap 0.080   slew 1.210   delay 0.989
+    library setup time -0.596   slack -0.012 (VIOLATED)
+    u_di0/A_BIST_CLK       clk            14      0.918      0.866      0.396      0.333
+
+The sign-off step then stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The release bars compare the run's figures with ``runs/signoff.csv``, so they
+cannot run in the run that writes it. e47de4c adds a third ECO round for the
+two misses, and ``make signoff`` now refuses ``RECORD=1`` with
+``RELEASE=1``.
+
+7 Run 43: the third ECO round and sign-off
+==========================================
+
+Run 42's clone was fast-forwarded to e47de4c, and ``make -o
+build/flow/6_4_eco.odb -o build/flow/6_5_eco.odb signoff RECORD=1
+NUM_CORES=12`` rebuilt the third ECO round, the final stage and the GDS and
+ran the sign-off. The ``-o`` options keep the first two rounds of run 42: the
+ECO script of e47de4c differs from b873777's only in a comment and in the
+third round's database names, which rounds one and two do not read. This is
+therefore not a run from an empty build folder at e47de4c. The stages before
+the third round read no file that changed since b873777, and runs 39, 41 and
+42 (eight and twelve threads, three commits) gave equal figures through
+global routing.
+
+The third round found the slow corner 0.012 ns short at the tap table
+endpoint, swapped the inputs of five gates on the path, which its estimate
+put at +0.106 ns, trimmed ``u_di0`` ``A_BIST_CLK`` (0.918 ns) with one delay
+cell and added two hold buffers (935 s). On its own extraction after routing
+the endpoint stood at -0.029 ns: the swapped nets had been timed without
+their wires, as the round's estimate of every touched net is. The final
+stage gave the same figure, with all 36 macro clock pins in the R6 window::
+
+    slow setup: worst -0.029 ns, total -0.029 ns
+    macro clock pins: 36 of 36 lead by 0.75 to 0.9 ns at slow, 0 lag at slow or fast
+    final: 65494 cells, cell area 1240222 um2, macro area 3696131 um2, utilization 56.0%

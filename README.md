@@ -45,16 +45,26 @@ GDS, with the macro clock trim of 2f4307a, and the sign-off run on that GDS.
 
 ## Status
 
-The RTL freeze moved to e1c7627, which keeps every array read inside its range and asserts
-the range where the RTL holds it (*bdec Test Plan*, section 10). The figures below the
-status are those of run 38 on the earlier RTL. Runs 39 to 41, `make signoff` from clean
-clones of that RTL, stopped in global routing at the incremental router (GRT-0232 and
-GRT-0229); b873777 repairs there without it, and run 42, `make signoff RELEASE=1` from a
-clean clone of b873777, has not yet been recorded. Until it is, the RTL of e1c7627 is not
-signed off.
+The block does not sign off at the release commit. Run 43 (`make signoff RECORD=1` on a
+clean clone of b873777 fast-forwarded to e47de4c, the frozen RTL of e1c7627) misses setup
+at the slow corner by 0.029 ns at one endpoint, `u_equalizer/u_tap_table/entry_i[2]` in
+`func` and `bist`. The endpoint is
+driven by an `sg13g2_o21ai_1` with 80 fF of wire behind it (1.21 ns of slew, 0.60 ns of
+setup time). The third ECO round swapped gate inputs on its path, which its estimate put at
++0.106 ns, because a round times every net it touches without wire until routing; after
+routing it stood at -0.029 ns. Both items stand in `signoff/pending` with this cause.
+Release 1.0 is therefore not declared. The hand-off views (`make handoff`) of run 43 come
+from a database that is not signed off. Run 38 (RTL of d1bf73c) remains the last SIGNOFF
+PASS.
 
-The block signs off: the verdict of run 38 is SIGNOFF PASS. `make signoff` took the frozen
-RTL (d1bf73c) from an empty build folder through synthesis to a filled GDS and judged it
+Run 43 was not made from an empty build folder at the release commit. Runs 39 and 41,
+from clean clones, stopped at the incremental router in global routing, and run 42, from a
+clean clone of b873777, at the sign-off command's refusal of the release bars in a recording
+run. Run 43 continued run 42's build at e47de4c, whose changes the earlier stages do not
+read (`runs/2026-12-21-release.rst`, section 7). The figures of the targets table below are
+still those of run 38 until run 43 is recorded in full.
+
+Run 38 signed off the earlier RTL with SIGNOFF PASS. `make signoff` took the RTL of d1bf73c from an empty build folder through synthesis to a filled GDS and judged it
 (run 38, 45472ac).
 Setup and hold in every mode at both corners, capacitance, slew and fanout, DRC, LVS,
 routing, antenna, clock slew and port skew, IR drop, power, placement, macros, grid,
