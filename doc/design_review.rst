@@ -94,7 +94,10 @@ section 8. A check that has not run yet is marked so.
        delay cells nearest the window's middle (run 38, the frozen RTL from
        an empty build folder) all 36 lead by 0.762 to 0.897 ns at slow and
        by 0.287 ns or more at fast, and sign-off hold in every mode at both
-       corners is met (+0.030 ns at fast, +0.060 ns at slow).
+       corners is met (+0.030 ns at fast, +0.060 ns at slow). With the RTL of e1c7627 a third ECO
+       round brought the last pin into the window (run 43): 36 of 36 at slow
+       on the final stage's extraction, none lagging, and hold at both
+       corners met (+0.050 ns at fast, +0.089 ns at slow).
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

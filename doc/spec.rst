@@ -627,7 +627,10 @@ sign between passes, the derotator's weight, which wrapped to 7 while idle, the
 USF code rows for bit indexes past 11, and the block tracker's drop flags for an
 unreset query channel. The RTL now keeps those reads inside the array. Twelve
 assertions in the RTL, which every bench run judges, check the index of every
-read whose range the RTL holds, three of the changed ones among them.
+read whose range the RTL holds, three of the changed ones among them. Release 1.0 is not
+yet made: its candidate, commit e47de4c with this RTL, misses setup at the slow corner
+by 0.029 ns at one endpoint of the equalizer's tap table (run 43), and every other
+sign-off check passes.
 
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save

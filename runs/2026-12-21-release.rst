@@ -228,3 +228,232 @@ stage gave the same figure, with all 36 macro clock pins in the R6 window::
     slow setup: worst -0.029 ns, total -0.029 ns
     macro clock pins: 36 of 36 lead by 0.75 to 0.9 ns at slow, 0 lag at slow or fast
     final: 65494 cells, cell area 1240222 um2, macro area 3696131 um2, utilization 56.0%
+
+Sign-off (2,382 s at twelve threads)::
+
+    SIGNOFF FAIL bdec (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.029277 ns (at least 0), u_blind_detector/detect_fit_8psk[0]$_SDFF_PP0_/Q to u_equalizer/u_tap_table/entry_i[2]$_SDFF_PN1_/D; 1 of 18513 endpoints miss, by 0.02928 ns in all
+    hold/bist/fast_1p32V_m40C 0.050173 ns (at least 0), u_di1/u_collar.macro_address[3]$_DFF_P_/Q to u_di1/u_macro/A_BIST_ADDR[3]
+    slew/func/typ_1p20V_25C 108.73 ps (at most 150), u_burst_reader/absent_place[0]$_DFF_P_/CLK; 0 of 8759 pins over
+    drop/VSS 0.6485 % (at most 1.6), 7.78 mV at clock_branch_125 (3429, 1217.54)
+    goals die_area_um2 8.8962e+06 (at most 8.8962e+06)
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it; the limits file is the locked one (``lock`` passes in the
+project's own checkout). The figures against run 38 are listed in the
+following table.
+
++--------------------------+-----------------------+------------------------+
+| Item                     | Run 38 (d1bf73c RTL)  | Run 43 (e1c7627 RTL)   |
++==========================+=======================+========================+
+| Setup, slow              | +0.137 ns             | -0.029 ns (1 endpoint) |
++--------------------------+-----------------------+------------------------+
+| Hold, fast               | +0.030 ns             | +0.050 ns              |
++--------------------------+-----------------------+------------------------+
+| Hold, slow               | +0.060 ns             | +0.089 ns              |
++--------------------------+-----------------------+------------------------+
+| Clock slew, typical      | 105.2 ps              | 108.7 ps               |
++--------------------------+-----------------------+------------------------+
+| R6 macro clock pins      | 36 of 36              | 36 of 36               |
++--------------------------+-----------------------+------------------------+
+| Power, memory BIST       | 119.37 mW             | 119.47 mW              |
++--------------------------+-----------------------+------------------------+
+| Drop VSS, VDD            | 7.44, 6.80 mV         | 7.78, 6.69 mV          |
++--------------------------+-----------------------+------------------------+
+| Cells, synthesis         | 48,850 (43,560 logic) | 50,251 (44,641 logic)  |
++--------------------------+-----------------------+------------------------+
+| Cells, final             | 64,255, 1.234 mm2     | 65,494, 1.240 mm2      |
++--------------------------+-----------------------+------------------------+
+| Coverage                 | 99.2%, 98.7%          | 99.18%, 98.73%         |
++--------------------------+-----------------------+------------------------+
+| Mutants                  | 28/30, 16/20          | 28/30, 16/20           |
++--------------------------+-----------------------+------------------------+
+| DRC, LVS                 | 0 markers, pass       | 0 markers, pass        |
++--------------------------+-----------------------+------------------------+
+| RTL proof                | 7 of 7                | 7 of 7 (9,095 of 9,096 |
+|                          |                       | registers proved)      |
++--------------------------+-----------------------+------------------------+
+
+The project's own steps were run again by themselves after the stop that
+section 13 describes. Floorplan and scan targets pass on the final database
+(56.0%, the frozen die and core, 8 chains, 9,000 scan flops); scan shift
+passes through all 8 chains on the final netlist; the four-state reset check
+passes on the synthesized and final netlists. The grid check at 1.25 times
+the memory BIST power (119.47 mW)::
+
+    VDD  worst drop   8.37 mV   taps 19.49 to 28.59 mA, 124.44 mA from 124.45 mA
+         worst wire  74.5%  Metal1 (3413.17, 1213.38) 0.229 mA on 0.44 um
+         worst via   15.4%  Via4 (3412.58, 1213.38)
+    VSS  worst drop   9.73 mV   taps 19.28 to 29.77 mA, 124.45 mA from 124.45 mA
+         worst wire  88.9%  Metal1 (3462.34, 1217.16) 0.274 mA on 0.44 um
+         worst via   18.8%  Via4 (3491.03, 1217.16)
+    grid: 1059168 passed, 0 failed
+
+The worst wire, a VSS Metal1 rail beside the clock root, carries 88.9% of
+70% of its limit, against 78.0% in run 38.
+
+8 Worst paths and margins
+=========================
+
+``make path-report`` on run 43's final database with sign-off's extraction
+(one session a mode and corner, loaded as sign-off loads them) gives the
+five worst setup paths of ``func`` and ``bist`` at slow and the worst hold
+paths at fast. Its summary first stopped on the failed slack items, whose
+text adds the count of missing endpoints after a semicolon; the parser now
+takes that form (``scripts/path_summary.tcl``), and the summary was made
+again from the same sessions. Excerpt of ``worst_setup.txt`` (times in ns;
+skew is the capture clock's arrival less the launch clock's)::
+
+    func at slow
+     #    slack levels    cell    wire  launch capture    skew    crpr  uncert   check  ocv
+     1  -0.0293     38  8.5272  0.0810  3.3220  3.1040 -0.2180  0.0779  0.3000  0.5960  0.7315  u_blind_detector/detect_fit_8psk[0]$_SDFF_PP0_/Q -> u_equalizer/u_tap_table/entry_i[2]$_SDFF_PN1_/D (setup)
+     2   0.2452     42  8.5034  0.0630  3.3220  3.1112 -0.2108  0.0779  0.3000  0.3706  0.7299  u_blind_detector/detect_fit_8psk[0]$_SDFF_PP0_/Q -> u_equalizer/u_tap_table/difference[5]$_DFF_P_/D (setup)
+     3   0.3333     36  8.4287  0.0530  3.3220  3.1063 -0.2157  0.0779  0.3000  0.3622  0.7256  u_blind_detector/detect_fit_8psk[0]$_SDFF_PP0_/Q -> u_equalizer/u_tap_table/difference[12]$_DFF_P_/D (setup)
+     4   0.3631     33  8.4153  0.1640  3.4720  3.1381 -0.3339  0.3165  0.3000  0.3551  0.7390  u_block_decoder/u_puncture/pattern[0]$_DFFE_PN0P_/Q -> u_block_decoder/u_puncture/left[0]$_DFFE_PN0P_/D (set
+     5   0.3675     21  8.0112  0.1150  3.4680  3.0446 -0.4234  0.0820  0.3000  0.4799  0.7123  u_viterbi_traceback/code_k7$_DFFE_PN0P_/Q -> u_viterbi_acs/gen_state[1].odd_metric[6]$_SDFF_PP0_/D (setup)
+
+
+The setup paths in ``bist`` are the same five. The period is limited by
+logic depth, not by an SRAM read or by wire: the three worst paths run from
+the detector's 8PSK fit register through 36 to 42 cells of the detector's
+decision and the tap table's selection into the tap table (8.4 to 8.5 ns of
+cell delay against 0.05 to 0.08 ns of wire), and the capture clock arrives
+about 0.22 ns before the launch clock. The worst endpoint pays a further
+0.60 ns of setup time for the 1.21 ns slew of its weak driver. For a faster
+speed grade the first change would be a register between the detector's
+decision and the tap table's selection, which are in different units and
+meet in one cycle now, and then the equalizer's modulation select, which
+limited run 38 (a registered copy in each lane).
+
+Worst hold paths at fast (``worst_hold.txt``)::
+
+    func at fast
+     #    slack levels    cell    wire  launch capture    skew    crpr  uncert   check  ocv
+     1   0.0502      1  0.2116  0.0040  1.3170  1.1175 -0.1995 -0.0085  0.0500  0.3233  0.1339  u_di1/address_q[6]$_DFF_P_/Q -> u_di1/u_macro/A_ADDR[6] (hold)
+     2   0.0504      0  0.1572  0.0020  1.3130  1.0999 -0.2131 -0.0085  0.0500  0.2804  0.1299  u_di5/address_q[5]$_DFF_P_/Q -> u_di5/u_macro/A_ADDR[5] (hold)
+     3   0.0507      0  0.1462  0.0010  0.9963  0.7382 -0.2581 -0.0391  0.0500  0.3437  0.0953  u_bb3/write_data_q[22]$_DFF_P_/Q -> u_bb3/u_macro/A_DIN[22] (hold)
+     4   0.0509      1  0.2347  0.0090  1.2740  1.0661 -0.2079 -0.0360  0.0500  0.3867  0.1306  u_tb/write_data_q[31]$_DFF_P_/Q -> u_tb/u_macro/A_DIN[31] (hold)
+     5   0.0509      0  0.1462  0.0010  1.3120  1.4643  0.1523 -0.0085  0.0500 -0.0976  0.1465  u_di6/read_data[28]$_DFF_P_/Q -> u_di6/write_data_q[30]$_DFF_P_/SCD (hold)
+
+    bist at fast
+     #    slack levels    cell    wire  launch capture    skew    crpr  uncert   check  ocv
+     1   0.0502      0  0.1699  0.0010  1.3350  1.1296 -0.2054 -0.0085  0.0500  0.2845  0.1330  u_di1/u_collar.macro_address[3]$_DFF_P_/Q -> u_di1/u_macro/A_BIST_ADDR[3] (hold)
+     2   0.0502      1  0.2116  0.0040  1.3170  1.1175 -0.1995 -0.0085  0.0500  0.3233  0.1339  u_di1/address_q[6]$_DFF_P_/Q -> u_di1/u_macro/A_ADDR[6] (hold)
+
+The smallest hold margin rose from +0.030 ns (run 38, ``u_di0``
+``A_BIST_ADDR[9]``) to +0.050 ns (``u_di1`` ``A_BIST_ADDR[3]`` in ``bist``,
+``u_di1`` ``A_ADDR[6]`` in ``func``). The hold slack at every macro input at
+fast is in ``macro_hold.txt``; its minimum per macro in ``func`` is listed
+below beside run 38's.
+
+======  ========  ========  ========  ========
+Macro   func 38   func 43   bist 38   bist 43
+======  ========  ========  ========  ========
+u_bb0   +0.054    +0.053    +0.054    +0.053
+u_bb1   +0.057    +0.051    +0.057    +0.051
+u_bb2   +0.051    +0.068    +0.051    +0.068
+u_bb3   +0.052    +0.051    +0.052    +0.051
+u_di0   +0.054    +0.056    +0.030    +0.052
+u_di1   +0.109    +0.050    +0.109    +0.050
+u_di2   +0.099    +0.090    +0.099    +0.054
+u_di3   +0.045    +0.059    +0.045    +0.057
+u_di4   +0.056    +0.065    +0.056    +0.065
+u_di5   +0.050    +0.050    +0.050    +0.050
+u_di6   +0.084    +0.102    +0.084    +0.102
+u_di7   +0.061    +0.063    +0.052    +0.063
+u_di8   +0.058    +0.098    +0.058    +0.061
+u_tb    +0.052    +0.051    +0.052    +0.051
+======  ========  ========  ========  ========
+
+Every macro's minimum is at least +0.050 ns, the hold repair's margin. Where
+a minimum fell (``u_di1`` from +0.109 to +0.050 ns, ``u_bb1`` and ``u_di2``),
+the cause is the new tree and routing of the changed netlist: those pins
+came near the repair's margin of 0.05 ns, and the repair raises a pin only to
+that margin. None is below +0.050 ns.
+
+Clock insertion in ``func`` (``clock_insertion.txt``, for the chip's tree)::
+
+    clock   corner sinks       pins      min     mean      max
+    clk     slow  macro         14   2.2579   2.4033   2.5795
+    clk     slow  register    7967   2.8465   3.1677   3.5376
+    fe_clk  slow  macro          4   1.3886   1.5236   1.6463
+    fe_clk  slow  register     792   2.1872   2.2800   2.6398
+    clk     fast  macro         14   0.9420   1.0224   1.0987
+    clk     fast  register    7967   1.1964   1.3408   1.4797
+    fe_clk  fast  macro          4   0.5838   0.6386   0.7030
+    fe_clk  fast  register     792   0.9230   0.9621   1.1371
+
+9 The flow's extraction against sign-off's
+==========================================
+
+With the clone names mended, no session that reads the final stage's own
+extraction misses a name (0 STA-1648 and STA-1650 in each read, against 65
+in run 38), and the ECO and final logs hold none. The worst slack of each
+mode and corner on the flow's extraction and on sign-off's
+(``slack.txt``)::
+
+    mode   corner check       flow   signoff difference    report agreement
+    func   slow  setup    -0.0293   -0.0293   +0.0000   -0.0293   -0.0000
+    func   slow  hold      0.0894    0.0894   +0.0000    0.0894   -0.0000
+    func   fast  setup     3.3500    3.3500   +0.0000    3.3500   -0.0000
+    func   fast  hold      0.0502    0.0502   +0.0000    0.0502   -0.0000
+    shift  slow  setup     5.2947    5.2947   +0.0000    5.2947   +0.0000
+    shift  slow  hold      0.0894    0.0894   +0.0000    0.0894   -0.0000
+    shift  fast  setup     7.8616    7.8616   +0.0000    7.8616   +0.0000
+    shift  fast  hold      0.0509    0.0509   +0.0000    0.0509   +0.0000
+    bist   slow  setup    -0.0293   -0.0293   +0.0000   -0.0293   -0.0000
+    bist   slow  hold      0.0894    0.0894   +0.0000    0.0894   -0.0000
+    bist   fast  setup     3.3499    3.3499   +0.0000    3.3499   -0.0000
+    bist   fast  hold      0.0502    0.0502   +0.0000    0.0502   +0.0000
+
+The two extractions give the same worst slack to 0.1 ps in every mode and
+corner, and sign-off's extraction read by the project's sessions agrees with
+sign-off's own report to 0.1 ps.
+
+10 CI
+=====
+
+``.ci/run`` on a clean clone of e1c7627 with an empty HOME, alone on the
+machine, passed in 1,041 s (6 passed, 0 failed), against 1,708 s at d4d3e2b
+with the steps one after the other. The three groups ran side by side::
+
+    === test cases equal their generator passed in 47 s
+    === lock, design, bench, coverage and mutants passed in 491 s
+    === unit benches passed in 317 s
+    === synthesis to placement passed in 907 s
+    === floorplan and scan targets passed in 33 s
+    === early sign-off on the placed database passed in 100 s
+    ci: 6 passed, 0 failed in 1040 s
+
+Synthesis to placement sets the time (199 s of it is synthesis on one
+thread). The commits after e1c7627 change no file that CI's steps read
+except ``scripts/signoff.sh``, which CI does not run, and the flow scripts of
+the stages after placement.
+
+13 Open and not checked
+=======================
+
+- Setup at the slow corner misses by 0.029 ns at
+  ``u_equalizer/u_tap_table/entry_i[2]`` in ``func`` and ``bist`` (pending
+  rows ``bdec:slack:setup/func/slow_1p08V_125C`` and
+  ``bdec:slack:setup/bist/slow_1p08V_125C``). Its driver, an
+  ``sg13g2_o21ai_1``, drives 80 fF with a 1.21 ns slew. The ECO rounds time
+  a touched net without wire until it is routed, and pin swaps, which touch
+  nets without changing their drive, then look better than they are. Sizing
+  the driver up is the fix to try next; a trial fourth round with pin swaps
+  left out was started on a copy of run 43's third-round database and
+  stopped at once with a crash (exit 139) before it had read the database,
+  and was not looked into further.
+- Run 43 is not a run from an empty build folder at e47de4c (section 7).
+  During its own steps, the floorplan check's make, which does not inherit
+  ``-o``, began to rebuild the first ECO round because ``flow/eco.tcl`` is
+  newer than its output; it was stopped before it wrote a database, and it
+  overwrote ``build/flow/logs/6_4_eco.log``. The files of the ECO rounds and
+  the final stage were then touched in stage order (contents unchanged), and
+  the own steps ran again by themselves. The step that counts STA-1648 and
+  STA-1650 had passed on the real logs before that (0 warnings).
+- Release 1.0 is not declared, and the bars of ``signoff run --release``
+  were not applied.
+- The locked planned size still misstates the specification (pending row
+  ``lock_cells``).
+- Writes whose index can pass the range of their array were not examined.

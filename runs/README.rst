@@ -181,8 +181,18 @@ figure for the column.
 |    | clean clone,     |          | (GRT-0229 in   | (before  |          |           |          |     |          |                                        |
 |    | 12 threads       |          | repair)        | repair)  |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 42 | make signoff,    | b873777  | GDS after two  | -0.012   | -0.012   | clean     | 0        | 0   | 1.240    | 2026-12-21-release.rst                 |
+|    | clean clone,     |          | ECO rounds     |          |          |           |          |     |          |                                        |
+|    | 12 threads       |          | (sign-off      |          |          |           |          |     |          |                                        |
+|    |                  |          | refused)       |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 43 | third ECO round  | e47de4c  | sign-off       | -0.029   | -0.029   | +0.089    | 0        | 0   | 1.240    | 2026-12-21-release.rst                 |
+|    | and sign-off on  |          | (slack fails)  |          |          | (fast     |          |     |          |                                        |
+|    | run 42's build:  |          |                |          |          | +0.050)   |          |     |          |                                        |
+|    | SIGNOFF FAIL     |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 38. In runs 19, 24, 25, 27, 30, 33, 36 and 38 the DRC column counts the
+routed block of run 43. In runs 19, 24, 25, 27, 30, 33, 36, 38 and 43 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

@@ -96,7 +96,9 @@ foreach item [dict get $report checks slack items] {
   if {$role eq "pulse_width"} {
     continue
   }
-  if {![regexp {^(-?[\d.]+) ns \(at least 0\), (\S+) to (\S+)$} [dict get $item text] -> slack start finish]} {
+  # A failed item adds the count of missing endpoints after a semicolon.
+  if {![regexp {^(-?[\d.]+) ns \(at least 0\), (\S+) to (\S+?)(; \d+ of \d+ endpoints miss, by [\d.]+ ns in all)?$} \
+          [dict get $item text] -> slack start finish]} {
     error "unparsed sign-off item text: [dict get $item text]"
   }
   dict set items $role/$mode/$corner [list $slack $start $finish]
