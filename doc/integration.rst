@@ -10,9 +10,24 @@ rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
 reset and test the block. The ports and their behaviour are specified in
 *bdec Interface*.
 
-The block signs off in run 38 (``make signoff`` at commit 45472ac, verdict
-SIGNOFF PASS). Every figure below comes from that run unless it names another,
-and the figures will be renewed after the next sign-off run.
+The figures below come from run 38 (``make signoff`` at commit 45472ac, RTL of
+d1bf73c, verdict SIGNOFF PASS) unless they name another run. The present RTL
+(e1c7627) was judged in run 43 at commit e47de4c, which misses setup at the slow
+corner by 0.029 ns at one endpoint inside the block and is not signed off. Its
+outline, pins, taps and TopMetal2 shapes are those given here. Its figures that
+differ and bear on the chip are listed in the following table.
+
+=============================================  ==============================
+Figure                                         Run 43
+=============================================  ==============================
+Smallest hold margin                           +0.050 ns at fast (``bist``,
+                                               ``u_di1`` ``A_BIST_ADDR[3]``)
+``clk`` insertion at registers, slow and fast  mean 3.168 and 1.341 ns
+``fe_clk`` insertion at registers              mean 2.280 and 0.962 ns
+Tap currents at 1.25 times memory BIST         19.3 to 29.8 mA (124.45 mA a
+                                               rail at 149.3 mW)
+Worst drop at 1.25 times memory BIST           9.73 mV on VSS, 8.37 mV on VDD
+=============================================  ==============================
 
 1 Outline
 =========
