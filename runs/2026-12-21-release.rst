@@ -292,6 +292,14 @@ the memory BIST power (119.47 mW)::
 The worst wire, a VSS Metal1 rail beside the clock root, carries 88.9% of
 70% of its limit, against 78.0% in run 38.
 
+The sustained MCS-9 workload on the same database (``signoff run --only
+power,ir`` with the workload's window) takes 28.53 mW and drops 5.69 mV on
+VSS. The grid check at 1.25 times it gives 7.11 mV on VSS and 5.68 mV on VDD,
+taps up to 7.93 mA (29.71 mA a rail, as from the power), and the same VSS
+Metal1 rail at 88.8% of 70% of its limit, since that rail feeds the clock
+root, whose current both workloads share. All 7 own steps pass
+(``signoff: 7 passed, 0 failed``).
+
 8 Worst paths and margins
 =========================
 

@@ -89,7 +89,8 @@ Weaknesses found and not mended:
 
 Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
 The sign-off power and drop are those of memory BIST, the larger peak: 119.47 mW (run 43)
-against the sustained MCS-9 workload on the same routed database. The clock tree estimates
+against 28.53 mW (5.69 mV of drop) for the sustained MCS-9 workload on the same routed
+database. The clock tree estimates
 clock wires with the platform's Metal5 figures, since the platform's clock figure had put
 long branches up to 2.75 ns later than sign-off's extraction (run 22), and the ECO rounds
 trim the macro clock leads on their own extraction.
