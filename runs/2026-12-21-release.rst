@@ -438,6 +438,47 @@ thread). The commits after e1c7627 change no file that CI's steps read
 except ``scripts/signoff.sh``, which CI does not run, and the flow scripts of
 the stages after placement.
 
+11 Hand-off views
+=================
+
+``make handoff`` on run 43's results built every view into
+``build/handoff/`` and read each back (890 s, exit 0); the manifest lists 40
+files at e47de4c, with the sign-off verdict SIGNOFF FAIL. Excerpts of
+``readback.log``::
+
+    outline 3765.60 x 2362.50 um, class BLOCK
+    supply pin VDD: USE POWER, 5 shapes on TopMetal2
+    supply pin VSS: USE GROUND, 5 shapes on TopMetal2
+    pins: 109 of 109 ports match the database in use, layer and shape
+    abstract LEF: pass
+    slow_1p08V_125C max: 66 endpoints timed through u_bdec
+    model slow_1p08V_125C: pass
+    model typ_1p20V_25C: pass
+    model fast_1p32V_m40C: pass
+    worst slack max -0.029
+    worst slack min 0.050
+    netlist and constraints func: pass
+    netlist and constraints shift: pass
+    netlist and constraints bist: pass
+
+The netlist with the three SPEF files reads with no name missing and gives
+sign-off's worst slack in ``func`` (-0.029 ns setup, +0.050 ns hold). Each
+mode's standalone SDC reads back and writes again unchanged.
+
+12 Grid report
+==============
+
+``make grid-report`` (run by ``make handoff``) gives the headroom of both
+workloads on run 43's database::
+
+    grid report bist: 119.47 mW, 24 mV at 1.25 times on VSS at 294.8 mW, 70% on Metal1 (VSS) at 134.4 mW, 0 check item(s) failed
+    grid report sustained: 28.53 mW, 24 mV at 1.25 times on VSS at 96.3 mW, 70% on Metal1 (VSS) at 32.1 mW, 0 check item(s) failed
+
+Against run 38 (307.9 mW and 153.1 mW for memory BIST) the first rail
+reaches 2% and the first wire 70% at a lower power, because the VSS Metal1
+rail beside the clock root carries more of the tree's current. The power
+grid document keeps run 38's tables and drop maps, which are signed off.
+
 13 Open and not checked
 =======================
 
