@@ -308,6 +308,69 @@ foreach row [macro_leads] {
 }
 global_connect
 
+# Nets that repair creates have no wire until they are routed, so setup
+# keeps 0.1 ns in hand; with 0.05 ns one endpoint ended 0.010 ns short.
+set setup_margin 0.1
+set repair_options {}
+
+# No round follows the last one to time what it changes on fresh wires, so
+# it takes no pin swaps and buffers slow stages itself.
+#
+# A swapped pin keeps the extracted wire of the pin it took the place of
+# until its net is routed again. In run 43 the last round swapped pins on
+# five cells of the one path left under the margin (u_equalizer/u_tap_table/
+# entry_i[2], -0.012 ns), repair counted +0.106 ns, and the routed block gave
+# -0.029 ns.
+#
+# A stage on a path under the margin whose output slew at slow passes
+# 0.8 ns gets a buffer beside its driver, which then drives the buffer alone
+# while the buffer drives the old net and its wire. Repair would time such a
+# buffer without the wire that it drives. On that path the one such stage was
+# u_equalizer/u_tap_table/_1782_, an o21ai_1 (the only size of the cell)
+# driving 80 fF of wire to a flop 400 um away: 0.98 ns of delay and a 1.21 ns
+# slew, which took the flop's setup time to 0.596 ns against 0.37 ns at the
+# next endpoints.
+set slow_stage_slew 0.8e-9
+if {$eco_round == 3} {
+  lappend repair_options -skip_pin_swap
+  package require json
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1 -format json -digits 6
+  set text [sta::redirect_string_end]
+  # Slews in the report are in seconds.
+  set checks {}
+  if {[string trim $text] ne ""} {
+    set checks [dict get [json::json2dict $text] checks]
+  }
+  set slow_stages [dict create]
+  set under_margin 0
+  foreach check $checks {
+    incr under_margin
+    foreach point [dict get $check source_path] {
+      if {[dict exists $point capacitance] && [dict get $point slew] > $slow_stage_slew} {
+        dict set slow_stages [dict get $point pin] [dict get $point slew]
+      }
+    }
+  }
+  set stage_buffers 0
+  dict for {name slew} $slow_stages {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    incr stage_buffers
+    puts [format "ECO: %s slew %.3f ns at slow on a path under the setup margin" $name [expr {$slew * 1e9}]]
+    insert_pin_buffer $iterm slow_stage_buffer_$stage_buffers [[$iterm getInst] getOrigin]
+  }
+  puts "ECO: $under_margin endpoints under the setup margin, $stage_buffers slow stages buffered at the driver"
+  global_connect
+}
+
 # The second round also keeps 10% of capacitance in hand, since one macro
 # output ended 3 fF over its limit once the first round's nets were routed.
 if {$eco_round == 1} {
@@ -315,9 +378,7 @@ if {$eco_round == 1} {
 } else {
   repair_design -slew_margin 10 -cap_margin 10
 }
-# Nets that repair creates have no wire until they are routed, so setup
-# keeps 0.1 ns in hand; with 0.05 ns one endpoint ended 0.010 ns short.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning {*}$repair_options
 repair_timing -hold -hold_margin 0.05
 
 # Cells that kept their master and place are locked while the new and
