@@ -47,7 +47,7 @@ sites and rows, and its lower left corner lies on the row and track grid.
 
 The outline is frozen. The routed database of the second full pass holds 1.246 mm2 of
 cells (64,647 cells, tree, repair and ECO included) and fills 56.1% of the core, against the
-56% target, so the routed area confirms the outline (``runs/2026-12-20-eco-signoff.rst``).
+56% target, so the routed area confirms the outline (*Run record: route, ECO and whole sign-off of the second pass*).
 Placement fills 54.6 to 54.8% of the core, and the check accepts 53 to 57.5%, which covers
 the placed and the routed database.
 

@@ -608,11 +608,11 @@ Notes* summarizes the outline and taps seen by the chip.
 
 The first outline was sized for 0.80 mm2 of cells at 56% utilization, counted
 as cells and macros over the core. The first placement of the full RTL at four
-lanes (``runs/2026-12-20-placement-first.rst``) holds 63,474 cells of 1.065
+lanes (*Run record: first placement of the full RTL*) holds 63,474 cells of 1.065
 mm2, ties and repair buffers included, and fills 59.2% of that outline. The
 outline was therefore derived again at three lanes, and the routed cell area of
 the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
-``runs/2026-12-20-eco-signoff.rst``) fills 56.1% of it. The outline is frozen
+*Run record: route, ECO and whole sign-off of the second pass*) fills 56.1% of it. The outline is frozen
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
@@ -642,7 +642,7 @@ proof's random runs, in which those registers could start at 1, found 137 or 138
 differences in the lanes' carry-save registers from the first build of a run
 on, although every register was proved. The reset was found by adding resets to
 one group of equalizer registers at a time and judging each scan netlist with
-the rtl check alone (``runs/2026-12-21-rtl-random-runs.rst``); it removed every
+the rtl check alone (*Run record: cause of the RTL proof's random differences*); it removed every
 difference, and resets on the tap table, the lanes, the issue pipeline, the
 best metrics or the closing phase did not. Every flop of the kit has a reset
 pin, so the reset replaces tie cells.
