@@ -90,6 +90,12 @@ close $channel
 set figures [dict get $report figures]
 set items {}
 foreach item [dict get $report checks slack items] {
+  # Sign-off's items on the pending list (pending/ROLE/MODE/CORNER) judge the
+  # list, not a slack, and are printed apart. Run 44's report held two.
+  if {[string match pending/* [dict get $item name]]} {
+    puts "pending list item [dict get $item name]: [dict get $item text]"
+    continue
+  }
   if {![regexp {^([a-z_]+)/(\w+)/(\w+)$} [dict get $item name] -> role mode corner]} {
     error "unparsed sign-off item [dict get $item name]"
   }
