@@ -6,16 +6,16 @@ bdec,bench_burst_cycles,2938
 bdec,bench_sustained_from_ns,78101
 bdec,bench_sustained_to_ns,3.91914e+06
 bdec,bench_timeslot_cycles,39032
-bdec,cell_area_um2,1.24022e+06
+bdec,cell_area_um2,1.24024e+06
 bdec,core_area_um2,8.81676e+06
 bdec,die_area_um2,8.89623e+06
 bdec,excepted_endpoints,8648
 bdec,exceptions,11
-bdec,hold_slack_ns,0.050173
+bdec,hold_slack_ns,0.050023
 bdec,max_delays_ns,9.6
 bdec,period_ns,9.615
 bdec,power_mw,119.471
-bdec,setup_slack_ns,-0.029277
+bdec,setup_slack_ns,0.237349
 bdec,synth_cells,50251
 bdec,timed_endpoints,78725
-bdec,wire_length_um,4.66076e+06
+bdec,wire_length_um,4.66078e+06
