@@ -97,7 +97,9 @@ section 8. A check that has not run yet is marked so.
        corners is met (+0.030 ns at fast, +0.060 ns at slow). With the RTL of e1c7627 a third ECO
        round brought the last pin into the window (run 43): 36 of 36 at slow
        on the final stage's extraction, none lagging, and hold at both
-       corners met (+0.050 ns at fast, +0.089 ns at slow).
+       corners met (+0.050 ns at fast, +0.089 ns at slow). The release from an
+       empty build folder (run 45) gives the same: 36 of 36 at slow, none
+       lagging, hold +0.050 ns at fast and +0.089 ns at slow.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

@@ -10,24 +10,9 @@ rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
 reset and test the block. The ports and their behaviour are specified in
 *bdec Interface*.
 
-The figures below come from run 38 (``make signoff`` at commit 45472ac, RTL of
-d1bf73c, verdict SIGNOFF PASS) unless they name another run. The present RTL
-(e1c7627) was judged in run 43 at commit e47de4c, which misses setup at the slow
-corner by 0.029 ns at one endpoint inside the block and is not signed off. Its
-outline, pins, taps and TopMetal2 shapes are those given here. Its figures that
-differ and bear on the chip are listed in the following table.
-
-=============================================  ==============================
-Figure                                         Run 43
-=============================================  ==============================
-Smallest hold margin                           +0.050 ns at fast (``bist``,
-                                               ``u_di1`` ``A_BIST_ADDR[3]``)
-``clk`` insertion at registers, slow and fast  mean 3.168 and 1.341 ns
-``fe_clk`` insertion at registers              mean 2.280 and 0.962 ns
-Tap currents at 1.25 times memory BIST         19.3 to 29.8 mA (124.45 mA a
-                                               rail at 149.3 mW)
-Worst drop at 1.25 times memory BIST           9.73 mV on VSS, 8.37 mV on VDD
-=============================================  ==============================
+The figures below come from run 45, the sign-off of release 1.0 (``make
+signoff`` from a clean clone of commit 67e18f8 with an empty build folder, RTL
+of e1c7627, verdict SIGNOFF PASS), unless they name another run.
 
 1 Outline
 =========
@@ -41,7 +26,7 @@ Item           Value
 ============== ====================================================
 Die            3,765.60 x 2,362.50 um (8,896,230 um2)
 Core           3,756.00 x 2,347.38 um, lower left corner at (4.80, 7.56) um
-Utilization    55.9% of the core, cells and macros (run 38)
+Utilization    56.0% of the core, cells and macros (run 45)
 Layers         Metal1 to TopMetal1 for signals and grid, over the whole outline
 TopMetal2      supply only (section 4)
 ============== ====================================================
@@ -60,12 +45,12 @@ between the two logic bands, where the clock root stands, and the output
 stream and the test pins leave on the east edge at the height of the decoder.
 The north and south edges carry only the supply taps of section 3.
 
-The pins of the final database of run 38 are listed in the following table.
+The pins of the final database of run 45 are listed in the following table.
 Each pin is a box that reaches 0.80 um into the die from its edge and is
 0.20 um wide, and the centre is given in die coordinates. A bus is given as one
 row, with the centres of its lowest and highest pins. The table is printed by
 ``scripts/pin_table.tcl`` (``openroad -threads 2 -exit scripts/pin_table.tcl``
-on ``build/flow/6_final.odb``, run 38).
+on ``build/flow/6_final.odb``, run 45).
 
 =================== === ==== ====== =========== ================================================
 Pin                 Dir Edge Layer  Size        Centre, um
@@ -106,7 +91,7 @@ at five tap pins on TopMetal2, three on the north edge at 1/6, 1/2 and 5/6 of
 the die width and two on the south edge at 1/3 and 2/3. The taps stand in
 pairs with ``VDD`` on the west side. Each pin is 30 um wide and runs from the
 die edge into the block's own edge strap, where the chip's core ring drops in.
-The taps of the final database of run 38 are listed in the following table,
+The taps of the final database of run 45 are listed in the following table,
 which ``scripts/pin_table.tcl`` prints with the pin table.
 
 ======= ===== ===== ========= ======== ==============================================
@@ -132,35 +117,35 @@ at these ten pins only, and a tap left open puts its current on its neighbours.
 
 Peak load is the larger of two workloads: memory BIST on all 14 macros at
 once, and a sustained run of back-to-back MCS-9 blocks on four carriers. In run
-38 the sign-off power is 119.37 mW for memory BIST and 28.32 mW for the
+45 the sign-off power is 119.47 mW for memory BIST and 28.53 mW for the
 sustained workload, at the typical corner. The current of each tap at 1.25
 times that power is listed in the following table, for sizing the drops of the
 chip's ring. Each figure is the current through the part of the pin between the
 die edge and the block's edge strap, from ``python3 scripts/grid_check.py
 --signoff build/signoff/bdec`` (memory BIST) and ``--signoff
 build/signoff/bdec-workload`` (sustained MCS-9) on the sign-off IR tables of run
-38.
+45.
 
 ===== ======== ==== ========== ================ ====================
 Edge  Position Rail Centre x   Memory BIST, mA  Sustained MCS-9, mA
 ===== ======== ==== ========== ================ ====================
-north 1/6      VDD  588.38     19.46            3.37
-north 1/6      VSS  666.83     25.84            4.50
-north 1/2      VDD  1,843.58   22.97            4.38
-north 1/2      VSS  1,922.03   29.74            6.05
-north 5/6      VDD  3,098.78   28.58            6.21
-north 5/6      VSS  3,177.23   26.01            5.94
-south 1/3      VDD  1,215.98   27.68            7.66
-south 1/3      VSS  1,294.43   23.45            6.88
-south 2/3      VDD  2,471.18   25.65            7.87
-south 2/3      VSS  2,549.63   19.31            6.12
-all   five     VDD             124.35           29.50
-all   five     VSS             124.34           29.50
+north 1/6      VDD  588.38     19.49            3.41
+north 1/6      VSS  666.83     25.89            4.55
+north 1/2      VDD  1,843.58   23.02            4.45
+north 1/2      VSS  1,922.03   29.77            6.10
+north 5/6      VDD  3,098.78   28.59            6.24
+north 5/6      VSS  3,177.23   26.03            5.97
+south 1/3      VDD  1,215.98   27.72            7.68
+south 1/3      VSS  1,294.43   23.48            6.92
+south 2/3      VDD  2,471.18   25.62            7.93
+south 2/3      VSS  2,549.63   19.28            6.18
+all   five     VDD             124.44           29.72
+all   five     VSS             124.45           29.72
 ===== ======== ==== ========== ================ ====================
 
-The taps together carry the power divided by 1.2 V in both workloads (124.34 mA
-and 29.50 mA). Memory BIST is the peak by four times. The largest tap current is
-29.74 mA, and the tap pins and edge straps were sized for 45 mA a tap
+The taps together carry the power divided by 1.2 V in both workloads (124.45 mA
+and 29.71 mA, to within 0.01 mA). Memory BIST is the peak by four times. The
+largest tap current is 29.77 mA, and the tap pins and edge straps were sized for 45 mA a tap
 (*bdec Physical Design*, section 4.2).
 
 3.3 Drop
@@ -174,15 +159,15 @@ the east connector.
 ================ ==== ============= ===================================
 Workload         Rail Drop at 1.25  Place (um)
 ================ ==== ============= ===================================
-Memory BIST      VDD  8.50 mV       clock branch buffer (3,442.5, 1,212.9)
-Memory BIST      VSS  9.30 mV       clock branch buffer (3,432.8, 1,216.8)
-Sustained MCS-9  VDD  5.79 mV       clock branch buffer (3,442.5, 1,212.9)
-Sustained MCS-9  VSS  6.66 mV       clock branch buffer (3,432.8, 1,216.8)
+Memory BIST      VDD  8.37 mV       clock branch buffer (3,438.7, 1,212.9)
+Memory BIST      VSS  9.73 mV       clock branch buffer (3,429.0, 1,217.5)
+Sustained MCS-9  VDD  5.68 mV       clock branch buffer (3,438.7, 1,212.9)
+Sustained MCS-9  VSS  7.11 mV       clock branch buffer (3,429.0, 1,217.5)
 ================ ==== ============= ===================================
 
 The drops of the chip and of the block add. When the chip holds the whole path
 from its supply to the block's cells within 24 mV, its ring may therefore drop
-at most 24 - 9.30 = 14.70 mV at the taps with the currents of section 3.2. The
+at most 24 - 9.73 = 14.27 mV at the taps with the currents of section 3.2. The
 macros' currents enter the grid at the supply pins of their abstract views,
 so the drop inside a macro is not included, and in that respect the figures
 are estimates.
@@ -191,7 +176,7 @@ are estimates.
 ========================
 
 TopMetal2 carries supply only, and the block has no signal wire on it. The
-block's TopMetal2 shapes in the final database of run 38 are listed in the
+block's TopMetal2 shapes in the final database of run 45 are listed in the
 following table, from south to north.
 
 =================== ==== ======================== ==================================================
@@ -258,8 +243,8 @@ relation between ``clk`` and ``fe_clk``.
 
 The insertion delay of each clock from its port to the register clock pins is
 listed in the following table for mode ``func``. The figures come from OpenSTA
-sessions on the final database of run 38 with sign-off's extraction of that
-run, one corner per session, with the port driven by ``sg13g2_buf_4`` and 5%
+sessions on the final database of run 45 with sign-off's extraction of that
+run (``make path-report``), one corner per session, with the port driven by ``sg13g2_buf_4`` and 5%
 OCV as in the constraints. Each register's figure is the rising-edge arrival
 midway between early and late, which is the figure from which the port budgets
 of section 6 count. The macro clock pins lead their wrapper registers by design
@@ -268,19 +253,17 @@ of section 6 count. The macro clock pins lead their wrapper registers by design
 ========== ======== ========= ========= ========= ========= ==================
 Clock      Corner   Registers Minimum   Mean      Maximum   Macro clock pins
 ========== ======== ========= ========= ========= ========= ==================
-``clk``    slow     7,967     3.086 ns  3.372 ns  4.088 ns  2.460 to 2.719 ns
-``clk``    fast     7,967     1.295 ns  1.427 ns  1.775 ns  1.029 to 1.164 ns
-``fe_clk`` slow     792       2.194 ns  2.295 ns  2.726 ns  1.407 to 1.567 ns
-``fe_clk`` fast     792       0.923 ns  0.965 ns  1.182 ns  0.593 to 0.668 ns
+``clk``    slow     7,967     2.847 ns  3.168 ns  3.538 ns  2.258 to 2.580 ns
+``clk``    fast     7,967     1.196 ns  1.341 ns  1.480 ns  0.942 to 1.099 ns
+``fe_clk`` slow     792       2.187 ns  2.280 ns  2.640 ns  1.389 to 1.646 ns
+``fe_clk`` fast     792       0.923 ns  0.962 ns  1.137 ns  0.584 to 0.703 ns
 ========== ======== ========= ========= ========= ========= ==================
 
-The mean of ``clk`` at slow equals sign-off's ``clock_latency_ns`` of run 38
-(3.372 ns), and its spread from minimum to maximum equals sign-off's clock skew
-(1.002 ns). In mode ``bist`` the 249 flip-flops of the BIST controller and
-collars join ``clk`` at 3.227 to 3.713 ns at slow and 1.362 to 1.600 ns at
-fast, and the mean stays at 3.372 and 1.427 ns. The earliest arrival, early
-and with derate, is 2.932 ns for ``clk`` and 2.084 ns for ``fe_clk`` at slow,
-and the latest, late and with derate, is 4.293 ns and 2.862 ns.
+The mean of ``clk`` at slow equals sign-off's ``clock_latency_ns`` of run 45
+(3.168 ns), and its spread from minimum to maximum is 0.691 ns, sign-off's clock
+skew. The arrivals in mode ``bist``, where the flip-flops of the BIST controller
+and collars join ``clk``, and the earliest and latest arrivals with their
+derates were given for run 38 and are not reported for run 45.
 
 To balance the block against the chip's other sinks of the same clock, the chip
 should take the mean as the block's insertion delay at each corner.
@@ -291,7 +274,7 @@ should take the mean as the block's insertion delay at each corner.
 Port budgets count from the mean arrival of the clock at the block's registers
 (section 5.2), not from the clock port. An input delay of 4.3 ns on ``clk``
 therefore means that the data reaches the pin at most 4.3 ns after the mean
-register clock edge, which is 3.372 ns after the port edge at slow. The modes
+register clock edge, which is 3.168 ns after the port edge at slow. The modes
 differ in their periods and in the inputs that they hold, as the following
 table lists.
 
@@ -324,8 +307,8 @@ Ports                                           Clock      func       bist      
 
 ``rst_n`` and ``fe_rst_n`` carry a maximum delay of 9.6 ns from the port and no
 removal check, because each is released through a synchronizer inside the
-block. In run 38 the worst setup
-slack is +0.137 ns in ``func`` and ``bist`` at slow, and every mode meets hold
+block. In run 45 the worst setup
+slack is +0.237 ns in ``func`` and ``bist`` at slow, and every mode meets hold
 at slow and fast (section 10).
 
 7 Resets
@@ -383,7 +366,7 @@ directly, so both resets must stay released during scan shift.
 
 Every flip-flop is a scan flip-flop except the first stage of each synchronizer.
 The block has eight chains, which the following table lists as stitched in run
-38. No chain mixes clocks, and none needs a lockup latch.
+45. No chain mixes clocks, and none needs a lockup latch.
 
 ===== ========== ====== ================ =================
 Chain Clock      Length Input            Output
@@ -401,12 +384,12 @@ Chain Clock      Length Input            Output
 Shift runs at 25 MHz (40 ns) on both clocks with ``test_mode`` and ``scan_en``
 at 1 and both resets released. With ``test_mode`` at 1 every macro is held
 disabled, and shift cannot disturb the memories. Capture takes ``scan_en`` to 0
-with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 38
+with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 45
 the shift simulation on the final netlist moved a marker through every chain in
 exactly its length and passed. It shifted the chains of one clock at a time with
 the other clock stopped, so shifting both clocks together has not been
-simulated. Mode ``shift`` meets setup by +4.88 ns at
-slow and hold by +0.042 ns at fast. The chain order is part of the hand-off
+simulated. Mode ``shift`` meets recovery by +5.29 ns and setup by +5.54 ns at
+slow, and hold by +0.051 ns at fast. The chain order is part of the hand-off
 netlist.
 
 8.2 Memory BIST
@@ -497,7 +480,7 @@ one track pitch around each signal pin, so the chip can route to the pins
 from the edge and never across the block. TopMetal2 is closed over the
 block's supply grid and 5 um beyond it, which is the kit's space beside a
 wide line (TM2.bR), except on the taps themselves. The rest of TopMetal2 is
-left to the chip. In run 38 these are 43 bands of 20 to 35 um that cross the
+left to the chip. In run 45 these are 43 bands of 20 to 35 um that cross the
 whole width between y = 98.56 um and y = 2,243.94 um, one between each pair
 of mesh straps. Any chip wiring there must keep to the chip's rule that
 TopMetal2 carries supply only.
@@ -540,17 +523,24 @@ The weaknesses that the chip should know of are listed in the following table.
      - Figure
      - Source
    * - Hold margin
-     - +0.030 ns at fast in mode ``bist``, at ``u_di0`` ``A_BIST_ADDR[9]``,
-       the smallest of the block. In ``func`` the smallest is +0.045 ns at
-       fast.
-     - sign-off run 38
+     - +0.050 ns at fast in mode ``bist``, at ``u_di1`` ``A_BIST_ADDR[3]``,
+       the smallest of the block. In ``func`` the smallest is +0.050 ns at
+       fast, at ``u_di1`` ``A_ADDR[6]``.
+     - sign-off run 45
    * - Setup margin
-     - +0.137 ns at slow in ``func`` and ``bist``
-     - sign-off run 38
+     - +0.237 ns at slow in ``func`` and ``bist``
+     - sign-off run 45
    * - Rail current density
-     - a Metal1 rail beside the clock root carries 78.0% of the 70% limit
-       at 1.25 times memory BIST power
-     - grid check, run 38
+     - a VSS Metal1 rail beside the clock root carries 88.9% of the 70%
+       limit at 1.25 times memory BIST power
+     - grid check, run 45
+   * - Antenna ratio inside two macros
+     - a stricter copy of the kit's antenna deck, which counts a diode only
+       where the metal up to the judged layer reaches it, marks a gate inside
+       ``u_bb0`` at 274 against 200 and one inside ``u_di1`` at 207, with no
+       diode reached by Metal3. Sign-off's antenna check and the kit's deck
+       pass.
+     - own run of that deck on the GDS of run 45
    * - Bit error rate of the 8PSK equalizer
      - not measured. The bench compares every output word with the bit-exact
        model (*bdec Specification*, section 12), so it shows that the block

@@ -375,10 +375,17 @@ scale for each corner and the LEF's cut resistances, and the final stage extract
 as sign-off does. The first routed pass had used nominal capacitance and 2 ohm vias, and
 sign-off then read setup 0.46 ns worse than the flow.
 
-The routed block is repaired in two rounds, each on its own extraction
+The routed block is repaired in three rounds, each on its own extraction
 (``flow/eco.tcl``): slew and capacitance, setup with a 0.1 ns margin and hold with a
-0.05 ns margin. The second round repairs what the first left, since the nets that a
-round adds are timed without wire until they are routed. The first round also buffers
+0.05 ns margin. Each later round repairs what the round before left, since the nets that
+a round adds are timed without wire until they are routed. No round follows the last
+one, so it takes no pin swaps, whose nets keep the wire of the pin that they replaced
+until they are routed again, and it buffers slow stages itself: a stage on a path under
+the margin whose output slew passes 0.8 ns at slow gets an ``sg13g2_buf_4`` beside its
+driver, which then takes over the old net and its extracted wire. In run 43 the last
+round had swapped pins on the one path left, ``u_equalizer/u_tap_table/entry_i[2]``,
+counted +0.106 ns and ended at -0.029 ns; its ``o21ai_1``, the cell's only size, drove
+80 fF of wire with a 1.21 ns slew. With the buffer the endpoint has +0.694 ns (run 45). The first round also buffers
 every port and every flop more than 400 um from its clock leaf's driver. In both rounds a
 register clock pin with more than 0.2 ns of slew at slow gets a buffer beside it: sign-off
 holds clock slew to 150 ps at typical, and in run 26 ``u_blind_detector``

@@ -10,7 +10,7 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 workloads and the static drop and current density that they cause in the grid.
 
 Section 5 gives the figures of the final layout from the sign-off power and IR checks
-of both workloads (sign-off run 38, commit 45472ac). They replace the figures of sections
+of both workloads (sign-off run 45, commit 67e18f8, the release). They replace the figures of sections
 2 to 4, which are estimates on the placed database of the first full netlist in the first
 outline, before clock tree synthesis and routing, with the SRAM power taken from access
 counts.
@@ -201,8 +201,8 @@ reaches 53%, on the VSS Metal1 rail beside the equalizer's clock gate (1,686.2, 
 5 Sign-off Results
 ==================
 
-The figures of this section are those of sign-off run 38 at commit 45472ac, on the final
-layout with extracted parasitics, and they will be renewed by the next sign-off. Memory
+The figures of this section are those of sign-off run 45 at commit 67e18f8, the sign-off of
+release 1.0 from an empty build folder, on the final layout with extracted parasitics. Memory
 BIST is the workload of the sign-off power and IR checks. The sustained MCS-9 workload on
 four carriers is judged by the same two checks on the same layout
 (``signoff run --only power,ir``), with the bench's ``sustained_from_ns`` and
@@ -217,22 +217,22 @@ to ``build/handoff/grid``.
 
 The power and the worst static drop of each rail are listed in the following table.
 
-+-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
-| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)              |
-+=================+===========+======+=============+==============+================+==================================+
-| Memory BIST     | 119.37 mW | VDD  | 6.80 mV     | 8.50 mV      | 35.4%          | clock_branch_31 (3442.5, 1212.9) |
-+-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
-| Memory BIST     | 119.37 mW | VSS  | 7.44 mV     | 9.30 mV      | 38.8%          | clock_branch_27 (3432.8, 1216.8) |
-+-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
-| Sustained MCS-9 | 28.32 mW  | VDD  | 4.63 mV     | 5.79 mV      | 24.1%          | clock_branch_31 (3442.5, 1212.9) |
-+-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
-| Sustained MCS-9 | 28.32 mW  | VSS  | 5.33 mV     | 6.66 mV      | 27.7%          | clock_branch_27 (3432.8, 1216.8) |
-+-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
++-----------------+-----------+------+-------------+--------------+----------------+-----------------------------------+
+| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)               |
++=================+===========+======+=============+==============+================+===================================+
+| Memory BIST     | 119.47 mW | VDD  | 6.69 mV     | 8.37 mV      | 34.9%          | clock_branch_30 (3438.7, 1212.9)  |
++-----------------+-----------+------+-------------+--------------+----------------+-----------------------------------+
+| Memory BIST     | 119.47 mW | VSS  | 7.78 mV     | 9.73 mV      | 40.5%          | clock_branch_125 (3429.0, 1217.5) |
++-----------------+-----------+------+-------------+--------------+----------------+-----------------------------------+
+| Sustained MCS-9 | 28.53 mW  | VDD  | 4.55 mV     | 5.68 mV      | 23.7%          | clock_branch_30 (3438.7, 1212.9)  |
++-----------------+-----------+------+-------------+--------------+----------------+-----------------------------------+
+| Sustained MCS-9 | 28.53 mW  | VSS  | 5.69 mV     | 7.11 mV      | 29.6%          | clock_branch_125 (3429.0, 1217.5) |
++-----------------+-----------+------+-------------+--------------+----------------+-----------------------------------+
 
 Memory BIST draws 4.2 times the power of the sustained workload, and its worst drop at
-1.25 times is 9.30 mV on VSS, 39% of the specification's limit. Both workloads have their
-worst pins at the clock root in the east connector (``clock_branch_31`` on VDD and
-``clock_branch_27`` on VSS), where the trunk and branch buffers stand close together and
+1.25 times is 9.73 mV on VSS, 41% of the specification's limit. Both workloads have their
+worst pins at the clock root in the east connector (``clock_branch_30`` on VDD and
+``clock_branch_125`` on VSS), where the trunk and branch buffers stand close together and
 switch in every cycle. The drop at 1.0 times is the solver's own figure, and the drop at
 1.25 times is that figure scaled, since the static solve is linear in the load.
 
@@ -245,19 +245,19 @@ table.
 +----------------+----------+-----------+-----------+------------+------------+
 | Edge           | Position | VDD, BIST | VSS, BIST | VDD, MCS-9 | VSS, MCS-9 |
 +================+==========+===========+===========+============+============+
-| North          | 1/6      | 19.46 mA  | 25.84 mA  | 3.37 mA    | 4.50 mA    |
+| North          | 1/6      | 19.49 mA  | 25.89 mA  | 3.41 mA    | 4.55 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| North          | 1/2      | 22.97 mA  | 29.74 mA  | 4.38 mA    | 6.05 mA    |
+| North          | 1/2      | 23.02 mA  | 29.77 mA  | 4.45 mA    | 6.10 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| North          | 5/6      | 28.58 mA  | 26.01 mA  | 6.21 mA    | 5.94 mA    |
+| North          | 5/6      | 28.59 mA  | 26.03 mA  | 6.24 mA    | 5.97 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| South          | 1/3      | 27.68 mA  | 23.45 mA  | 7.66 mA    | 6.88 mA    |
+| South          | 1/3      | 27.72 mA  | 23.48 mA  | 7.68 mA    | 6.92 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| South          | 2/3      | 25.65 mA  | 19.31 mA  | 7.87 mA    | 6.12 mA    |
+| South          | 2/3      | 25.62 mA  | 19.28 mA  | 7.93 mA    | 6.18 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| Total          |          | 124.35 mA | 124.34 mA | 29.50 mA   | 29.50 mA   |
+| Total          |          | 124.44 mA | 124.45 mA | 29.72 mA   | 29.72 mA   |
 +----------------+----------+-----------+-----------+------------+------------+
-| From the power |          | 124.34 mA | 124.34 mA | 29.50 mA   | 29.50 mA   |
+| From the power |          | 124.45 mA | 124.45 mA | 29.71 mA   | 29.71 mA   |
 +----------------+----------+-----------+-----------+------------+------------+
 
 In memory BIST the three north taps carry 57% of the VDD current and 66% of the VSS
@@ -274,25 +274,25 @@ is 70%.
 +-----------+--------------+----------------+----------------+----------------+----------------+
 | Layer     | DC limit     | VDD, BIST      | VSS, BIST      | VDD, MCS-9     | VSS, MCS-9     |
 +===========+==============+================+================+================+================+
-| Metal1    | 1 mA/um      | 54.6%          | 38.7%          | 54.7%          | 38.5%          |
+| Metal1    | 1 mA/um      | 52.2%          | 62.2%          | 52.4%          | 62.1%          |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| Via1      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
+| Via1      | 0.4 mA a cut | 10.8%          | 13.2%          | 10.8%          | 13.2%          |
 +-----------+--------------+----------------+----------------+----------------+----------------+
 | Metal2    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| Via2      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
+| Via2      | 0.4 mA a cut | 10.8%          | 13.2%          | 10.8%          | 13.2%          |
 +-----------+--------------+----------------+----------------+----------------+----------------+
 | Metal3    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| Via3      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
+| Via3      | 0.4 mA a cut | 10.8%          | 13.2%          | 10.8%          | 13.2%          |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| Metal4    | 2 mA/um      | 9.3%           | 6.8%           | 2.7%           | 1.7%           |
+| Metal4    | 2 mA/um      | 9.3%           | 6.9%           | 2.7%           | 1.7%           |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| Via4      | 0.4 mA a cut | 11.5%          | 8.3%           | 11.5%          | 8.3%           |
+| Via4      | 0.4 mA a cut | 10.8%          | 13.2%          | 10.8%          | 13.2%          |
 +-----------+--------------+----------------+----------------+----------------+----------------+
 | Metal5    | 2 mA/um      | 16.6%          | 11.2%          | 3.7%           | 3.1%           |
 +-----------+--------------+----------------+----------------+----------------+----------------+
-| TopVia1   | 1.4 mA a cut | 3.6%           | 3.4%           | 3.3%           | 2.4%           |
+| TopVia1   | 1.4 mA a cut | 3.6%           | 3.8%           | 3.1%           | 3.8%           |
 +-----------+--------------+----------------+----------------+----------------+----------------+
 | TopMetal1 | 15 mA/um     | 5.4%           | 6.7%           | 1.2%           | 1.9%           |
 +-----------+--------------+----------------+----------------+----------------+----------------+
@@ -302,46 +302,48 @@ is 70%.
 +-----------+--------------+----------------+----------------+----------------+----------------+
 
 Metal2 and Metal3 carry supply only in the rail stacks, whose pads hold no wire segment
-of their own. The worst wire is the same VDD Metal1 rail beside the clock root in both
-workloads, with 0.240 and 0.241 mA at 1.25 times. Its current is set by the clock buffers
+of their own. The worst wire is the same VSS Metal1 rail beside the clock root in both
+workloads, with 0.274 and 0.273 mA at 1.25 times. Its current is set by the clock buffers
 that it feeds, which switch in every cycle in both modes, so it does not follow the macro
 power. The worst element of each rail is listed in the following table.
 
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 | Workload        | Rail | Layer  | Place (x, y um)  | Current                 | Share of DC limit |
 +=================+======+========+==================+=========================+===================+
-| Memory BIST     | VDD  | Metal1 | (3412.8, 1213.4) | 0.240 mA on 0.44 um     | 54.6%             |
+| Memory BIST     | VDD  | Metal1 | (3413.2, 1213.4) | 0.229 mA on 0.44 um     | 52.2%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Memory BIST     | VDD  | Via4   | (3412.6, 1213.4) | 0.0459 mA a cut, 4 cuts | 11.5%             |
+| Memory BIST     | VDD  | Via4   | (3412.6, 1213.4) | 0.0430 mA a cut, 4 cuts | 10.8%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Memory BIST     | VSS  | Metal1 | (3443.0, 1217.2) | 0.170 mA on 0.44 um     | 38.7%             |
+| Memory BIST     | VSS  | Metal1 | (3462.3, 1217.2) | 0.274 mA on 0.44 um     | 62.2%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Memory BIST     | VSS  | Via4   | (3491.0, 1217.2) | 0.0333 mA a cut, 4 cuts | 8.3%              |
+| Memory BIST     | VSS  | Via4   | (3491.0, 1217.2) | 0.0527 mA a cut, 4 cuts | 13.2%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Sustained MCS-9 | VDD  | Metal1 | (3412.8, 1213.4) | 0.241 mA on 0.44 um     | 54.7%             |
+| Sustained MCS-9 | VDD  | Metal1 | (3413.2, 1213.4) | 0.231 mA on 0.44 um     | 52.4%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1213.4) | 0.0459 mA a cut, 4 cuts | 11.5%             |
+| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1213.4) | 0.0432 mA a cut, 4 cuts | 10.8%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Sustained MCS-9 | VSS  | Metal1 | (3443.0, 1217.2) | 0.170 mA on 0.44 um     | 38.5%             |
+| Sustained MCS-9 | VSS  | Metal1 | (3474.8, 1217.2) | 0.273 mA on 0.44 um     | 62.1%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Sustained MCS-9 | VSS  | Via4   | (3491.0, 1217.2) | 0.0332 mA a cut, 4 cuts | 8.3%              |
+| Sustained MCS-9 | VSS  | Via4   | (3491.0, 1217.2) | 0.0527 mA a cut, 4 cuts | 13.2%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 
-The second pass (run 17) had 86% of the 70% target on the same rail with a denser clock
-root, and run 38 has 78% of it (54.6% of the DC limit).
+The second pass (run 17) had 86% of the 70% target on a rail of the clock root, run 38 had
+78% of it (54.6% of the DC limit, on VDD), and run 45 has 88.9% (62.2%, on VSS). The clock
+tree of the present netlist stands differently at the root; why the VSS rail there carries
+more was not examined.
 
 5.4 Sizing
 ----------
 
 The grid was sized by hand for a peak of 185 mW, 193 mA per rail at 1.25 times
 (*bdec Physical Design*, sections 4.2 to 4.4). The sizes of ``flow/pdn.tcl``, the figures
-that they were sized for and the figures of memory BIST at 1.25 times in run 38 are listed
+that they were sized for and the figures of memory BIST at 1.25 times in run 45 are listed
 in the following table. Shares are of the DC limit of the technology LEF.
 
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Element            | Size                          | Sized for               | Run 38, memory BIST at 1.25   |
+| Element            | Size                          | Sized for               | Run 45, memory BIST at 1.25   |
 +====================+===============================+=========================+===============================+
-| Tap pin,           | 30 um                         | 45 mA, 9.4%             | 29.74 mA (VSS, north 1/2),    |
+| Tap pin,           | 30 um                         | 45 mA, 9.4%             | 29.77 mA (VSS, north 1/2),    |
 | TopMetal2          |                               |                         | 6.2%                          |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
 | Edge strap,        | 40 um, 6 um from the other    | 27.7 mA, 4.3%, 6.3 mV   | 17.20 mA (VDD, north), 2.7%   |
@@ -352,7 +354,7 @@ in the following table. Shares are of the DC limit of the technology LEF.
 |                    | per rail, 50 TopVia2 cuts at  |                         |                               |
 |                    | each TopMetal1 strap          |                         |                               |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| TopMetal1 strap    | 10 um at 156.90 um, 24 on VDD | 8.0 mA, 5.3%, 4.9 mV    | 10.02 mA (VSS, under the      |
+| TopMetal1 strap    | 10 um at 156.90 um, 24 on VDD | 8.0 mA, 5.3%, 4.9 mV    | 10.04 mA (VSS, under the      |
 |                    | and 23 on VSS                 | transport               | south tap at 1/3), 6.7%       |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
 | Macro strap,       | 6 um at 59.53 um (1P) and     | 0.43 mA, 0.2 mV with    | 1.99 mA (VDD, DI3), 16.6%     |
@@ -362,24 +364,24 @@ in the following table. Shares are of the DC limit of the technology LEF.
 |                    | 1,584 to 2,376 TopVia1 cuts   | 52 TopVia1 cuts         | (VDD, DI3), 3.6%              |
 |                    | per rail and macro            |                         |                               |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Rail stack, Via1   | 4 cuts a layer at each        | 44 uA a stack, 1.3 mV   | 0.184 mA a stack (VDD, clock  |
-| to TopVia1         | crossing of a rail and a      | with the rails          | root), 11.5%                  |
+| Rail stack, Via1   | 4 cuts a layer at each        | 44 uA a stack, 1.3 mV   | 0.211 mA a stack (VSS, clock  |
+| to TopVia1         | crossing of a rail and a      | with the rails          | root), 13.2%                  |
 |                    | TopMetal1 strap               |                         |                               |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Metal1 rail        | 0.44 um                       | 22 uA, 5.0%             | 0.240 mA (VDD, clock root),   |
-|                    |                               |                         | 54.6%                         |
+| Metal1 rail        | 0.44 um                       | 22 uA, 5.0%             | 0.274 mA (VSS, clock root),   |
+|                    |                               |                         | 62.2%                         |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Whole grid         | five taps per rail            | 193 mA, 12.7 mV         | 124.34 mA, 9.30 mV (VSS)      |
+| Whole grid         | five taps per rail            | 193 mA, 12.7 mV         | 124.45 mA, 9.73 mV (VSS)      |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
 
-Scaled to the sizing load of 193 mA, the measured drop is 14.4 mV against the hand
-estimate of 12.7 mV, and the largest tap carries 46.1 mA against the 45 mA that the taps
+Scaled to the sizing load of 193 mA, the measured drop is 15.1 mV against the hand
+estimate of 12.7 mV, and the largest tap carries 46.2 mA against the 45 mA that the taps
 were sized for. The hand figures take the cell current as spread evenly over the rows, so
-they miss the clock root, where a rail stack carries four times and a Metal1 rail eleven
+they miss the clock root, where a rail stack carries nearly five times and a Metal1 rail 12
 times the hand figure. The taps, straps and macro grids carry less than their hand
 figures.
 
-The straps and via arrays of the run 38 database, which confirm these sizes, are listed in
+The straps and via arrays of the run 45 database, which confirm these sizes, are listed in
 the following table, for each rail. It is counted from the database that the tables were
 solved on.
 
@@ -471,14 +473,14 @@ distribution is held.
 +-----------------+-----------+---------------------+-------------------------+
 | Workload        | Power     | 24 mV at 1.25 times | 70% at 1.25 times       |
 +=================+===========+=====================+=========================+
-| Memory BIST     | 119.37 mW | VSS, 307.9 mW       | Metal1 on VDD, 153.1 mW |
+| Memory BIST     | 119.47 mW | VSS, 294.8 mW       | Metal1 on VSS, 134.4 mW |
 +-----------------+-----------+---------------------+-------------------------+
-| Sustained MCS-9 | 28.32 mW  | VSS, 102.1 mW       | Metal1 on VDD, 36.2 mW  |
+| Sustained MCS-9 | 28.53 mW  | VSS, 96.3 mW        | Metal1 on VSS, 32.1 mW  |
 +-----------------+-----------+---------------------+-------------------------+
 
-Memory BIST reaches the 24 mV limit at 1.25 times first on VSS, at 307.9 mW, which is 2.58
-times its power. If the whole load grew in proportion, the VDD Metal1 rail beside the
-clock root would reach 70% of its DC limit first, at 153.1 mW, which is 1.28 times the
+Memory BIST reaches the 24 mV limit at 1.25 times first on VSS, at 294.8 mW, which is 2.47
+times its power. If the whole load grew in proportion, the VSS Metal1 rail beside the
+clock root would reach 70% of its DC limit first, at 134.4 mW, which is 1.12 times the
 memory BIST power. That rail's current does not grow with the macro power, so for a rise
 in macro power alone the figure is pessimistic. The figures of the sustained workload
 rest on the same scaling, and its Metal1 rail carries the same current as in memory BIST.
@@ -490,15 +492,15 @@ The drop maps of memory BIST at 1.25 times are shown below. Each pixel is about 
 square and shows the worst pin drop inside it, on one colour scale for both rails. Grey
 areas hold no pin: the macros, which the solver's table gives as one point each, and the
 40 um halos around them. ``make grid-report`` draws the maps from the solver's voltage
-tables, and the copies in ``runs/`` are those of run 38.
+tables, and the copies in ``runs/`` are those of run 45.
 
 .. figure:: ../runs/drop_vdd.png
 
-   VDD drop of memory BIST at 1.25 times 119.37 mW (sign-off run 38), worst 8.50 mV.
+   VDD drop of memory BIST at 1.25 times 119.47 mW (sign-off run 45), worst 8.37 mV.
 
 .. figure:: ../runs/drop_vss.png
 
-   VSS drop of memory BIST at 1.25 times 119.37 mW (sign-off run 38), worst 9.30 mV.
+   VSS drop of memory BIST at 1.25 times 119.47 mW (sign-off run 45), worst 9.73 mV.
 
 6 Runs
 ======

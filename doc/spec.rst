@@ -377,8 +377,8 @@ stream*.
 --------
 
 The specification estimates the block at about 32,000 standard cells. The
-flow's synthesis gives 43,614 logic cells at three lanes, or 49,047 cells with
-buffers and ties, against the bound of 1.5 times the planned cells, or 48,000
+flow's synthesis gives 44,641 logic cells at three lanes, or 50,251 cells with
+buffers and ties (run 45), against the bound of 1.5 times the planned cells, or 48,000
 logic cells. Synthesis keeps every register apart, with its RTL name and state
 encoding, so that the netlist can be proved against the RTL register by
 register. That costs about 1,400 logic cells against a synthesis that merges
@@ -627,10 +627,15 @@ sign between passes, the derotator's weight, which wrapped to 7 while idle, the
 USF code rows for bit indexes past 11, and the block tracker's drop flags for an
 unreset query channel. The RTL now keeps those reads inside the array. Twelve
 assertions in the RTL, which every bench run judges, check the index of every
-read whose range the RTL holds, three of the changed ones among them. Release 1.0 is not
-yet made: its candidate, commit e47de4c with this RTL, misses setup at the slow corner
-by 0.029 ns at one endpoint of the equalizer's tap table (run 43), and every other
-sign-off check passes.
+read whose range the RTL holds, three of the changed ones among them.
+
+Release 1.0 is commit 67e18f8, with this RTL. Its sign-off from a clean clone with an
+empty build folder (run 45) gives SIGNOFF PASS. The first candidate, commit e47de4c,
+missed setup at the slow corner by 0.029 ns at one endpoint of the equalizer's tap table
+(run 43); the release's last ECO round buffers the stage that caused it, and changes
+nothing else in the flow or the RTL. The one item that stays open is the locked planned
+size of 64,000 cells, twice this specification's estimate of about 32,000 cells; the
+project holds the logic cells to 48,000 instead (section 6.2).
 
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save

@@ -191,8 +191,19 @@ figure for the column.
 |    | run 42's build:  |          |                |          |          | +0.050)   |          |     |          |                                        |
 |    | SIGNOFF FAIL     |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 44 | last ECO round   | 7d46084  | sign-off       | +0.237   | 0        | +0.089    | 0        | 0   | 1.240    | 2026-12-22-release.rst                 |
+|    | of 7d46084 and   |          | (slack fails:  |          |          | (fast     |          |     |          |                                        |
+|    | sign-off on run  |          | pending rows)  |          |          | +0.050)   |          |     |          |                                        |
+|    | 42's second      |          |                |          |          |           |          |     |          |                                        |
+|    | round            |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 45 | make signoff     | 67e18f8  | sign-off       | +0.237   | 0        | +0.089    | 0        | 0   | 1.240    | 2026-12-22-release.rst                 |
+|    | from an empty    |          |                |          |          | (fast     |          |     |          |                                        |
+|    | build: SIGNOFF   |          |                |          |          | +0.050)   |          |     |          |                                        |
+|    | PASS             |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 43. In runs 19, 24, 25, 27, 30, 33, 36, 38 and 43 the DRC column counts the
+routed block of run 45. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44 and 45 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.
