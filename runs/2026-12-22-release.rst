@@ -11,7 +11,8 @@ Run record: release 1.0
            build; run 45: ``make signoff RECORD=1 NUM_CORES=12`` from a
            clean clone of 67e18f8 with an empty build folder, then ``make
            path-report``, ``make handoff`` and ``make routed-picture`` on
-           its build
+           its build; run 46: ``signoff run --release`` on run 45's build
+           at the record commit 3159873
 
 1 Changes since run 43
 ======================
@@ -314,16 +315,38 @@ traced. The help allows a ratio up to 220 to stand; ``u_bb0``'s 274 does
 not. A diode beside those macro inputs before global routing is the fix, and
 it was not made, since it would change the layout after the release run.
 
-8 Open and not checked
+8 Run 46: the release bars
+==========================
+
+After run 45's record was committed (3159873), the clone was moved on to
+that commit, whose changes to 67e18f8 are records, documents and the path
+summary, and ``signoff run signoff/bdec.toml -j 12 --release --out
+build/signoff/bdec-release`` judged run 45's build against the new record
+(about 2,160 s, the last check ending at 2,153 s)::
+
+    PASS  slack        60 of 60 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 2153 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bdec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The DRC note says that the kit's extra rules were left out at this size;
+they were not run by other means.
+
+On run 44's build, before the pending rows came off and the record was
+renewed, the release bars (three threads, about 72 minutes) had failed on
+the same items as the plain run (the two pending rows and the record's
+setup slack) and on nothing else.
+
+9 Open and not checked
 ======================
 
+- The kit's extra DRC rules, which the release bars leave out for a block of
+  over 10,000 cells, were not run.
 - The strict antenna deck of section 7 marks one gate inside ``u_bb0`` at a
   ratio of 274 against 200; it is not signed off by any check of the
   project and is listed as a weakness.
-- The release bars (``signoff run --release``) were run on run 44's build
-  only (three threads, about 72 minutes), not on run 45's. They failed on
-  the same items as run 44's sign-off without them (the two pending rows
-  and the record's setup slack) and on nothing else.
+
 - The locked planned size still misstates the specification (pending row
   ``lock_cells``).
 - Writes whose index can pass the range of their array were not examined.

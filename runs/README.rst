@@ -202,8 +202,12 @@ figure for the column.
 |    | build: SIGNOFF   |          |                |          |          | +0.050)   |          |     |          |                                        |
 |    | PASS             |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 46 | release bars on  | 3159873  | sign-off       | +0.237   | 0        | +0.089    | 0        | 0   | 1.240    | 2026-12-22-release.rst                 |
+|    | run 45's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
+|    | SIGNOFF PASS     |          |                |          |          | +0.050)   |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 45. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44 and 45 the DRC column counts the
+routed block of run 45. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45 and 46 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

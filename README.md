@@ -19,7 +19,9 @@ edge, the logic in the two bands between them, and fill cells in grey.
 Release 1.0 is commit 67e18f8, with the RTL frozen at e1c7627. Run 45, `make signoff
 RECORD=1 NUM_CORES=12` from a clean clone of 67e18f8 with an empty build folder, gives
 SIGNOFF PASS, and the project's own steps pass. The commits after 67e18f8 add records and
-documents, and let the path report read sign-off's pending-list items.
+documents, and let the path report read sign-off's pending-list items. The release bars,
+`signoff run signoff/bdec.toml --release` on run 45's build with its record committed
+(3159873, run 46), also give SIGNOFF PASS: 29 checks pass, `record` among them.
 
 ## Targets and measured figures
 
@@ -73,10 +75,9 @@ Open items, each a row of `signoff/pending`:
 
 Not applied or not checked:
 
-- `make signoff RELEASE=1`, the release bars, was not run on run 45's build. On run 44's
-  build (the same figures) `signoff run --release` failed only where the plain run did, on
-  two pending rows that 67e18f8 removes and on the record that run 45 renews.
 - Writes whose index can pass the range of their array were not examined.
+- The kit's extra DRC rules, which the release bars leave out above 10,000 cells, were not
+  run (run 46).
 
 Weaknesses found and not mended:
 
