@@ -15,6 +15,8 @@ include scripts/dft.mk
 -include scripts/grid.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
+include eco/eco.mk
+include scripts/antenna.mk
 
 # ------------------------------------------------------------------------------
 # Test cases and benches
@@ -56,8 +58,9 @@ routed-picture: $(FLOW_BUILD)/6_final.odb
 ci:
 	bash scripts/ci.sh
 
-signoff: $(FLOW_BUILD)/6_final.gds
+# Release 1.1 is release 1.0's layout with the antenna ECO on it.
+signoff: $(FLOW_BUILD)/6_final.gds build/eco/6_final.gds build/eco/antenna_nets_after.tsv
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/antenna build/signoff
