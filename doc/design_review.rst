@@ -242,3 +242,132 @@ not yet been through a review of the kind described above.
        the changed ones among them. The RTL freeze moves to this change.
      - every RTL run of the top-level and unit benches, with the assertions;
        the whole flow and sign-off again from an empty build folder
+   * - array writes checked against their range
+     - None. Every write whose index could pass the range of its array is
+       held inside by the RTL (section 3.1), so RTL and netlist write the
+       same entries.
+     - reading of the RTL, Verilator's parse tree and lint, and Yosys
+       (section 3.1). Three of the ten writes are judged by existing
+       front-end assertions, and seven have no simulation check yet.
+
+3.1 Array writes whose index can pass the range
+-----------------------------------------------
+
+A write whose index passes the end of its array changes nothing in RTL
+simulation, while the netlist can decode fewer index bits and write another
+entry there. Reads of this kind were examined before (*bdec Test Plan*,
+section 10). The writes were found in Verilator's parse tree of the design
+(``verilator --json-only`` over the design's files with top ``bdec``), as the
+117 assignments whose target selects an array element or a vector bit by an
+index that is not a constant. Most of them index by a loop or generate
+variable within the array's bounds. The request flags and buffer enables of
+the front end and the taken-block pair of the block tracker have an index
+whose width covers the array exactly. Verilator's lint (``-Wall``) reports no
+range or width fault in the RTL. Yosys (``read_slang`` and ``proc``) splits
+every unpacked array into registers, and its 32 memory write cells all have
+constant addresses. The macros take 10-bit addresses into 1,024 words, so
+their writes cannot pass the range either.
+
+The ten writes whose index can pass the range are listed in the following
+table, with the values that the index width allows and the reason why the
+RTL holds the index inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 7 37 14
+
+   * - Array
+     - Unit
+     - Index
+     - Values
+     - Why in range
+     - Assertion
+   * - ``table_tsc``, ``table_enable`` (8 by 12)
+     - front end
+     - ``word_carrier`` (4 bits)
+     - 0 to 15
+     - Written only at a configuration word that the front end takes, and it
+       takes one only for carriers 0 to 11. The timeslot index covers the 8
+       rows exactly.
+     - ``fe_forced_carrier``
+   * - ``carrier_active``, ``carrier_count``, ``carrier_place``,
+       ``carrier_tag`` (12)
+     - front end
+     - ``word_carrier`` (4 bits)
+     - 0 to 15
+     - Written at a header word that the front end takes, which is only for
+       carriers 0 to 11.
+     - ``fe_forced_carrier``
+   * - ``carrier_count`` (12)
+     - front end
+     - ``word_carrier`` (4 bits)
+     - 0 to 15
+     - The carrier clock runs without an end or header word only for a
+       counted sample, and a sample is counted only for carriers 0 to 11.
+     - none
+   * - ``header_pending`` (12 bits)
+     - front end
+     - ``header_carrier`` (4 bits)
+     - 0 to 15
+     - The lowest pending carrier, or the carrier of a header or
+       configuration word that the front end takes, both below 12.
+     - ``fe_header_carrier``
+   * - ``queue_i``, ``queue_q`` (3)
+     - equalizer
+     - ``write_pointer`` (2 bits)
+     - 0 to 3
+     - Reset to 0, set to 0 at every abort and burst start, and back to 0
+       after 2.
+     - none
+   * - store bank write enables (9 banks)
+     - soft-bit writer
+     - ``burst_bank`` (4 bits)
+     - 0 to 15
+     - The detector subtracts 9 from the 9-bit slot until it is below 9, at
+       most 56 times, while its four passes take five cycles for each
+       training sample. Each burst takes the bank when its detection is
+       accepted, and a soft value follows only an accepted detection.
+     - none
+   * - ``blocked`` (96 flags), cleared
+     - block tracker
+     - ``taken_channel[0]`` (7 bits)
+     - 0 to 127
+     - Loaded only from the closing channel, which is the ring position of
+       the block, and reset to 0.
+     - none
+   * - ``blocked`` (96 flags), set
+     - block tracker
+     - ``position`` (7 bits)
+     - 0 to 127
+     - Reset to 0 and back to 0 after 95.
+     - none
+   * - ``cps`` (5 bits)
+     - block decoder
+     - ``cps_offset[2:0]`` (3 bits)
+     - 0 to 7
+     - The write's own condition holds the offset below 5.
+     - none
+   * - ``check_flags`` (3 bits)
+     - block check
+     - ``slot_q`` (2 bits)
+     - 0 to 3
+     - Loaded only from the decoder's block slot, which is 0, 1 or 2, and
+       reset to 0.
+     - none
+
+No input sequence that the interface allows drives one of these indices out
+of range. That includes a reset of either domain at any time, lost bursts and
+output stalls, because every index above is either a register that its own
+reset returns to a value in range or a function of a word that the front end
+has already checked.
+
+Three of the writes are judged by front-end assertions that were in the RTL
+before this list (*bdec Test Plan*, section 10). ``fe_forced_carrier``
+checks the carrier of every configuration and header word, and
+``fe_header_carrier`` checks the header carrier in every cycle. The other
+seven writes have no simulation check. The bench cannot carry one, because
+the design check of the sign-off command counts a ``bind`` into any module
+of the design, and any hierarchical name below ``dut``, as reaching inside
+the design, and the RTL is frozen at the release. The write of the CPS field
+is guarded in its own statement, so an assertion there could only repeat the
+guard.
