@@ -45,11 +45,11 @@ picture: $(FLOW_BUILD)/5_place.odb
 	    openroad -no_splash scripts/layout_picture.tcl
 	magick build/flow/place_full.png -resize 900x -colors 32 png8:runs/placement.png
 
-routed-picture: $(FLOW_BUILD)/6_final.odb
+routed-picture: build/eco/6_final.odb
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(FLOW_BUILD)/6_final.odb PICTURE_FILE=build/flow/routed_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=build/eco/6_final.odb PICTURE_FILE=build/eco/routed_full.png \
 	    openroad -no_splash scripts/layout_picture.tcl
-	magick build/flow/routed_full.png -resize 900x -colors 32 png8:runs/routed.png
+	magick build/eco/routed_full.png -resize 900x -colors 32 png8:runs/routed.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -435,3 +435,62 @@ breaks the ratio, and fill follows; the stage extracts the result again for its 
   in a chain, or a flop in no chain,
 - a signal routing limit above TopMetal1, or a signal shape on TopMetal2,
 - a die or core that differs by one database unit from the frozen outline of section 1.
+
+9 Antenna ECO
+=============
+
+Release 1.1 is the layout of release 1.0 with diodes added at the SRAM inputs by a
+scripted ECO (``eco/antenna.tcl``) on the released database. The released flow and its
+scripts are unchanged, so ``make`` builds the release 1.0 database first and the ECO
+starts from it (``build/flow/6_final.odb`` to ``build/eco``).
+
+9.1 Cause
+---------
+
+The strict copy of the kit's antenna deck counts a diode or a driver at a layer only where
+the metal up to that layer reaches it. On the release 1.0 layout it marks the address
+inputs ``u_bb0`` ``B_ADDR[7]`` and ``u_di1`` ``A_ADDR[7]``. Both nets run on Metal2 and
+Metal3 from the macro pin and first reach their driver on Metal4, so the gate inside the
+macro has no protection up to Metal3. The macro's LEF gives each input a gate area of
+0.20085 um2 and its own cumulative ratio (ANTENNAMAXAREACAR), 82.4 for ``B_ADDR[7]`` of the
+2P macro. The router's antenna check adds the routed ratio alone and leaves the macro's
+ratio out, as the following table shows, so neither its repair nor sign-off's check sees
+these nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Router's check, Metal3
+     - Macro's own ratio
+     - Estimate, Metal3
+     - Joined at
+   * - ``u_bb0`` ``B_ADDR[7]``
+     - 191.2
+     - 82.4
+     - 273.7
+     - Metal4
+   * - ``u_di1`` ``A_ADDR[7]``
+     - 143.9
+     - 72.5
+     - 206.7
+     - Metal4
+
+The estimate (``eco/antenna_nets.py``) follows the strict deck on the routed database. For
+every SRAM input it builds the connected metal up to each layer from the net's routed
+wire, sets a layer's ratio to zero where that metal reaches a driver or a diode, and adds
+the macro's own ratio. It leaves vias and the router's small patches out. On release 1.0
+it gives the deck's two figures (274 and 207) to the first decimal, and a third input,
+``u_bb0`` ``B_ADDR[2]``, at 206.0.
+
+9.2 Change
+----------
+
+Every SRAM input whose estimate reaches 100, half the deck's limit of 200, gets an
+``sg13g2_antennanp`` on its net. The margin covers what the estimate leaves out. Each
+diode starts on its pin and is legalized to the nearest free site outside the 40 um macro
+halo while every other cell is locked. Only the nets with a new diode lose their wires,
+and they are routed again incrementally (global route between ``-start_incremental`` and
+``-end_incremental``, then detailed route). Antenna repair and detailed route would repeat
+while the router's check found a net over its ratio, and fill is placed again around the
+diodes. ``eco/eco_compare.py`` compares the result with release 1.0.

@@ -61,6 +61,8 @@ for category, cell, values in markers:
     counts[category] = counts.get(category, 0) + 1
 for category in sorted(counts):
     print(f"antenna-strict: {counts[category]} markers of {category}")
+cumulative_keys = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+                   "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
 for category, cell, values in markers:
     shape = values[0] if values else ""
     numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?", shape)]
@@ -69,6 +71,10 @@ for category, cell, values in markers:
         where = f"({min(xs):.2f}, {min(ys):.2f}) to ({max(xs):.2f}, {max(ys):.2f})"
     else:
         where = shape[:80]
-    print(f"antenna-strict: {category} in {cell} at {where} {' '.join(values[1:])[:200]}")
+    layer = category.split("_", 1)[-1]
+    key = cumulative_keys.get(layer)
+    found = re.search(r"\[#" + key + r"\] float: ([-\d.e]+)", " ".join(values)) if key else None
+    ratio = f"cumulative ratio {float(found.group(1)):.1f}" if found else "ratio not given"
+    print(f"antenna-strict: {category} in {cell} at {where}, {ratio}")
 print(f"antenna-strict: {len(markers)} markers over the ratio limit of 200")
 sys.exit(1 if markers else 0)

@@ -21,13 +21,12 @@ gds   = "build/eco/6_final.gds"
 # Frozen release layout
 # ------------------------------------------------------------------------------
 
-# The ECO adds diodes beside SRAM inputs and reroutes only their nets. The
-# fill cells are placed again around the diodes.
+# The diodes have no logic function and take free sites, so none of the kept
+# items counts them. Fill and the wires of their nets change.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_antenna_*"]
-reason = "the diodes are the ECO's own cells, which have no logic function"
+reason = "the ECO adds diodes beside SRAM inputs and reroutes their nets"
 
 # ------------------------------------------------------------------------------
 # ECO targets
