@@ -19,10 +19,14 @@ set sram_lib     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_macros  {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 
 # The SRAM views have no -40 C fast corner, so fast uses the -55 C one, as
-# sign-off does.
+# sign-off does. Typical is read by the clock sessions only.
 set corner_views {
-  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C signoff slow_1p08V_125C}
-  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C signoff fast_1p32V_m40C}
+  slow    {stdcell slow_1p08V_125C sram slow_1p08V_125C signoff slow_1p08V_125C}
+  typical {stdcell typ_1p20V_25C   sram typ_1p20V_25C   signoff typ_1p20V_25C}
+  fast    {stdcell fast_1p32V_m40C sram fast_1p32V_m55C signoff fast_1p32V_m40C}
+}
+if {![dict exists $corner_views $corner] || ($corner eq "typical" && $source ne "clock")} {
+  error "PATHS_CORNER is $corner, which the $source sessions do not time"
 }
 set views [dict get $corner_views $corner]
 
@@ -35,8 +39,12 @@ if {$source eq "signoff"} {
   set spef $signoff/parasitics/[dict get $views signoff].spef
 } elseif {$source eq "flow"} {
   set spef $flow/6_final_$corner.spef
+} elseif {$source eq "clock" && $corner eq "typical"} {
+  set spef $flow/6_final.spef
+} elseif {$source eq "clock"} {
+  set spef $flow/6_final_$corner.spef
 } else {
-  error "PATHS_SOURCE is $source, not signoff or flow"
+  error "PATHS_SOURCE is $source, not signoff, flow or clock"
 }
 set sdc constraints/bdec_$mode.sdc
 
@@ -64,6 +72,27 @@ foreach side {early late} {
   }
 }
 
+# The final stage scales the capacitance unit of its extraction by the
+# flow's rc_scale for slow and fast. Typical reads the unscaled extraction.
+if {$source eq "clock"} {
+  set load_text [exec cat flow/load.tcl]
+  if {![regexp -line {^set rc_scale\s+\{([^\}]*)\}\s*$} $load_text -> rc_scale] ||
+      [catch {dict get [dict merge {typical 1.0} $rc_scale] $corner} expected_scale]} {
+    error "no rc_scale for $corner in flow/load.tcl"
+  }
+  set spef_scale ""
+  set spef_channel [open $spef]
+  while {[gets $spef_channel line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF\s*$} $line -> spef_scale]} {
+      break
+    }
+  }
+  close $spef_channel
+  if {$spef_scale eq "" || abs($spef_scale - $expected_scale) > 1e-9} {
+    error "$spef has a capacitance unit of '$spef_scale PF', not the $expected_scale PF of $corner"
+  }
+}
+
 set channel [open $data w]
 proc emit {args} {
   puts $::channel [join $args "\t"]
@@ -73,6 +102,10 @@ proc ns {seconds} {
   format %.4f [expr {$seconds * 1e9}]
 }
 emit session $mode $corner $source
+if {$source eq "clock"} {
+  emit database [file normalize $database]
+  emit extraction [file normalize $spef] $spef_scale
+}
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
@@ -157,6 +190,134 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 read_parasitics after
+
+# Rising arrivals of each clock at a pin, early and late
+proc arrivals {pin side} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+      set time [$path arrival]
+      if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+        dict set found $clock $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Clock gates are no sinks of the tree
+proc is_clock_gate {master} {
+  string match sg13g2_*lgcp_* [$master getName]
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival by class
+# ----------------------------------------------------------------------------
+
+# The earliest arrival is the early-derated one and the latest the
+# late-derated one. A pin's mean is midway between the two, as for the port
+# budgets. Every pin's late arrival must exceed its early one by the ratio of
+# the derates, so that a session without them stops here.
+if {$source eq "clock"} {
+  # The second read of the parasitics leaves no arrivals behind.
+  sta::find_timing_cmd 1
+  set ratio [expr {[dict get $derate late cell] / [dict get $derate early cell]}]
+  # The timer counts only the functional clock pins of an SRAM as register
+  # clock pins, so the macro class takes every clock pin of its Liberty view,
+  # BIST clocks included.
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![is_clock_gate $master] && ![$master isBlock]} {
+      lappend sinks $pin register
+    }
+  }
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells $macros]] {
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_clock]} {
+      lappend sinks $pin macro
+    }
+  }
+
+  # Unloaded nets, such as the tree's dummy loads, carry no parasitics, but
+  # every net that reaches a sink must.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set unannotated {}
+  set reported 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
+      incr reported $count
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      dict set unannotated $driver 1
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed line from report_parasitic_annotation: $line"
+    }
+  }
+  if {$reported != [dict size $unannotated]} {
+    error "report_parasitic_annotation counts $reported drivers and lists [dict size $unannotated]"
+  }
+  set sink_nets {}
+  foreach {pin class} $sinks {
+    dict set sink_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set bare 0
+  foreach name [dict keys $sink_nets] {
+    set net [get_nets $name]
+    set drivers [concat [get_pins -of_objects $net -filter "direction == output"] [get_ports -of_objects $net -filter "direction == input"]]
+    foreach driver $drivers {
+      if {[dict exists $unannotated [get_full_name $driver]]} {
+        incr bare
+      }
+    }
+  }
+  emit annotation [dict size $unannotated] [dict size $sink_nets] $bare
+
+  set classes {}
+  set unclocked {register 0 macro 0}
+  foreach {pin class} $sinks {
+    set late [arrivals $pin max]
+    set early [arrivals $pin min]
+    set clocked 0
+    dict for {clock time} $late {
+      if {![dict exists $early $clock]} {
+        continue
+      }
+      set first [dict get $early $clock]
+      if {$time < $first * $ratio - 1e-13} {
+        error "[get_full_name $pin]: $clock arrives at [ns $first] ns early and [ns $time] ns late, under the derates' ratio $ratio"
+      }
+      dict lappend classes "$clock $class" [list $first [expr {($first + $time) / 2}] $time]
+      set clocked 1
+    }
+    if {!$clocked} {
+      dict incr unclocked $class
+    }
+  }
+  dict for {key rows} $classes {
+    lassign $key clock class
+    set earliest [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
+    set mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]] / [llength $rows]}]
+    set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+    emit arrival $clock $class [llength $rows] [ns $earliest] [ns $mean] [ns $latest]
+  }
+  dict for {class count} $unclocked {
+    emit unclocked $class $count
+  }
+  emit end
+  close $channel
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Worst slack, overall and by check
@@ -315,30 +476,13 @@ if {$corner eq "fast"} {
 # Clock insertion delay
 # ----------------------------------------------------------------------------
 
-# Rising arrivals of each clock at a pin, early and late
-proc arrivals {pin side} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-      set time [$path arrival]
-      if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
-        dict set found $clock $time
-      }
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# Clock gates are no sinks of the tree. A register's arrival is taken midway
-# between its early and late arrival, as for the port budgets.
+# A register's arrival is taken midway between its early and late arrival,
+# as for the port budgets.
 if {$mode eq "func"} {
   set sinks {}
   foreach pin [sta::all_registers -clock_pins] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[string match sg13g2_*lgcp_* [$master getName]]} {
+    if {[is_clock_gate $master]} {
       continue
     }
     set kind [expr {[$master isBlock] ? "macro" : "register"}]

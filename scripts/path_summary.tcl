@@ -4,11 +4,44 @@
 
 package require json
 
-lassign $argv out report_file
-set runs [lrange $argv 2 end]
+# The scope is all, with sign-off's report, or clock, for the clock
+# sessions alone.
+set scope [lindex $argv 0]
+if {$scope eq "all"} {
+  lassign $argv scope out report_file
+  set runs [lrange $argv 3 end]
+} elseif {$scope eq "clock"} {
+  lassign $argv scope out
+  set runs [lrange $argv 2 end]
+} else {
+  error "usage: path_summary.tcl all OUT REPORT RUNS... or path_summary.tcl clock OUT RUNS..."
+}
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set uncertainty  {max 0.3 min 0.05}
 set tolerance    0.005
+set modes        {func shift bist}
+set clocks       {clk fe_clk}
+set classes      {register macro}
+
+# Sessions that the scope expects, each exactly once
+set clock_runs {}
+set slack_runs {}
+foreach mode $modes {
+  foreach corner {slow typical fast} {
+    lappend clock_runs ${mode}_${corner}_clock
+  }
+  foreach corner {slow fast} {
+    foreach source {signoff flow} {
+      lappend slack_runs ${mode}_${corner}_$source
+    }
+  }
+}
+set expected [expr {$scope eq "all" ? [concat $slack_runs $clock_runs] : $clock_runs}]
+if {[lsort $runs] ne [lsort $expected]} {
+  set missing [lmap run $expected {expr {$run in $runs ? [continue] : $run}}]
+  set unexpected [lmap run $runs {expr {$run in $expected ? [continue] : $run}}]
+  error "the sessions given are not those of scope $scope: missing {$missing}, unexpected {$unexpected}"
+}
 
 # ----------------------------------------------------------------------------
 # Session data
@@ -17,6 +50,7 @@ set tolerance    0.005
 # Fields of each kind of line, after the kind itself
 set fields {
   session 3  spef 5  worst 2  role 5  path 17  macro_pin 4  macro_inputs 3  insertion 6  end 0
+  database 1  extraction 2  annotation 3  arrival 6  unclocked 2
 }
 
 set sessions {}
@@ -30,7 +64,8 @@ foreach run $runs {
   close $channel
   set number 0
   set ended 0
-  set record [dict create spef {} worst {} role {} path {} macro_pin {} macro_inputs {} insertion {}]
+  set record [dict create spef {} worst {} role {} path {} macro_pin {} macro_inputs {} insertion {} \
+    database {} extraction {} annotation {} arrival {} unclocked {}]
   foreach line $lines {
     incr number
     set words [split $line "\t"]
@@ -77,6 +112,193 @@ proc warnings {run} {
   return $counts
 }
 
+set faults {}
+
+proc finish {} {
+  global faults runs
+  foreach fault $faults {
+    puts "path report: $fault"
+  }
+  if {[llength $faults]} {
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Session times
+# ----------------------------------------------------------------------------
+
+set times {}
+foreach run $runs {
+  set file $out/sessions/$run.time
+  if {![file readable $file]} {
+    error "missing file $file"
+  }
+  set channel [open $file]
+  set text [string trim [read $channel]]
+  close $channel
+  if {![regexp "^[string map {_ \\_} $run] (\[\\d.\]+) s\$" $text -> seconds]} {
+    error "$file: unparsed time: $text"
+  }
+  dict set times $run $seconds
+}
+set channel [open $out/session_times.txt w]
+puts $channel [format "%-22s %9s" session seconds]
+foreach run $runs {
+  puts $channel [format "%-22s %9.1f" $run [dict get $times $run]]
+}
+close $channel
+set longest [lindex [lsort -real -stride 2 -index 1 -decreasing $times] 0]
+puts [format "path report: %d sessions, %.0f s in all, longest %s at %.0f s" [llength $runs] \
+  [tcl::mathop::+ {*}[dict values $times]] $longest [dict get $times $longest]]
+
+# ----------------------------------------------------------------------------
+# Clock arrival by mode, clock, corner and class
+# ----------------------------------------------------------------------------
+
+# Rows of one kind in a clock session, each expected exactly once
+proc clock_row {run kind key} {
+  global faults
+  set found [lsearch -all -inline -exact -index 0 [dict get $::sessions $run $kind] $key]
+  if {[llength $found] != 1} {
+    lappend faults "$run: [llength $found] $kind lines for $key, not 1"
+    return ""
+  }
+  return [lindex $found 0]
+}
+
+set extraction_files {slow 6_final_slow.spef typical 6_final.spef fast 6_final_fast.spef}
+set databases {}
+set table {}
+set unclocked_table {}
+foreach mode $modes {
+  foreach corner {slow typical fast} {
+    set run ${mode}_${corner}_clock
+    set record [dict get $sessions $run]
+    foreach kind {database extraction annotation} {
+      if {[llength [dict get $record $kind]] != 1} {
+        lappend faults "$run: [llength [dict get $record $kind]] $kind lines, not 1"
+      }
+    }
+    lappend databases [lindex [dict get $record database] 0 0]
+    lassign [lindex [dict get $record extraction] 0] spef scale
+    if {[file tail $spef] ne [dict get $extraction_files $corner]} {
+      lappend faults "$run: read $spef, not [dict get $extraction_files $corner]"
+    }
+    lassign [lindex [dict get $record annotation] 0] - sink_nets bare
+    if {![string is integer -strict $sink_nets] || $sink_nets < 1 || $bare ne "0"} {
+      lappend faults "$run: $bare of $sink_nets nets into clock pins without parasitics"
+    }
+    set passes [lsort [lmap row [dict get $record spef] {lindex $row 0}]]
+    if {$passes ne {after before}} {
+      lappend faults "$run: SPEF reads {$passes}, not before and after"
+    }
+    foreach note [warnings $run] {
+      if {[lindex $note 1] != 0} {
+        lappend faults "$run: [lindex $note 1] SPEF names not found in the design ([lindex $note 0] the constraints)"
+      }
+    }
+    foreach row [dict get $record arrival] {
+      if {[lindex $row 0] ni $clocks || [lindex $row 1] ni $classes} {
+        lappend faults "$run: arrival of an unexpected clock or class: $row"
+      }
+    }
+    foreach row [dict get $record unclocked] {
+      if {[lindex $row 0] ni $classes} {
+        lappend faults "$run: unexpected class of unclocked pins: $row"
+      }
+    }
+    foreach clock $clocks {
+      foreach class $classes {
+        set found [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 [dict get $record arrival] $clock] $class]
+        if {[llength $found] != 1} {
+          lappend faults "$run: [llength $found] arrival lines of $clock at $class clock pins, not 1"
+          continue
+        }
+        set row [lindex $found 0]
+        lassign $row - - pins earliest mean latest
+        if {![string is integer -strict $pins] || $pins < 1 ||
+            ![string is double -strict $earliest] || ![string is double -strict $mean] || ![string is double -strict $latest] ||
+            $earliest > $mean || $mean > $latest} {
+          lappend faults "$run: unparsed or unordered arrival: $row"
+          continue
+        }
+        dict set table $mode $clock $corner $class [list $pins $earliest $mean $latest]
+      }
+    }
+    foreach class $classes {
+      set row [clock_row $run unclocked $class]
+      if {$row ne "" && ![string is integer -strict [lindex $row 1]]} {
+        lappend faults "$run: unparsed unclocked count: $row"
+      }
+      dict set unclocked_table $mode $corner $class [lindex $row 1]
+    }
+  }
+}
+set databases [lsort -unique $databases]
+if {[llength $databases] != 1} {
+  lappend faults "the clock sessions read [llength $databases] databases: $databases"
+}
+
+# A class holds the same pins at every corner of a mode.
+dict for {mode by_clock} $table {
+  dict for {clock by_corner} $by_clock {
+    foreach class $classes {
+      set counts [lsort -unique [lmap corner [dict keys $by_corner] {
+        expr {[dict exists $by_corner $corner $class] ? [lindex [dict get $by_corner $corner $class] 0] : [continue]}
+      }]]
+      if {[llength $counts] > 1} {
+        lappend faults "$mode $clock $class: pin counts differ between corners ($counts)"
+      }
+    }
+  }
+}
+
+set lines {}
+lappend lines "Clock arrival (ns) at the register and macro clock pins, from the final stage's"
+lappend lines "extraction of [lindex $databases 0]"
+lappend lines "(6_final_slow.spef, 6_final.spef at typical, 6_final_fast.spef). Earliest is the"
+lappend lines "smallest early-derated arrival and latest the largest late-derated one, with the"
+lappend lines "derates of the constraints. Mean is the average over the pins of each pin's"
+lappend lines "midpoint between the two. Clock gates are left out."
+lappend lines ""
+lappend lines [format "%-6s %-7s %-8s %-9s %6s %9s %9s %9s" mode clock corner class pins earliest mean latest]
+foreach mode $modes {
+  foreach clock $clocks {
+    foreach corner {slow typical fast} {
+      foreach class $classes {
+        if {![dict exists $table $mode $clock $corner $class]} {
+          lappend lines [format "%-6s %-7s %-8s %-9s %6s %9s %9s %9s" $mode $clock $corner $class - - - -]
+          continue
+        }
+        lappend lines [format "%-6s %-7s %-8s %-9s %6d %9.4f %9.4f %9.4f" $mode $clock $corner $class \
+          {*}[dict get $table $mode $clock $corner $class]]
+      }
+    }
+  }
+}
+lappend lines ""
+lappend lines "Register and macro clock pins that no rising edge of either clock reaches"
+lappend lines "(constant under the mode's case analysis), by mode and corner."
+lappend lines ""
+lappend lines [format "%-6s %-8s %9s %9s" mode corner registers macros]
+foreach mode $modes {
+  foreach corner {slow typical fast} {
+    lappend lines [format "%-6s %-8s %9s %9s" $mode $corner \
+      [dict get $unclocked_table $mode $corner register] [dict get $unclocked_table $mode $corner macro]]
+  }
+}
+set channel [open $out/clock_arrival.txt w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+
+if {$scope eq "clock"} {
+  finish
+  puts "path report: [llength $runs] clock sessions, every mode, clock, corner and class present"
+  exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Sign-off's own figures
 # ----------------------------------------------------------------------------
@@ -114,10 +336,9 @@ foreach item [dict get $report checks slack items] {
 # Worst slack against sign-off
 # ----------------------------------------------------------------------------
 
-set faults {}
 set channel [open $out/slack.txt w]
 set spef_notes {}
-foreach run $runs {
+foreach run $slack_runs {
   lassign [split $run _] mode corner source
   lappend spef_notes [format "%-20s %s" $run [join [warnings $run] ", "]]
   if {$source eq "signoff" && [string map {"before " "" "after " ""} [join [warnings $run]]] ne "0 0"} {
@@ -294,10 +515,5 @@ foreach corner {slow fast} {
 }
 close $channel
 
-foreach fault $faults {
-  puts "path report: $fault"
-}
-if {[llength $faults]} {
-  exit 1
-}
+finish
 puts "path report: [llength $runs] sessions, sign-off's extraction agrees with sign-off within $tolerance ns"
