@@ -1,5 +1,5 @@
 # ============================================================================
-# path_report.tcl: worst paths of one mode and corner
+# path_report.tcl: worst paths and clock arrival of one mode and corner
 # ============================================================================
 
 set mode     $::env(PATHS_MODE)
@@ -249,7 +249,8 @@ if {$source eq "clock"} {
   }
 
   # Unloaded nets, such as the tree's dummy loads, carry no parasitics, but
-  # every net that reaches a sink must.
+  # every net that reaches a sink must. A partly annotated driver is listed
+  # with its bare loads indented below it.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
@@ -259,7 +260,10 @@ if {$source eq "clock"} {
     if {[regexp {^Found (\d+) (?:partially )?unannotated drivers\.$} $line -> count]} {
       incr reported $count
     } elseif {[regexp {^ (\S+)$} $line -> driver]} {
-      dict set unannotated $driver 1
+      # The report escapes bus brackets, get_full_name does not.
+      dict set unannotated [string map {\\[ [ \\] ]} $driver] 1
+    } elseif {[regexp {^  \S+$} $line]} {
+      continue
     } elseif {[string trim $line] ne ""} {
       error "unparsed line from report_parasitic_annotation: $line"
     }
@@ -269,11 +273,11 @@ if {$source eq "clock"} {
   }
   set sink_nets {}
   foreach {pin class} $sinks {
-    dict set sink_nets [get_full_name [get_nets -of_objects $pin]] 1
+    set net [get_nets -of_objects $pin]
+    dict set sink_nets [get_full_name $net] $net
   }
   set bare 0
-  foreach name [dict keys $sink_nets] {
-    set net [get_nets $name]
+  foreach net [dict values $sink_nets] {
     set drivers [concat [get_pins -of_objects $net -filter "direction == output"] [get_ports -of_objects $net -filter "direction == input"]]
     foreach driver $drivers {
       if {[dict exists $unannotated [get_full_name $driver]]} {

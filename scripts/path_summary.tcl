@@ -1,5 +1,5 @@
 # ============================================================================
-# path_summary.tcl: path, hold and slack tables from the sessions
+# path_summary.tcl: path, hold, slack and clock tables from the sessions
 # ============================================================================
 
 package require json
@@ -278,8 +278,8 @@ foreach mode $modes {
   }
 }
 lappend lines ""
-lappend lines "Register and macro clock pins that no rising edge of either clock reaches"
-lappend lines "(constant under the mode's case analysis), by mode and corner."
+lappend lines "Register and macro clock pins that no rising edge of either clock reaches,"
+lappend lines "by mode and corner."
 lappend lines ""
 lappend lines [format "%-6s %-8s %9s %9s" mode corner registers macros]
 foreach mode $modes {

@@ -1,5 +1,5 @@
 # ============================================================================
-# paths.mk: worst paths and slack of the final layout
+# paths.mk: worst paths, slack and clock arrival of the final layout
 # ============================================================================
 
 PATHS_THREADS  ?= 2
