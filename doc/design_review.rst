@@ -243,12 +243,13 @@ not yet been through a review of the kind described above.
      - every RTL run of the top-level and unit benches, with the assertions;
        the whole flow and sign-off again from an empty build folder
    * - array writes checked against their range
-     - None. Every write whose index could pass the range of its array is
-       held inside by the RTL (section 3.1), so RTL and netlist write the
-       same entries.
+     - No logic change. Every write whose index could pass the range of its
+       array is held inside by the RTL (section 3.1), so RTL and netlist
+       write the same entries. Six assertions are added to the RTL for the
+       writes that had no check, and synthesis removes them.
      - reading of the RTL, Verilator's parse tree and lint, and Yosys
-       (section 3.1). Three of the ten writes are judged by existing
-       front-end assertions, and seven have no simulation check yet.
+       (section 3.1). Nine of the ten writes are judged by assertions in
+       every bench run, and the tenth by its own condition.
 
 3.1 Array writes whose index can pass the range
 -----------------------------------------------
@@ -304,7 +305,7 @@ RTL holds the index inside.
      - 0 to 15
      - The carrier clock runs without an end or header word only for a
        counted sample, and a sample is counted only for carriers 0 to 11.
-     - none
+     - ``fe_counted_carrier``
    * - ``header_pending`` (12 bits)
      - front end
      - ``header_carrier`` (4 bits)
@@ -318,7 +319,7 @@ RTL holds the index inside.
      - 0 to 3
      - Reset to 0, set to 0 at every abort and burst start, and back to 0
        after 2.
-     - none
+     - ``equalizer_queue_entry``
    * - store bank write enables (9 banks)
      - soft-bit writer
      - ``burst_bank`` (4 bits)
@@ -327,20 +328,20 @@ RTL holds the index inside.
        most 56 times, while its four passes take five cycles for each
        training sample. Each burst takes the bank when its detection is
        accepted, and a soft value follows only an accepted detection.
-     - none
+     - ``softbit_store_bank``
    * - ``blocked`` (96 flags), cleared
      - block tracker
      - ``taken_channel[0]`` (7 bits)
      - 0 to 127
      - Loaded only from the closing channel, which is the ring position of
        the block, and reset to 0.
-     - none
+     - ``tracker_cleared_channel``
    * - ``blocked`` (96 flags), set
      - block tracker
      - ``position`` (7 bits)
      - 0 to 127
      - Reset to 0 and back to 0 after 95.
-     - none
+     - ``tracker_closed_channel``
    * - ``cps`` (5 bits)
      - block decoder
      - ``cps_offset[2:0]`` (3 bits)
@@ -353,7 +354,7 @@ RTL holds the index inside.
      - 0 to 3
      - Loaded only from the decoder's block slot, which is 0, 1 or 2, and
        reset to 0.
-     - none
+     - ``check_flag_slot``
 
 No input sequence that the interface allows drives one of these indices out
 of range. That includes a reset of either domain at any time, lost bursts and
@@ -364,10 +365,16 @@ has already checked.
 Three of the writes are judged by front-end assertions that were in the RTL
 before this list (*bdec Test Plan*, section 10). ``fe_forced_carrier``
 checks the carrier of every configuration and header word, and
-``fe_header_carrier`` checks the header carrier in every cycle. The other
-seven writes have no simulation check. The bench cannot carry one, because
-the design check of the sign-off command counts a ``bind`` into any module
-of the design, and any hierarchical name below ``dut``, as reaching inside
-the design, and the RTL is frozen at the release. The write of the CPS field
-is guarded in its own statement, so an assertion there could only repeat the
-guard.
+``fe_header_carrier`` checks the header carrier in every cycle. The bench
+cannot check the other writes, because the design check of the sign-off
+command counts a ``bind`` into any module of the design, and any hierarchical
+name below ``dut``, as reaching inside the design. Six assertions were
+therefore added to the RTL beside the writes, in the style of the existing
+index checks, and every bench run judges them. Synthesis removes assertions,
+so the logic is the one of release 1.0 and the layout changes only by the
+antenna ECO. Each assertion was seen to fail the bench once with its bound
+lowered (11 carriers, two queue entries, eight banks, 40 channels for both
+tracker writes, and two slots). With the bound at 90 the two tracker
+assertions still passed, so the runs close and release blocks only on
+channels below 90. The write of the CPS field is guarded in its own
+statement, so an assertion there could only repeat the guard.
