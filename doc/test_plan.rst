@@ -695,16 +695,26 @@ table.
        whatever the noise or channel.
    * - ``burst_handshake.sv``, line 40
      - the core's half index keeps its value through a reset
-     - The index is set when the core takes a half. ``core_reset`` and the
-       reset before ``bist`` both come with half 1 served last, and the
-       following block periods decode unchanged. Only an overrun could leave
-       both halves waiting after a reset, and the ring is empty then.
+     - The index is read only while the core owns a half or hands one back.
+       Both of these states are cleared by the same reset, and the index is
+       written in the cycle in which the core takes its next half. After a
+       reset the core first acknowledges every requested half unread and
+       then starts in half 0 (*bdec Specification*, section 4), so the value
+       kept through the reset never reaches a port, whichever half was served
+       last and whatever traffic was in flight. ``core_reset`` already
+       resets in mid-traffic and reads the output in the first cycle after
+       the release, so no run was added.
    * - ``burst_reader.sv``, line 157
      - a wait constant two higher
      - It lengthens the wait for a shared burst buffer. A trial run of four
        block periods with back-to-back bursts in one buffer sent the same
-       words, the last one 24 cycles later, and no port outcome depends on
-       that timing.
+       words, the last one 24 cycles later. The specification gives no
+       cycle-exact output schedule, only the limits of ``burst_cycles``,
+       ``block_cycles`` and ``timeslot_cycles`` (*bdec Specification*,
+       section 12). The measured figures lie at least 2,000 cycles below
+       those limits, so a delay of two cycles for each header read breaks
+       none of them, and a check tighter than the limits would test the
+       implementation instead of the specification.
    * - ``blind_detector.sv``, line 194
      - the training-sequence code taken in every cycle, not only at a start
      - The reader changes its start information only while the detector is
@@ -714,9 +724,13 @@ table.
        showed no change.
    * - ``sram_2p.sv``, line 93
      - the BIST read enable of a burst buffer no longer off in test mode
-     - It acts only with ``bist_en`` and ``test_mode`` both at 1. The write
-       enable stays off, so the March test still fails and ``bist_fail``
-       holds every bit, with or without the change. Shift holds ``bist_en``
+     - It acts only with ``bist_en`` and ``test_mode`` both at 1, which the
+       test-mode pass of ``bist`` applies. The write enable stays off, so the
+       memory keeps its contents through the whole March test. Every word is
+       read expecting 0 and later expecting 1, so at least one compare fails
+       for each word whether the read returns the contents or the held
+       output, and ``bist_fail`` holds every bit with or without the change.
+       ``bist_done`` does not depend on the compares. Shift holds ``bist_en``
        at 0.
    * - ``block_check.sv``, line 200
      - precoded USF bits counted in every phase, not only while a block is
