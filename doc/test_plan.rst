@@ -690,7 +690,8 @@ table.
      - bit 3 of the metric difference stuck at 1
      - A candidate is smaller when the 13-bit difference modulo 8192 is at
        least 4096 (*Equalizer*, section 2.2). That compare reads bit 12 of the
-       difference alone, and bit 3 stuck at 1 leaves bit 12 as it is, so every
+       difference alone. The change holds output bit 3 of the subtractor at 1
+       after its carries are formed, so bit 12 keeps its value and every
        compare of two metrics gives the same result. No stimulus can show it,
        whatever the noise or channel.
    * - ``burst_handshake.sv``, line 40
@@ -707,11 +708,17 @@ table.
        that timing.
    * - ``blind_detector.sv``, line 194
      - the training-sequence code taken in every cycle, not only at a start
-     - The reader changes its start information only while the detector is
-       idle (*Burst path: reading, derotation, detection, soft bits*, section
-       4.2), and the equalizer takes the code at
-       the transfer. The same trial, with different codes in one buffer,
-       showed no change.
+     - The change loads the reader's code in every step of the slot
+       division, which ends at most 42 cycles after a start. The reader
+       changes its start information only while the detector is idle
+       (*Burst path: reading, derotation, detection, soft bits*, section
+       4.2), so during a burst the loaded code is the one taken at its start.
+       Only a lost burst returns the detector to idle within those cycles. A
+       new header can then change the code while the division still steps,
+       but the next start loads the code again before any pass reads it, and
+       the equalizer takes the code only at the transfer of a finished
+       detection. No port output can change. The same trial, with different
+       codes in one buffer, showed no change.
    * - ``sram_2p.sv``, line 93
      - the BIST read enable of a burst buffer no longer off in test mode
      - It acts only with ``bist_en`` and ``test_mode`` both at 1. The write
@@ -721,9 +728,15 @@ table.
    * - ``block_check.sv``, line 200
      - precoded USF bits counted in every phase, not only while a block is
        received
-     - No run delivers a decoded bit of the precoded field outside the
-       receive phase, the USF period with a random ``out_ready`` included.
-       Every USF decoded in the runs is unchanged.
+     - The traceback sends the bits of a block with a falling index and
+       ends on index 0, which moves the check to the search phase. It takes
+       the next block only when it is idle, that block clears the counts at
+       its start, and its first bit follows a forward pass over the whole
+       block, long after the 11 cycles of the search and emit phases. No
+       decoded bit arrives outside the receive phase, whatever the
+       ``out_ready`` pattern, resets or lost bursts, so the counts and every
+       USF keep their values. No run changed a USF, the USF period with a
+       random ``out_ready`` included.
 
 Each check of section 2 was seen to fail once on a bad input: a changed
 expected word, a removed expected record (extra words), missing case files, a
