@@ -674,10 +674,14 @@ its March test in test mode.
 9.1 Mutant survivors
 --------------------
 
-Six mutants survive every run. None of them changes an outcome that the
-specification defines at the ports, and the first changes no output at all, so
-no test is written for them. They are listed with the reason in the following
-table.
+Six mutants survive every run of release 1.0's bench. Each was traced through
+the RTL from the mutated line to the ports. Five change no port output under
+any input sequence that the interface allows, resets in mid-traffic and lost
+bursts among them. The wait constant of the burst reader delays output words
+by a few cycles and changes no outcome that the specification defines, so it
+stays a survivor with no test. These arguments rest on reading the RTL, with
+no proof and no simulation of the corner sequences they name. The survivors
+are listed with the reason in the following table.
 
 .. list-table::
    :header-rows: 1
