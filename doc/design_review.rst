@@ -243,13 +243,14 @@ not yet been through a review of the kind described above.
      - every RTL run of the top-level and unit benches, with the assertions;
        the whole flow and sign-off again from an empty build folder
    * - array writes checked against their range
-     - No logic change. Every write whose index could pass the range of its
-       array is held inside by the RTL (section 3.1), so RTL and netlist
-       write the same entries. Six assertions are added to the RTL for the
-       writes that had no check, and synthesis removes them.
+     - None. Every write whose index could pass the range of its array is
+       held inside by the RTL (section 3.1), so RTL and netlist write the
+       same entries. Assertions for the seven unchecked writes change the
+       synthesized netlist, so they are not added to the released RTL.
      - reading of the RTL, Verilator's parse tree and lint, and Yosys
-       (section 3.1). Nine of the ten writes are judged by assertions in
-       every bench run, and the tenth by its own condition.
+       (section 3.1). Three of the ten writes are judged by existing
+       front-end assertions, one by its own condition, and six have no
+       simulation check.
 
 3.1 Array writes whose index can pass the range
 -----------------------------------------------
@@ -305,7 +306,7 @@ RTL holds the index inside.
      - 0 to 15
      - The carrier clock runs without an end or header word only for a
        counted sample, and a sample is counted only for carriers 0 to 11.
-     - ``fe_counted_carrier``
+     - none (see below)
    * - ``header_pending`` (12 bits)
      - front end
      - ``header_carrier`` (4 bits)
@@ -319,7 +320,7 @@ RTL holds the index inside.
      - 0 to 3
      - Reset to 0, set to 0 at every abort and burst start, and back to 0
        after 2.
-     - ``equalizer_queue_entry``
+     - none (see below)
    * - store bank write enables (9 banks)
      - soft-bit writer
      - ``burst_bank`` (4 bits)
@@ -328,20 +329,20 @@ RTL holds the index inside.
        most 56 times, while its four passes take five cycles for each
        training sample. Each burst takes the bank when its detection is
        accepted, and a soft value follows only an accepted detection.
-     - ``softbit_store_bank``
+     - none (see below)
    * - ``blocked`` (96 flags), cleared
      - block tracker
      - ``taken_channel[0]`` (7 bits)
      - 0 to 127
      - Loaded only from the closing channel, which is the ring position of
        the block, and reset to 0.
-     - ``tracker_cleared_channel``
+     - none (see below)
    * - ``blocked`` (96 flags), set
      - block tracker
      - ``position`` (7 bits)
      - 0 to 127
      - Reset to 0 and back to 0 after 95.
-     - ``tracker_closed_channel``
+     - none (see below)
    * - ``cps`` (5 bits)
      - block decoder
      - ``cps_offset[2:0]`` (3 bits)
@@ -354,7 +355,7 @@ RTL holds the index inside.
      - 0 to 3
      - Loaded only from the decoder's block slot, which is 0, 1 or 2, and
        reset to 0.
-     - ``check_flag_slot``
+     - none (see below)
 
 No input sequence that the interface allows drives one of these indices out
 of range. That includes a reset of either domain at any time, lost bursts and
@@ -369,12 +370,25 @@ checks the carrier of every configuration and header word, and
 cannot check the other writes, because the design check of the sign-off
 command counts a ``bind`` into any module of the design, and any hierarchical
 name below ``dut``, as reaching inside the design. Six assertions were
-therefore added to the RTL beside the writes, in the style of the existing
-index checks, and every bench run judges them. Synthesis removes assertions,
-so the logic is the one of release 1.0 and the layout changes only by the
-antenna ECO. Each assertion was seen to fail the bench once with its bound
-lowered (11 carriers, two queue entries, eight banks, 40 channels for both
-tracker writes, and two slots). With the bound at 90 the two tracker
-assertions still passed, so the runs close and release blocks only on
-channels below 90. The write of the CPS field is guarded in its own
+therefore written for the RTL beside the writes, in the style of the existing
+index checks (``fe_counted_carrier``, ``equalizer_queue_entry``,
+``softbit_store_bank``, ``tracker_cleared_channel``,
+``tracker_closed_channel`` and ``check_flag_slot``). Every bench run passed
+with them, and each failed the bench once with its bound lowered (11
+carriers, two queue entries, eight banks, 40 channels for both tracker
+writes, and two slots). With the bound at 90 the two tracker assertions still
+passed, so the runs close and release blocks only on channels below 90.
+
+The assertions are not in the released RTL. Synthesis removes assertions, but
+their presence changes the netlist that it gives: with the assertions of one
+file added at a time, the synthesized netlist of the release changed in each
+of the five files, from 379 differing lines for the soft-bit writer to 20,517
+for the block check, and from 141 fewer cell instances to 46 more. An added
+assertion therefore rebuilds the layout of the whole block, where the
+release's changes are made by ECO on its routed database. The six writes stay
+without a simulation check. The assertions wait for the next RTL change,
+with these conditions: the carrier of a counted sample below 12, the equalizer's queue
+entry below 3 at an arrival, the soft-bit bank below 9 at a word written
+without abort, both tracker channels below 96 at their writes, and the check
+slot below 3 when a block's check finishes. The write of the CPS field is guarded in its own
 statement, so an assertion there could only repeat the guard.
