@@ -99,7 +99,11 @@ section 8. A check that has not run yet is marked so.
        on the final stage's extraction, none lagging, and hold at both
        corners met (+0.050 ns at fast, +0.089 ns at slow). The release from an
        empty build folder (run 45) gives the same: 36 of 36 at slow, none
-       lagging, hold +0.050 ns at fast and +0.089 ns at slow.
+       lagging, hold +0.050 ns at fast and +0.089 ns at slow. The antenna ECO of
+       release 1.1 (run 48) rerouted clock nets beside its diode nets: 35 of
+       36 at slow, ``u_di6/A_CLK`` at 0.721 ns, none lagging, and hold
+       +0.0498 ns at fast and +0.0875 ns at slow. The finding is open at that
+       pin.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.

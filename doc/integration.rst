@@ -10,9 +10,13 @@ rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
 reset and test the block. The ports and their behaviour are specified in
 *bdec Interface*.
 
-The figures below come from run 45, the sign-off of release 1.0 (``make
-signoff`` from a clean clone of commit 67e18f8 with an empty build folder, RTL
-of e1c7627, verdict SIGNOFF PASS), unless they name another run.
+The figures below come from run 48, the sign-off of release 1.1 (``make
+signoff`` from a clean clone of commit 522d0b4 with an empty build folder, RTL
+of e1c7627, verdict SIGNOFF PASS), unless they name another run. Release 1.1
+is the layout of release 1.0 (run 45) with 81 antenna diodes added by ECO.
+Sign-off's frozen check holds the ports, pins, pin order, outline, placement,
+clock tree and logic of release 1.0, so the outline, pins, taps and TopMetal2
+shapes of release 1.0 stand.
 
 1 Outline
 =========
@@ -26,7 +30,7 @@ Item           Value
 ============== ====================================================
 Die            3,765.60 x 2,362.50 um (8,896,230 um2)
 Core           3,756.00 x 2,347.38 um, lower left corner at (4.80, 7.56) um
-Utilization    56.0% of the core, cells and macros (run 45)
+Utilization    56.0% of the core, cells and macros (run 48)
 Layers         Metal1 to TopMetal1 for signals and grid, over the whole outline
 TopMetal2      supply only (section 4)
 ============== ====================================================
@@ -45,12 +49,12 @@ between the two logic bands, where the clock root stands, and the output
 stream and the test pins leave on the east edge at the height of the decoder.
 The north and south edges carry only the supply taps of section 3.
 
-The pins of the final database of run 45 are listed in the following table.
+The pins of the final database of run 48 are listed in the following table.
 Each pin is a box that reaches 0.80 um into the die from its edge and is
 0.20 um wide, and the centre is given in die coordinates. A bus is given as one
 row, with the centres of its lowest and highest pins. The table is printed by
 ``scripts/pin_table.tcl`` (``openroad -threads 2 -exit scripts/pin_table.tcl``
-on ``build/flow/6_final.odb``, run 45).
+on ``build/eco/6_final.odb``, run 48).
 
 =================== === ==== ====== =========== ================================================
 Pin                 Dir Edge Layer  Size        Centre, um
@@ -91,7 +95,7 @@ at five tap pins on TopMetal2, three on the north edge at 1/6, 1/2 and 5/6 of
 the die width and two on the south edge at 1/3 and 2/3. The taps stand in
 pairs with ``VDD`` on the west side. Each pin is 30 um wide and runs from the
 die edge into the block's own edge strap, where the chip's core ring drops in.
-The taps of the final database of run 45 are listed in the following table,
+The taps of the final database of run 48 are listed in the following table,
 which ``scripts/pin_table.tcl`` prints with the pin table.
 
 ======= ===== ===== ========= ======== ==============================================
@@ -176,7 +180,7 @@ are estimates.
 ========================
 
 TopMetal2 carries supply only, and the block has no signal wire on it. The
-block's TopMetal2 shapes in the final database of run 45 are listed in the
+block's TopMetal2 shapes in the final database of run 48 are listed in the
 following table, from south to north.
 
 =================== ==== ======================== ==================================================
@@ -241,29 +245,50 @@ relation between ``clk`` and ``fe_clk``.
 5.2 Insertion delay
 -------------------
 
-The insertion delay of each clock from its port to the register clock pins is
-listed in the following table for mode ``func``. The figures come from OpenSTA
-sessions on the final database of run 45 with sign-off's extraction of that
-run (``make path-report``), one corner per session, with the port driven by ``sg13g2_buf_4`` and 5%
-OCV as in the constraints. Each register's figure is the rising-edge arrival
-midway between early and late, which is the figure from which the port budgets
-of section 6 count. The macro clock pins lead their wrapper registers by design
-(*bdec Specification*, section 9.3) and are given apart.
+The insertion delay of each clock from its port to the register and macro
+clock pins is listed in the following table in nanoseconds, for every mode at
+slow, typical and fast. The figures come from OpenSTA sessions on the final
+database of release 1.1 (run 48) with the final stage's extraction (``make
+path-clock-report``), one mode and corner per session, with the port driven by
+``sg13g2_buf_4`` and the OCV derates of the constraints. Earliest is the
+smallest early-derated arrival and latest the largest late-derated one. Mean is
+the average over the pins of each pin's midpoint between early and late, which
+is the figure from which the port budgets of section 6 count. Clock gates are
+left out. The macro clock pins lead their wrapper registers by design
+(*bdec Specification*, section 9.3). ``clk`` reaches 32 macro clock pins and
+``fe_clk`` four.
 
-========== ======== ========= ========= ========= ========= ==================
-Clock      Corner   Registers Minimum   Mean      Maximum   Macro clock pins
-========== ======== ========= ========= ========= ========= ==================
-``clk``    slow     7,967     2.847 ns  3.168 ns  3.538 ns  2.258 to 2.580 ns
-``clk``    fast     7,967     1.196 ns  1.341 ns  1.480 ns  0.942 to 1.099 ns
-``fe_clk`` slow     792       2.187 ns  2.280 ns  2.640 ns  1.389 to 1.646 ns
-``fe_clk`` fast     792       0.923 ns  0.962 ns  1.137 ns  0.584 to 0.703 ns
-========== ======== ========= ========= ========= ========= ==================
+====== ========== ======== ========= ======== ======== ======== ======== ======== ========
+Mode   Clock      Corner   Registers Earliest Mean     Latest   Macro    Macro    Macro
+                                                                earliest mean     latest
+====== ========== ======== ========= ======== ======== ======== ======== ======== ========
+func   ``clk``    slow     7,967     2.704    3.168    3.715    2.137    2.404    2.759
+                  typical  7,967     1.691    1.989    2.319    1.332    1.516    1.729
+                  fast     7,967     1.137    1.341    1.554    0.895    1.026    1.176
+       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
+                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
+                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
+shift  ``clk``    slow     8,216     2.704    3.167    3.715    2.137    2.404    2.759
+                  typical  8,216     1.691    1.990    2.319    1.332    1.516    1.729
+                  fast     8,216     1.137    1.341    1.554    0.895    1.026    1.176
+       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
+                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
+                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
+bist   ``clk``    slow     8,216     2.704    3.167    3.715    2.137    2.404    2.759
+                  typical  8,216     1.691    1.990    2.319    1.332    1.516    1.729
+                  fast     8,216     1.137    1.341    1.554    0.895    1.026    1.176
+       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
+                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
+                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
+====== ========== ======== ========= ======== ======== ======== ======== ======== ========
 
-The mean of ``clk`` at slow equals sign-off's ``clock_latency_ns`` of run 45
-(3.168 ns), and its spread from minimum to maximum is 0.691 ns, sign-off's clock
-skew. The arrivals in mode ``bist``, where the flip-flops of the BIST controller
-and collars join ``clk``, and the earliest and latest arrivals with their
-derates were given for run 38 and are not reported for run 45.
+In ``shift`` and ``bist`` the flip-flops of the BIST controller and collars
+join ``clk`` (8,216 registers against 7,967). In ``func`` no rising edge
+reaches these 249 registers under the mode's constants. The means of ``clk``
+and ``fe_clk`` in ``func`` at slow and fast are those of release 1.0 (run 45)
+to 1 ps, and the mean of ``clk`` at slow equals sign-off's
+``clock_latency_ns``. The spread from earliest to latest includes the derates,
+so it is wider than sign-off's clock skew.
 
 To balance the block against the chip's other sinks of the same clock, the chip
 should take the mean as the block's insertion delay at each corner.
@@ -307,7 +332,7 @@ Ports                                           Clock      func       bist      
 
 ``rst_n`` and ``fe_rst_n`` carry a maximum delay of 9.6 ns from the port and no
 removal check, because each is released through a synchronizer inside the
-block. In run 45 the worst setup
+block. In run 48 the worst setup
 slack is +0.237 ns in ``func`` and ``bist`` at slow, and every mode meets hold
 at slow and fast (section 10).
 
@@ -384,11 +409,11 @@ Chain Clock      Length Input            Output
 Shift runs at 25 MHz (40 ns) on both clocks with ``test_mode`` and ``scan_en``
 at 1 and both resets released. With ``test_mode`` at 1 every macro is held
 disabled, and shift cannot disturb the memories. Capture takes ``scan_en`` to 0
-with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 45
+with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 48
 the shift simulation on the final netlist moved a marker through every chain in
 exactly its length and passed. It shifted the chains of one clock at a time with
 the other clock stopped, so shifting both clocks together has not been
-simulated. Mode ``shift`` meets recovery by +5.29 ns and setup by +5.54 ns at
+simulated. Mode ``shift`` meets recovery and setup by +5.29 ns or more at
 slow, and hold by +0.051 ns at fast. The chain order is part of the hand-off
 netlist.
 
@@ -480,7 +505,7 @@ one track pitch around each signal pin, so the chip can route to the pins
 from the edge and never across the block. TopMetal2 is closed over the
 block's supply grid and 5 um beyond it, which is the kit's space beside a
 wide line (TM2.bR), except on the taps themselves. The rest of TopMetal2 is
-left to the chip. In run 45 these are 43 bands of 20 to 35 um that cross the
+left to the chip. In run 48 these are 43 bands of 20 to 35 um that cross the
 whole width between y = 98.56 um and y = 2,243.94 um, one between each pair
 of mesh straps. Any chip wiring there must keep to the chip's rule that
 TopMetal2 carries supply only.
@@ -523,24 +548,22 @@ The weaknesses that the chip should know of are listed in the following table.
      - Figure
      - Source
    * - Hold margin
-     - +0.050 ns at fast in mode ``bist``, at ``u_di1`` ``A_BIST_ADDR[3]``,
-       the smallest of the block. In ``func`` the smallest is +0.050 ns at
-       fast, at ``u_di1`` ``A_ADDR[6]``.
-     - sign-off run 45
+     - +0.0498 ns at fast in ``func`` and ``bist``, at ``u_di1``
+       ``A_ADDR[6]``, the smallest of the block, and +0.0499 ns at ``u_di0``
+       ``A_ADDR[7]``. The antenna ECO rerouted their capture clocks.
+     - sign-off run 48
    * - Setup margin
      - +0.237 ns at slow in ``func`` and ``bist``
-     - sign-off run 45
+     - sign-off run 48
+   * - Macro clock lead
+     - ``u_di6/A_CLK`` leads its registers by 0.721 ns at slow, short of the
+       0.75 ns that the block's hold budget at the macro inputs was built on
+       (*bdec Design Review*, R6). Its hold is met (+0.062 ns at fast).
+     - final stage of the ECO, run 48
    * - Rail current density
      - a VSS Metal1 rail beside the clock root carries 88.9% of the 70%
        limit at 1.25 times memory BIST power
-     - grid check, run 45
-   * - Antenna ratio inside two macros
-     - a stricter copy of the kit's antenna deck, which counts a diode only
-       where the metal up to the judged layer reaches it, marks a gate inside
-       ``u_bb0`` at 274 against 200 and one inside ``u_di1`` at 207, with no
-       diode reached by Metal3. Sign-off's antenna check and the kit's deck
-       pass.
-     - own run of that deck on the GDS of run 45
+     - grid check, run 48
    * - Bit error rate of the 8PSK equalizer
      - not measured. The bench compares every output word with the bit-exact
        model (*bdec Specification*, section 12), so it shows that the block

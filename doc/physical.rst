@@ -494,3 +494,42 @@ and they are routed again incrementally (global route between ``-start_increment
 ``-end_incremental``, then detailed route). Antenna repair and detailed route would repeat
 while the router's check found a net over its ratio, and fill is placed again around the
 diodes. ``eco/eco_compare.py`` compares the result with release 1.0.
+
+9.3 Result
+----------
+
+The ECO of release 1.1 (run 48) is listed against release 1.0 in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Diodes at SRAM inputs
+     - 0
+     - 81 (52 joined on Metal3, 25 on Metal4, 4 on Metal5)
+   * - Cells moved, removed, resized
+     - --
+     - 0, 0, 0
+   * - Nets whose wire changed
+     - --
+     - 200 (79 with a diode, 103 clock nets, 18 others)
+   * - Signal wire, vias
+     - 4,660,778 um, 471,097
+     - 4,661,508 um, 471,326
+   * - Worst estimate at an SRAM input
+     - 273.7
+     - 163.3
+   * - Strict antenna deck
+     - 20 markers, worst 274.0
+     - 0 markers
+   * - Router violations, antenna repair rounds
+     - 0, --
+     - 0, 0
+
+The diodes stand 43.7 to 94.4 um from their pins. The detailed router reroutes the
+neighbours of the ripped-up nets during its repair, clock nets among them, and this costs
+0.2 ps of hold at ``u_di1`` ``A_ADDR[6]`` (+0.0498 ns at fast) and 0.051 ns of lead at
+``u_di6/A_CLK`` (0.721 ns at slow, below the window of 0.75 to 0.9 ns). Setup, slew, drop
+and current density keep their release 1.0 figures (*Run record: release 1.1*, section 3).

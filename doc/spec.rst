@@ -637,6 +637,15 @@ nothing else in the flow or the RTL. The one item that stays open is the locked 
 size of 64,000 cells, twice this specification's estimate of about 32,000 cells; the
 project holds the logic cells to 48,000 instead (section 6.2).
 
+Release 1.1 is commit 522d0b4, with the same RTL. It adds a diode at 81 SRAM inputs by an
+ECO on the routed database of release 1.0, because a stricter copy of the kit's antenna
+deck, which counts a diode only where the metal up to the judged layer reaches it, marked
+gates inside two macros at ratios of 274 and 207 against 200. No cell of release 1.0
+moved. Its sign-off from a clean clone with an empty build folder (run 48) gives SIGNOFF
+PASS, and the strict deck gives no marker. The review's list of array writes needs no
+RTL change, and the assertions for the six unchecked writes are left out of the RTL
+because they change the synthesized netlist (*bdec Design Review*, section 3.1).
+
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
 registers on every datapath edge, also in the build and accept cycles before a

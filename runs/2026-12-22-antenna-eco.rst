@@ -83,3 +83,12 @@ to 94.4 um from their pins (median 55.4 um), outside the 40 um halo.
 The ECO stage took 709 s and the final stage 109 s at 12 threads. The detailed
 router also rerouted clock root nets and neighbours of the touched nets, as it
 does on any incremental route; their wire changed by 730 um in all.
+
+4 Result
+========
+
+Run 47 signed off the ECO with SIGNOFF PASS (``bdec-eco``, 29 checks
+passed, the lock not applicable in its clone) and the strict deck gave no
+marker on the ECO's GDS. Run 48 repeated the same ECO from an empty build
+folder with the same cells, wire and via counts. Its margins against
+release 1.0 are given in *Run record: release 1.1*, section 3.

@@ -206,8 +206,21 @@ figure for the column.
 |    | run 45's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
 |    | SIGNOFF PASS     |          |                |          |          | +0.050)   |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 47 | antenna ECO on   | 7966ab2  | sign-off       | +0.237   | 0        | +0.088    | 0        | 0   | 1.241    | 2026-12-22-antenna-eco.rst             |
+|    | release 1.0 and  |          | (bdec-eco)     |          |          | (fast     |          |     |          |                                        |
+|    | sign-off of the  |          |                |          |          | +0.0498)  |          |     |          |                                        |
+|    | ECO in one       |          |                |          |          |           |          |     |          |                                        |
+|    | build: SIGNOFF   |          |                |          |          |           |          |     |          |                                        |
+|    | PASS             |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 48 | make signoff     | 522d0b4  | sign-off       | +0.237   | 0        | +0.088    | 0        | 0   | 1.241    | 2026-12-22-release-1.1.rst             |
+|    | from an empty    |          | (bdec-eco)     |          |          | (fast     |          |     |          |                                        |
+|    | build, release   |          |                |          |          | +0.0498)  |          |     |          |                                        |
+|    | 1.1: SIGNOFF     |          |                |          |          |           |          |     |          |                                        |
+|    | PASS             |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 45. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45 and 46 the DRC column counts the
+routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47 and 48 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.
