@@ -10,7 +10,7 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 workloads and the static drop and current density that they cause in the grid.
 
 Section 5 gives the figures of the final layout from the sign-off power and IR checks
-of both workloads (sign-off run 45, commit 67e18f8, the release). They replace the figures of sections
+of both workloads (sign-off run 48, commit 522d0b4, release 1.1). They replace the figures of sections
 2 to 4, which are estimates on the placed database of the first full netlist in the first
 outline, before clock tree synthesis and routing, with the SRAM power taken from access
 counts.
@@ -201,8 +201,10 @@ reaches 53%, on the VSS Metal1 rail beside the equalizer's clock gate (1,686.2, 
 5 Sign-off Results
 ==================
 
-The figures of this section are those of sign-off run 45 at commit 67e18f8, the sign-off of
-release 1.0 from an empty build folder, on the final layout with extracted parasitics. Memory
+The figures of this section are those of sign-off run 48 at commit 522d0b4, the sign-off of
+release 1.1 from an empty build folder, on the final layout with extracted parasitics. The
+antenna ECO of release 1.1 leaves the grid as it was, and every figure below equals that of
+release 1.0 (run 45) or differs from it by 0.01 mA in a tap or a via. Memory
 BIST is the workload of the sign-off power and IR checks. The sustained MCS-9 workload on
 four carriers is judged by the same two checks on the same layout
 (``signoff run --only power,ir``), with the bench's ``sustained_from_ns`` and
@@ -251,13 +253,13 @@ table.
 +----------------+----------+-----------+-----------+------------+------------+
 | North          | 5/6      | 28.59 mA  | 26.03 mA  | 6.24 mA    | 5.97 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| South          | 1/3      | 27.72 mA  | 23.48 mA  | 7.68 mA    | 6.92 mA    |
+| South          | 1/3      | 27.73 mA  | 23.48 mA  | 7.68 mA    | 6.92 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
-| South          | 2/3      | 25.62 mA  | 19.28 mA  | 7.93 mA    | 6.18 mA    |
+| South          | 2/3      | 25.62 mA  | 19.29 mA  | 7.94 mA    | 6.18 mA    |
 +----------------+----------+-----------+-----------+------------+------------+
 | Total          |          | 124.44 mA | 124.45 mA | 29.72 mA   | 29.72 mA   |
 +----------------+----------+-----------+-----------+------------+------------+
-| From the power |          | 124.45 mA | 124.45 mA | 29.71 mA   | 29.71 mA   |
+| From the power |          | 124.45 mA | 124.45 mA | 29.72 mA   | 29.72 mA   |
 +----------------+----------+-----------+-----------+------------+------------+
 
 In memory BIST the three north taps carry 57% of the VDD current and 66% of the VSS
@@ -320,7 +322,7 @@ power. The worst element of each rail is listed in the following table.
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 | Sustained MCS-9 | VDD  | Metal1 | (3413.2, 1213.4) | 0.231 mA on 0.44 um     | 52.4%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
-| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1213.4) | 0.0432 mA a cut, 4 cuts | 10.8%             |
+| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1213.4) | 0.0433 mA a cut, 4 cuts | 10.8%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 | Sustained MCS-9 | VSS  | Metal1 | (3474.8, 1217.2) | 0.273 mA on 0.44 um     | 62.1%             |
 +-----------------+------+--------+------------------+-------------------------+-------------------+
@@ -328,7 +330,7 @@ power. The worst element of each rail is listed in the following table.
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 
 The second pass (run 17) had 86% of the 70% target on a rail of the clock root, run 38 had
-78% of it (54.6% of the DC limit, on VDD), and run 45 has 88.9% (62.2%, on VSS). The clock
+78% of it (54.6% of the DC limit, on VDD), and runs 45 and 48 have 88.9% (62.2%, on VSS). The clock
 tree of the present netlist stands differently at the root; why the VSS rail there carries
 more was not examined.
 
@@ -337,11 +339,11 @@ more was not examined.
 
 The grid was sized by hand for a peak of 185 mW, 193 mA per rail at 1.25 times
 (*bdec Physical Design*, sections 4.2 to 4.4). The sizes of ``flow/pdn.tcl``, the figures
-that they were sized for and the figures of memory BIST at 1.25 times in run 45 are listed
+that they were sized for and the figures of memory BIST at 1.25 times in run 48 are listed
 in the following table. Shares are of the DC limit of the technology LEF.
 
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Element            | Size                          | Sized for               | Run 45, memory BIST at 1.25   |
+| Element            | Size                          | Sized for               | Run 48, memory BIST at 1.25   |
 +====================+===============================+=========================+===============================+
 | Tap pin,           | 30 um                         | 45 mA, 9.4%             | 29.77 mA (VSS, north 1/2),    |
 | TopMetal2          |                               |                         | 6.2%                          |
@@ -381,7 +383,8 @@ they miss the clock root, where a rail stack carries nearly five times and a Met
 times the hand figure. The taps, straps and macro grids carry less than their hand
 figures.
 
-The straps and via arrays of the run 45 database, which confirm these sizes, are listed in
+The straps and via arrays of the run 45 database, which confirm these sizes and which the
+antenna ECO does not touch, are listed in
 the following table, for each rail. It is counted from the database that the tables were
 solved on.
 
@@ -492,15 +495,15 @@ The drop maps of memory BIST at 1.25 times are shown below. Each pixel is about 
 square and shows the worst pin drop inside it, on one colour scale for both rails. Grey
 areas hold no pin: the macros, which the solver's table gives as one point each, and the
 40 um halos around them. ``make grid-report`` draws the maps from the solver's voltage
-tables, and the copies in ``runs/`` are those of run 45.
+tables, and the copies in ``runs/`` are those of run 48.
 
 .. figure:: ../runs/drop_vdd.png
 
-   VDD drop of memory BIST at 1.25 times 119.47 mW (sign-off run 45), worst 8.37 mV.
+   VDD drop of memory BIST at 1.25 times 119.47 mW (sign-off run 48), worst 8.37 mV.
 
 .. figure:: ../runs/drop_vss.png
 
-   VSS drop of memory BIST at 1.25 times 119.47 mW (sign-off run 45), worst 9.73 mV.
+   VSS drop of memory BIST at 1.25 times 119.47 mW (sign-off run 48), worst 9.73 mV.
 
 6 Runs
 ======

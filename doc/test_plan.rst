@@ -674,7 +674,7 @@ its March test in test mode.
 9.1 Mutant survivors
 --------------------
 
-Six mutants survive every run of release 1.0's bench. Each was traced through
+Six mutants survive every run of the bench (release 1.0, run 45, and release 1.1, run 48). Each was traced through
 the RTL from the mutated line to the ports. Five change no port output under
 any input sequence that the interface allows, resets in mid-traffic and lost
 bursts among them. The wait constant of the burst reader delays output words

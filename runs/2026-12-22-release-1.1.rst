@@ -202,14 +202,56 @@ Hold at the macro inputs at fast, smallest per macro in ``bist``::
 The clock arrivals of every mode at slow, typical and fast (``make
 path-clock-report``) are given in *bdec Integration Notes*, section 5.2.
 
-4 Run 49: the release bars
+4 Hand-off views and grid report
+================================
+
+``make handoff`` on run 48's build built every view into ``build/handoff/``
+and read each back (exit 0). The manifest lists 40 files built at 522d0b4,
+with the run's own changes to ``runs/signoff.csv`` and ``runs/routed.png``
+in the clone. Excerpts of ``readback.log``::
+
+    outline 3765.60 x 2362.50 um, class BLOCK
+    supply pin VDD: USE POWER, 5 shapes on TopMetal2
+    supply pin VSS: USE GROUND, 5 shapes on TopMetal2
+    pins: 109 of 109 ports match the database in use, layer and shape
+    abstract LEF: pass
+    model slow_1p08V_125C: pass
+    model typ_1p20V_25C: pass
+    model fast_1p32V_m40C: pass
+    worst slack max 0.237
+    worst slack min 0.050
+    netlist and constraints func: pass
+    netlist and constraints shift: pass
+    netlist and constraints bist: pass
+
+The read-back prints slack to 1 ps, so sign-off's +0.0498 ns shows as
+0.050. The pin table of *bdec Integration Notes*, printed again on run 48's
+database, is unchanged. The grid report (``make grid-report``, run by
+``make handoff``) gives the tables of *bdec Power Grid*, section 5, which
+differ from run 45's by 0.01 mA in two taps and 0.1 uA in one via, and the
+drop maps in ``runs/``.
+
+5 Run 49: the release bars
 ==========================
 
-``signoff run signoff/bdec_eco.toml --release -j 4 --out
-build/signoff/release`` on run 48's build, in a clean clone of the record
-commit 84a6f02, had not finished when this record was written.
+After run 48's record was committed (84a6f02), ``signoff run
+signoff/bdec_eco.toml --release -j 4 --out build/signoff/release`` judged
+run 48's build from a clean clone of that commit, whose changes to 522d0b4
+are the record alone (3,816 s, at four threads while run 48's own steps and
+reports ran beside it)::
 
-5 Open and not checked
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 557 s
+    PASS  slack        60 of 60 items passed, 1032 s
+    PASS  drc          3 of 3 items passed, 3575 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bdec-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The DRC note says that the kit's extra rules were left out at this size;
+they were not run by other means.
+
+6 Open and not checked
 ======================
 
 - The kit's extra DRC rules, which the release bars leave out for a block of

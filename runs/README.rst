@@ -219,8 +219,12 @@ figure for the column.
 |    | 1.1: SIGNOFF     |          |                |          |          |           |          |     |          |                                        |
 |    | PASS             |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 49 | release bars on  | 84a6f02  | sign-off       | +0.237   | 0        | +0.088    | 0        | 0   | 1.241    | 2026-12-22-release-1.1.rst             |
+|    | run 48's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
+|    | SIGNOFF PASS     |          |                |          |          | +0.0498)  |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47 and 48 the DRC column counts the
+routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

@@ -25,7 +25,7 @@ RECORD=1 NUM_CORES=12` in a clean clone of 522d0b4 with an empty build folder, a
 `HOME` and the locked limits beside it, gives SIGNOFF PASS (30 checks pass, `lock`, `frozen`
 and the RTL proof among them), and the project's own steps pass, 9 of 9 with the strict
 antenna deck (15,076 s). The release bars on run 48's build at the record commit 84a6f02
-are run 49 (see Status).
+(run 49) also give SIGNOFF PASS.
 
 What changed since release 1.0, and why:
 
@@ -87,7 +87,8 @@ ns), and the lead of `u_di6/A_CLK` fell from 0.772 ns to 0.721 ns. Sign-off's ho
 with the 50 ps uncertainty inside, is met.
 
 The release bars, `signoff run signoff/bdec_eco.toml --release` on run 48's build at the
-record commit 84a6f02 (run 49), had not finished when this was written.
+record commit 84a6f02 (run 49), also give SIGNOFF PASS: 31 checks pass, `lock`, `frozen` and
+`record` among them, with nothing open other than the pending row below.
 
 Open items, each a row of `signoff/pending`:
 
