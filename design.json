@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.615,
-      "target_ns": 9.615
+      "period_ns": 8.547,
+      "target_ns": 8.547
     },
     {
       "port": "fe_clk",

@@ -6,13 +6,16 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Scan shift runs both clock ports at 25 MHz.
+# Scan shift runs both clock ports at 25 MHz. The other modes take the
+# target periods of the speed grade.
+source [file join [file dirname [file normalize [info script]]] bdec_period.tcl]
+
 if {$bdec_mode eq "shift"} {
   set core_period  40.0
   set front_period 40.0
 } else {
-  set core_period  9.615
-  set front_period 38.46
+  set core_period  [bdec_target_period clk]
+  set front_period [bdec_target_period fe_clk]
 }
 
 create_clock -name clk    -period $core_period  [get_ports clk]

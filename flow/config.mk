@@ -39,7 +39,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The speed script gives 10% fewer logic cells than the area script (which
 # maps for delay) and still meets the period at placement.
 export ABC_AREA               = 0
-export ABC_CLOCK_PERIOD_IN_PS = 9615
+# The period comes from the design description, which sets the speed grade.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json; print(round(1000 * next(c["target_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk")))')
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+  $(error no target period of clk in design.json)
+endif
 
 # Units above about 400 NAND2 equivalents keep their own module, so cells
 # carry their unit's name and can be counted by unit after placement.

@@ -33,10 +33,13 @@ module blind_detector (
   output logic [9:0]              detect_row_base
 );
 
+  // The decision takes a cycle of its own between the last fit and the
+  // result, so that the fit compare ends in a register.
   typedef enum logic [1:0] {
     IDLE,
     RUN,
-    DONE
+    DONE,
+    DECIDE
   } state_t;
 
   // Passes in order: GMSK correlation, GMSK fit, 8PSK correlation, 8PSK fit.
@@ -108,6 +111,7 @@ module blind_detector (
   logic               fit_clk;
   logic               result_load;
   logic               result_clk;
+  logic               decision;
 
   assign hypothesis = pass[1];
   assign fit_pass   = pass[0];
@@ -159,11 +163,14 @@ module blind_detector (
           if (pass_end) begin
             pass <= pass + 2'd1;
             if (pass == 2'd3) begin
-              state <= DONE;
+              state <= DECIDE;
             end else begin
               pass_start <= 1'b1;
             end
           end
+        end
+        DECIDE: begin
+          state <= DONE;
         end
         default: begin
           if (detect_ready) begin
@@ -463,13 +470,23 @@ module blind_detector (
   // Result: the 8PSK hypothesis wins only with a strictly smaller fit
   // ---------------------------------------------------------------------------
 
+  // The fits are final in the decision cycle and hold until the result is
+  // taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision <= 1'b0;
+    end else if (state == DECIDE) begin
+      decision <= fit < fit_gmsk;
+    end
+  end
+
   assign detect_fit_gmsk   = fit_gmsk;
   assign detect_fit_8psk   = fit;
-  assign detect_modulation = fit < fit_gmsk;
+  assign detect_modulation = decision;
 
   always_comb begin
     for (int tap = 0; tap < 5; tap++) begin
-      if (detect_modulation) begin
+      if (decision) begin
         detect_tap_i[tap] = accumulator_i[tap][16:4];
         detect_tap_q[tap] = accumulator_q[tap][16:4];
       end else begin

@@ -328,6 +328,9 @@ module block_check (
     if (rst_n && precoded_bit) begin
       check_row_bit: assert (decoded_index[3:0] < 12);
     end
+    if (rst_n && finish) begin
+      check_flag_slot: assert (slot_q < 3);
+    end
   end
 
 endmodule

@@ -160,25 +160,49 @@ module block_decoder_puncture (
   endfunction
 
   // ==========================================================================
-  // Period position
+  // Pattern decode
   // ==========================================================================
+  // The period and the exception list are decoded once, when the block is
+  // loaded, so that no trellis step waits on the pattern tables. The list's
+  // fourth entry is always empty.
 
-  pattern_t    pattern;
-  logic [3:0]  group;
+  pattern_t    loaded;
   logic [3:0]  last_group;
-  logic [2:0]  period_bits;
-  logic [39:0] period;
+  logic [35:0] mask;
+  logic        sixth_rule;
+  logic [23:0] segments [4];
 
-  assign period      = period_of(pattern);
-  assign last_group  = period[39:36];
-  assign period_bits = period[3*group +: 3];
+  assign loaded = pattern_of(scheme, header_type, puncturing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pattern <= PATTERN_NONE;
-      group   <= '0;
+      last_group <= '0;
+      mask       <= '0;
+      sixth_rule <= 1'b0;
+      segments   <= '{default: '0};
     end else if (load) begin
-      pattern <= pattern_of(scheme, header_type, puncturing);
+      {last_group, mask} <= period_of(loaded);
+      sixth_rule         <= loaded == PATTERN_MCS6_P1 || loaded == PATTERN_MCS6_P2;
+      for (int k = 0; k < 3; k++) begin
+        segments[k] <= segment_of(loaded, 2'(k));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Period position
+  // ==========================================================================
+
+  logic [3:0]  group;
+  logic [2:0]  period_bits;
+
+  assign period_bits = mask[3*group +: 3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= '0;
+    end else if (load) begin
+      group <= group;
     end else if (start) begin
       group <= '0;
     end else if (advance) begin
@@ -197,16 +221,14 @@ module block_decoder_puncture (
   logic [1:0]  lane;
   logic [1:0]  segment;
   logic [2:0]  sixth;
-  logic        sixth_rule;
   logic        at_exception;
   logic        applies;
   logic [23:0] next_segment;
 
-  assign sixth_rule   = pattern == PATTERN_MCS6_P1 || pattern == PATTERN_MCS6_P2;
   assign at_exception = left != '0 && step == next_step;
   assign applies      = at_exception && !(sixth_rule && sixth == 3'd5);
 
-  assign next_segment = segment_of(pattern, start ? 2'd0 : segment + 2'd1);
+  assign next_segment = segments[start ? 2'd0 : segment + 2'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

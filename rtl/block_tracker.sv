@@ -329,4 +329,18 @@ module block_tracker (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Index range checks
+  // ---------------------------------------------------------------------------
+  // Simulation only: synthesis removes assertions.
+
+  always @(posedge clk) begin
+    if (rst_n && record_left && taken_complete[0]) begin
+      tracker_cleared_channel: assert (taken_channel[0] < 96);
+    end
+    if (rst_n && enqueue && closed_complete) begin
+      tracker_closed_channel: assert (position < 96);
+    end
+  end
+
 endmodule

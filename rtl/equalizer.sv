@@ -645,6 +645,9 @@ module equalizer #(
     if (rst_n && !half && step_forced && step_count < 6'(HALF_STEPS)) begin
       equalizer_opening_step: assert (known_index < 3);
     end
+    if (rst_n && arrival) begin
+      equalizer_queue_entry: assert (write_pointer < 3);
+    end
   end
 
 endmodule

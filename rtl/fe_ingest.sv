@@ -369,6 +369,9 @@ module fe_ingest (
       if (take_header || take_config) begin
         fe_forced_carrier: assert (word_carrier < 12);
       end
+      if (sample_counted && !take_end && !take_header) begin
+        fe_counted_carrier: assert (word_carrier < 12);
+      end
     end
   end
 

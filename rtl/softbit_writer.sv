@@ -164,6 +164,13 @@ module softbit_writer (
     assert (!(burst_complete && record_valid));
   end
 
+  // Simulation only: synthesis removes assertions.
+  always @(posedge clk) begin
+    if (rst_n && word_complete && !burst_abort) begin
+      softbit_store_bank: assert (burst_bank < 9);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (burst_complete) begin
       record_channel    <= burst_channel;

@@ -129,18 +129,40 @@ module viterbi_acs (
     logic [METRIC_BITS-1:0] difference;
     logic [METRIC_BITS-1:0] start_metric;
 
+    // Each state that both codes share takes its own copy of the code at the
+    // start of a block, so that the selection drives few inputs and starts
+    // the cycle settled.
+    if (state < K5_STATES) begin : gen_code
+      logic code_k7_copy;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          code_k7_copy <= 1'b0;
+        end else if (start) begin
+          code_k7_copy <= code_k7;
+        end
+      end
+
+      // Simulation only: synthesis removes assertions.
+      always @(posedge clk) begin
+        if (rst_n && valid_q) begin
+          acs_code_copy: assert (code_k7_copy == code_k7);
+        end
+      end
+    end
+
     // Predecessors and labels
     if (state >= K5_STATES / 2 && state < K5_STATES) begin : gen_shared
-      assign even_metric = code_k7 ? path_metric[2*BUTTERFLY_K7] : path_metric[2*BUTTERFLY_K5];
-      assign odd_metric  = code_k7 ? path_metric[2*BUTTERFLY_K7+1] : path_metric[2*BUTTERFLY_K5+1];
+      assign even_metric = gen_code.code_k7_copy ? path_metric[2*BUTTERFLY_K7] : path_metric[2*BUTTERFLY_K5];
+      assign odd_metric  = gen_code.code_k7_copy ? path_metric[2*BUTTERFLY_K7+1] : path_metric[2*BUTTERFLY_K5+1];
     end else begin : gen_fixed
       assign even_metric = path_metric[2*BUTTERFLY_K7];
       assign odd_metric  = path_metric[2*BUTTERFLY_K7+1];
     end
 
     if (state < K5_STATES) begin : gen_branch_k5
-      assign even_branch = code_k7 ? branch_metric_q[EVEN_LABEL_K7] : branch_metric_q[EVEN_LABEL_K5];
-      assign odd_branch  = code_k7 ? branch_metric_q[~EVEN_LABEL_K7] : branch_metric_q[EVEN_LABEL_K5 ^ 3'b011];
+      assign even_branch = gen_code.code_k7_copy ? branch_metric_q[EVEN_LABEL_K7] : branch_metric_q[EVEN_LABEL_K5];
+      assign odd_branch  = gen_code.code_k7_copy ? branch_metric_q[~EVEN_LABEL_K7] : branch_metric_q[EVEN_LABEL_K5 ^ 3'b011];
     end else begin : gen_branch_k7
       assign even_branch = branch_metric_q[EVEN_LABEL_K7];
       assign odd_branch  = branch_metric_q[~EVEN_LABEL_K7];

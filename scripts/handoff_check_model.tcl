@@ -56,8 +56,9 @@ link_design bdec_top
 # Timing through the block's arcs
 # ------------------------------------------------------------------------------
 
-create_clock -name clk    -period 9.615 [get_ports clk]
-create_clock -name fe_clk -period 38.46 [get_ports fe_clk]
+source constraints/bdec_period.tcl
+create_clock -name clk    -period [bdec_target_period clk] [get_ports clk]
+create_clock -name fe_clk -period [bdec_target_period fe_clk] [get_ports fe_clk]
 set_input_delay  15.0 -clock fe_clk [get_ports {fe_valid fe_data[*]}]
 set_input_delay  4.3  -clock clk    [get_ports out_ready]
 set_output_delay 4.8  -clock clk    [get_ports {out_valid out_last out_data[*]}]
