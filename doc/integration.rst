@@ -4,7 +4,7 @@ bdec Integration Notes
 
 bdec is a flat hard block for IHP SG13G2 that decodes the GSM/EDGE uplink
 bursts of 12 carriers. It takes a 32-bit sample stream on a 26 MHz clock and
-sends decoded blocks on a 32-bit valid/ready stream on a 104 MHz clock. It holds
+sends decoded blocks on a 32-bit valid/ready stream on a 117 MHz clock. It holds
 14 SRAM macros and has one supply and one ground, which enter at five taps per
 rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
 reset and test the block. The ports and their behaviour are specified in
@@ -232,7 +232,7 @@ The clocks are listed in the following table.
 ========== ========= ============================= ===============================
 Port       Frequency Source                        Relation
 ========== ========= ============================= ===============================
-``clk``    104 MHz   8 times the 13 MHz reference  core clock, also the BIST clock
+``clk``    117 MHz   9 times the 13 MHz reference  core clock, also the BIST clock
 ``fe_clk`` 26 MHz    the digital front end         asynchronous to ``clk``
 both       25 MHz    the chip's scan clock         scan shift only
 ========== ========= ============================= ===============================
@@ -306,8 +306,8 @@ table lists.
 ====== ========================= =====================================================
 Mode   Periods                   Inputs held
 ====== ========================= =====================================================
-func   9.615 ns and 38.46 ns     ``test_mode``, ``scan_en`` and ``bist_en`` at 0
-bist   9.615 ns and 38.46 ns     ``bist_en`` at 1, ``test_mode`` and ``scan_en`` at 0
+func   8.547 ns and 38.46 ns     ``test_mode``, ``scan_en`` and ``bist_en`` at 0
+bist   8.547 ns and 38.46 ns     ``bist_en`` at 1, ``test_mode`` and ``scan_en`` at 0
 shift  40 ns on both clocks      ``test_mode`` at 1, ``scan_en`` free
 ====== ========================= =====================================================
 
@@ -420,7 +420,7 @@ netlist.
 8.2 Memory BIST
 ---------------
 
-Memory BIST runs a March C- test on all 14 macros at once at 104 MHz on
+Memory BIST runs a March C- test on all 14 macros at once at 117 MHz on
 ``clk``, controlled through ``bist_en``, ``bist_start``, ``bist_done`` and
 ``bist_fail``. The macros forbid any access in the cycle before and after their
 BIST enable changes, so the following sequence must be kept exactly.

@@ -3,7 +3,7 @@ bdec Interface
 ==============
 
 bdec takes a 32-bit sample stream on the 26 MHz front-end clock and sends
-decoded blocks as records on a 32-bit valid/ready stream on the 104 MHz core
+decoded blocks as records on a 32-bit valid/ready stream on the 117 MHz core
 clock. Scan and memory BIST have their own test pins. The two clocks are
 asynchronous, and every port belongs to one of them. This document gives what
 is seen at the ports, and the outcome wherever two requests can meet on one
@@ -21,7 +21,7 @@ Port           Interface     Dir Width Clock      Function
 ``fe_rst_n``   sample stream in  1                front-end reset, active low
 ``fe_valid``   sample stream in  1     ``fe_clk`` stream word valid
 ``fe_data``    sample stream in  32    ``fe_clk`` stream word
-``clk``        core          in  1                core clock, 104 MHz
+``clk``        core          in  1                core clock, 117 MHz
 ``rst_n``      core          in  1                core reset, active low
 ``out_valid``  output stream out 1     ``clk``    output word valid
 ``out_ready``  output stream in  1     ``clk``    output word accepted

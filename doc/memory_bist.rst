@@ -164,7 +164,7 @@ end of n+2 and is compared in n+3. The fail flags are registered once more in
 the controller before they reach ``bist_fail``. After the last operation the
 controller waits seven cycles, so the last access is followed by idle cycles,
 and then raises ``bist_done``. From ``bist_start`` seen high to ``bist_done``
-the test takes 10,249 cycles, 98.5 us at 104 MHz.
+the test takes 10,249 cycles, 87.6 us at 117 MHz (98.5 us at 104 MHz).
 
 2.4 Sequence at the ports
 -------------------------

@@ -10,8 +10,9 @@ carriers of 8 timeslots each, which makes 96 channels. For every burst it finds
 the modulation (GMSK or 8PSK) without being told, equalizes the burst into soft
 bits and stores them. When the four bursts of a radio block are in, it decodes
 the block, checks it and sends it out as one record. The block is one flat
-layout in IHP SG13G2 with a 104 MHz core clock, a 26 MHz front-end clock and
-14 SRAM macros. The specification estimates it at about 32,000 standard cells,
+layout in IHP SG13G2 with a 117 MHz core clock, a 26 MHz front-end clock and
+14 SRAM macros. Releases 1.0 and 1.1 are the 104 MHz grade of the same block,
+and release 2.0 is the 117 MHz grade (section 3.1). The specification estimates it at about 32,000 standard cells,
 and section 6.2 gives its size as built. Its top module, its sign-off
 configuration and the level are all named ``bdec``.
 
@@ -48,15 +49,18 @@ ports and word formats are specified in *bdec Interface*.
 2.1 Cycle budgets
 -----------------
 
-The core clock is 8 times the 13 MHz reference, and a symbol lasts 48 reference
-periods, so a symbol is 384 core cycles. A timeslot of 156.25 symbols lasts
-60,000 cycles on average. Timeslots are 156 or 157 symbols long, and the short
-ones last 156 x 384 = 59,904 cycles. Every timeslot budget in this
-specification is held to 59,904 cycles.
+The core clock is 9 times the 13 MHz reference, and a symbol lasts 48 reference
+periods, so a symbol is 432 core cycles. A timeslot of 156.25 symbols lasts
+67,500 cycles on average. Timeslots are 156 or 157 symbols long, and the short
+ones last 156 x 432 = 67,392 cycles. Each of the 12 carriers delivers one burst
+in every timeslot, so the average share of a burst is 5,625 cycles and the
+share in a short timeslot 5,616 cycles.
 
-Each of the 12 carriers delivers one burst in every timeslot. The average share
-of a burst is 60,000 / 12 = 5,000 cycles, and the share in a short timeslot is
-4,992 cycles. All channels end their four-burst blocks in the same TDMA frame.
+The budgets of the 104 MHz grade, 8 times the reference, still bind the design,
+so that one RTL serves both grades. There a symbol is 384 cycles, a short
+timeslot 59,904 cycles and the share of a burst 5,000 cycles on average and
+4,992 in a short timeslot. Every budget in this specification is held to those
+figures, which leave 12.5% of the 117 MHz budgets as margin. All channels end their four-burst blocks in the same TDMA frame.
 In that frame, each timeslot closes 12 blocks, and the decoder must clear them
 before the next timeslot brings 12 more.
 
@@ -92,7 +96,7 @@ Lanes  GMSK burst   8PSK burst
 The requirement of at most 2,400 cycles for an 8PSK burst and 800 for a GMSK
 burst is stated for four lanes, and the equalizer meets it there. At three
 lanes both take longer and stay well inside the share of 4,992 cycles.
-Detection of the next burst (553 cycles) runs while the current one is
+Detection of the next burst (554 cycles, section 6.3) runs while the current one is
 equalized, so the interval between bursts is the equalizer's time alone, and
 all-8PSK traffic is the worst case.
 
@@ -157,7 +161,7 @@ clock gates create no generated clocks.
 =========== ============ ========= ========= ====================================
 Clock       Port         Frequency Period    Use
 =========== ============ ========= ========= ====================================
-core        ``clk``      104 MHz   9.615 ns  every unit except the stream input,
+core        ``clk``      117 MHz   8.547 ns  every unit except the stream input,
                                              memory BIST included
 front end   ``fe_clk``   26 MHz    38.46 ns  stream input and burst-buffer port A
 scan shift  both ports   25 MHz    40 ns     mode ``shift`` only
@@ -176,6 +180,37 @@ synthesized netlist holds 65. A gate is open in every cycle in which its
 registers load, so a gated register skips only edges at which it would hold its
 value. The test enable of every gate is driven by ``scan_en``. The BIST
 controller and collars run on the core clock gated by ``bist_en``.
+
+3.1 Speed grade
+---------------
+
+The period of ``clk`` is set in one place, the target period of ``clk`` in the
+design description (``design.json``). The constraints of every mode and the
+synthesis read it from there. The 104 MHz grade (9.615 ns) is the longest
+period that the sign-off limits allow, and the 117 MHz grade (8.547 ns) is the
+one built. The front-end clock, the scan shift clock, the margins and the port
+budgets in nanoseconds are the same in both grades.
+
+3.2 Synchronizers
+-----------------
+
+The handshake levels cross with a ratio of 117 / 26 = 4.5 core cycles to a
+front-end cycle. A level changes at most twice in a timeslot, once when a half
+is requested and once when it is released, so the data rate at each
+synchronizer is below 4 kHz. The first stage of a core-side synchronizer has
+one core period less the second stage's setup and the first stage's
+clock-to-output to resolve, about 8.547 - 0.3 - 0.45 = 7.8 ns at the slow
+corner. With a resolution time constant of 0.1 ns and a window of 1 ns, both
+taken as generous for a 130 nm flip-flop because the kit gives neither, the
+mean time between failures is
+
+    MTBF = exp(7.8 / 0.1) / (1e-9 s x 117e6 x 4e3) > 1e30 s,
+
+and the front-end side, with 38.46 ns to resolve, is longer still. The figure
+rests on the assumed constants, not on a characterization.
+
+3.3 Clock tree
+--------------
 
 ``clk`` enters on the east edge. The clock pins of the 14 macros lead the
 registers in their wrappers and never lag them (section 9.3). Leaves drive at
@@ -239,14 +274,14 @@ table.
 ======= =============================== ==========================================
 Mode    Inputs held                     Operation
 ======= =============================== ==========================================
-func    ``test_mode``, ``scan_en`` and  Normal decoding at 104 MHz and 26 MHz.
+func    ``test_mode``, ``scan_en`` and  Normal decoding at 117 MHz and 26 MHz.
         ``bist_en`` at 0
 shift   ``test_mode`` at 1, ``bist_en`` Both clocks at 40 ns. ``scan_en`` is
         at 0                            left free, so shift paths and the
                                         scan-enable transition are both timed.
                                         Every macro is disabled.
 bist    ``bist_en`` at 1,               The BIST controller drives every macro
-        ``test_mode`` and ``scan_en``   through its BIST port at 104 MHz. The
+        ``test_mode`` and ``scan_en``   through its BIST port at 117 MHz. The
         at 0, ``fe_rst_n`` asserted     front end stays in reset, so no
                                         functional access reaches a macro.
 ======= =============================== ==========================================
@@ -393,6 +428,47 @@ tracker's channel ring holds 2,208 and the wrappers' read-data registers 768),
 the block decoder's address generators and read pipeline, the Viterbi array and
 the equalizer. Every cell serves the function, and no logic is added to reach a
 size.
+
+6.3 Stages of the 117 MHz grade
+-------------------------------
+
+The 104 MHz layout left +0.24 ns of setup slack at the slow corner, and its
+longest paths were 0.69 to 0.83 ns too long for 8.547 ns. They were of three
+kinds, and each is cut at its cause by a register, as the following table
+lists. None changes an output word or the order of the output stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Path at 104 MHz
+     - Change
+     - Latency
+   * - Detector fits to the equalizer's tap table (42 levels): the compare of
+       the two 20-bit fits selected the taps that the table reads.
+     - The detector registers its decision in a cycle of its own (state
+       ``DECIDE``) after the last fit, and the taps are selected by that
+       register.
+     - One cycle more from the last fit to the detector's result, once a
+       burst, which makes a detection 554 cycles by the state sequence. It
+       runs while the previous burst is equalized.
+   * - Puncturing pattern to the exception counter (33 levels): the pattern
+       tables were decoded in the cycle of each trellis step.
+     - The pattern's period, its MCS-6 rule and its three exception segments
+       are decoded into registers when the block is loaded, in the load cycle
+       that already precedes the offer of the block.
+     - None.
+   * - Viterbi code selection to the path metrics (21 levels): one register
+       drove the predecessor and label selection of all 16 shared states.
+     - Each of the 16 states that both codes share keeps its own copy of the
+       code, loaded at the start of the block, so that the selection is
+       settled before the recursion starts. An assertion holds each copy equal
+       to the code whenever a step is in work.
+     - None. The ACS recursion stays one step per cycle.
+
+The bench measured ``timeslot_cycles`` of 39,040 at 117 MHz against 39,032
+for the 104 MHz RTL, and ``burst_cycles`` and ``block_cycles`` are unchanged
+(section 12).
 
 7 Memories
 ==========
@@ -545,10 +621,13 @@ after the 2-bit tags wrap. The exact rules at the ports are given in
 Timing is signed off at the slow corner (1.08 V, 125 C) and the fast corner with
 extracted parasitics, 5% OCV derates and an uncertainty of 0.3 ns for setup and
 50 ps for hold. A register-to-register path keeps about
-9.615 - 0.30 (uncertainty) - 0.45 (5% of about 9 ns) - 0.25 (setup through the
-scan multiplexer) = 8.6 ns, which is about 20 gate levels at the slow corner.
+8.547 - 0.30 (uncertainty) - 0.40 (5% of about 8 ns) - 0.25 (setup through the
+scan multiplexer) = 7.6 ns, which is about 18 gate levels at the slow corner.
 The 64-state add-compare-select closes in one cycle with modulo path metrics
-and registered branch metrics, and is placed as one compact array.
+and registered branch metrics, and is placed as one compact array. Its
+recursion (add, modulo compare and select of 9-bit metrics) measured 4.84 ns of
+cell delay at the slow corner in the 104 MHz layout, and the code selection is
+held out of it (section 6.3).
 
 9.2 SRAM read path
 ------------------
@@ -556,9 +635,9 @@ and registered branch metrics, and is placed as one compact array.
 The read access at the slow corner is 7.35 ns for the 1P macros and 7.48 ns for
 the 2P macros, as the kit's Liberty gives them. With derate the 2P access is
 7.48 x 1.05 = 7.85 ns, and about 0.3 ns of wire and setup follow, so the path
-keeps 9.615 - 0.3 - 7.85 - 0.3 = 1.16 ns with a balanced tree. It is the
+keeps 8.547 - 0.3 - 7.85 - 0.3 = 0.10 ns with a balanced tree. It is the
 tightest fixed path of the block, and the macro clock lead of section 9.3 adds
-to its slack.
+to its slack, so that it keeps about 0.85 ns at a lead of 0.75 ns.
 
 9.3 Macro clock lead
 --------------------
@@ -568,9 +647,14 @@ The macros sample their inputs late. At the slow corner the hold requirement of
 of about 0.36 ns. With a balanced tree about 1,900 macro input pins would fail
 hold at the slow corner by up to 0.69 ns. The macro clock pins therefore lead
 their wrapper registers by 0.75 to 0.9 ns at the slow corner and never lag
-them. At the fast corner the requirement falls to about 0.34 ns. The macros'
-setup requirement is negative, so a lead of 0.9 ns still leaves the input paths
-more than 7.5 ns.
+them. The lower end of the window is the largest hold requirement less the
+smallest clock-to-output, 1.0 - 0.36 = 0.64 ns, with the 50 ps hold uncertainty
+and 60 ps in hand, and it does not depend on the period. At the fast corner the
+requirement falls to about 0.34 ns. The upper end bounds the spread of the
+macro groups. The macros' setup requirement is negative, so at 8.547 ns a lead
+of 0.9 ns still leaves the input paths more than 6.5 ns, and the read path of
+section 9.2 needs a lead of at least 0.1 ns. The window of 0.75 to 0.9 ns
+therefore holds at both grades.
 
 9.4 Port budgets
 ----------------
@@ -583,15 +667,15 @@ output drives 20 fF.
 Ports                                     Clock      Budget                        Left inside after uncertainty
 ========================================= ========== ============================= =============================
 ``fe_valid``, ``fe_data``                 ``fe_clk`` input 15 ns                   23.2 ns
-``out_ready``                             ``clk``    input 4.3 ns                  5.0 ns
-``out_valid``, ``out_last``, ``out_data`` ``clk``    output 4.8 ns                 4.5 ns
-test and BIST pins                        either     4.8 ns in and out, every mode 4.5 ns at 104 MHz
+``out_ready``                             ``clk``    input 4.3 ns                  3.9 ns
+``out_valid``, ``out_last``, ``out_data`` ``clk``    output 4.8 ns                 3.4 ns
+test and BIST pins                        either     4.8 ns in and out, every mode 3.4 ns at 117 MHz
 ========================================= ========== ============================= =============================
 
 Every output comes straight from a register, and ``out_ready`` reaches only the
 enables of the output registers. Synchronizer paths and the asynchronous
-resets carry ``set_max_delay`` of at most 9.6 ns with
-``set_false_path -hold``.
+resets carry ``set_max_delay`` of one core period rounded down to 0.1 ns
+(8.5 ns at 117 MHz) with ``set_false_path -hold``.
 
 10 Floorplan and power
 ======================
