@@ -396,3 +396,70 @@ entry below 3 at an arrival, the soft-bit bank below 9 at a word written
 without abort, both tracker channels below 96 at their writes, and the check
 slot below 3 when a block's check finishes. The write of the CPS field is guarded in its own
 statement, so an assertion there could only repeat the guard.
+
+4 Review of the 117 MHz grade
+=============================
+
+The change to the 117 MHz grade was reviewed in the same manner, with only the
+requirements and the changed plan at hand: the specification of the grade and
+the RTL of its three new stages with the units they talk to. The review worked
+the cases of latency against the budgets and the ports, the add-compare-select
+at 8.547 ns with its code copies, a reset of each domain alone in mid-traffic,
+the peak current at the taps and the clock root, the port budgets, the crossing
+bound, the synchronizer MTBF, the macro clock lead and the SRAM read path. Its
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 5 38 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - Memory BIST and the clock tree draw 117 / 104 = 1.125 times their
+       current at the faster clock, so a grid that met 24 mV above 21.3 mV, or
+       a wire above 62.2% of the LEF limit at 104 MHz, fails at 117 MHz. The
+       plan did not say that the loads were derived again.
+     - serious
+     - Both peak workloads are simulated at 8.547 ns and the drop and current
+       density are judged on the 117 MHz layout (*bdec Power Grid*). The
+       Metal1 rail beside the clock root, the wire with the least margin at
+       104 MHz, is mended at its cause.
+     - sign-off ``ir`` and the grid check at 1.0 and 1.25 times both
+       workloads on the routed 117 MHz layout; not yet run
+   * - G2
+     - The decision cycle ends each burst one cycle later. A front-end reset
+       that the core sees in that one cycle finds the burst in flight and
+       closes its block as incomplete, where the 104 MHz RTL had written the
+       burst and sent the whole record.
+     - moderate
+     - The specification (section 6.3) limits the claim of unchanged output
+       to a stream without a reset and states the case. *bdec Interface*,
+       section 6.2, defines the outcome by the burst in flight, so both
+       outcomes are allowed, and the reference model is not cycle-exact.
+     - run ``fe_reset`` passes on the changed RTL. A run that sweeps the
+       reset across the end of a burst is not in the bench, which is held
+       unchanged for this release, and the case stays open.
+   * - G3
+     - The specification's section 12 still gave the bench figures of the
+       104 MHz RTL.
+     - minor
+     - Section 12 gives the figures of the changed RTL at three and four
+       lanes.
+     - runs ``workload`` and ``full_load`` at three and four lanes
+   * - G4
+     - The margin of the 104 MHz budgets was stated as 12.5% of the 117 MHz
+       budgets, which is 11.1% (7,488 of 67,392 cycles).
+     - minor
+     - Section 2.1 gives 11.1% of the 117 MHz budgets.
+     - none needed
+   * - G5
+     - Section 9.3 said that the read path needs a lead of 0.1 ns, while
+       section 9.2 gives it 0.10 ns of slack without a lead.
+     - minor
+     - Section 9.3 states that the read path keeps 0.10 ns without a lead
+       and gains the lead as slack.
+     - sign-off setup at slow on the macro read-data registers

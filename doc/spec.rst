@@ -60,7 +60,8 @@ The budgets of the 104 MHz grade, 8 times the reference, still bind the design,
 so that one RTL serves both grades. There a symbol is 384 cycles, a short
 timeslot 59,904 cycles and the share of a burst 5,000 cycles on average and
 4,992 in a short timeslot. Every budget in this specification is held to those
-figures, which leave 12.5% of the 117 MHz budgets as margin. All channels end their four-burst blocks in the same TDMA frame.
+figures, which leave 11.1% of the 117 MHz budgets as margin (7,488 of
+67,392 cycles a short timeslot). All channels end their four-burst blocks in the same TDMA frame.
 In that frame, each timeslot closes 12 blocks, and the decoder must clear them
 before the next timeslot brings 12 more.
 
@@ -435,7 +436,13 @@ size.
 The 104 MHz layout left +0.24 ns of setup slack at the slow corner, and its
 longest paths were 0.69 to 0.83 ns too long for 8.547 ns. They were of three
 kinds, and each is cut at its cause by a register, as the following table
-lists. None changes an output word or the order of the output stream.
+lists. None changes an output word or the order of the output stream for the
+same stream at the ports, without a reset. The decision cycle moves the end of
+each burst one cycle later, so a front-end reset that the core sees in exactly
+that cycle finds the burst in flight and closes its block as incomplete, where
+the 104 MHz RTL had written the burst. Both outcomes are those of *bdec
+Interface*, section 6.2, which defines the outcome by the burst in flight and
+not by a cycle count.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +659,9 @@ smallest clock-to-output, 1.0 - 0.36 = 0.64 ns, with the 50 ps hold uncertainty
 and 60 ps in hand, and it does not depend on the period. At the fast corner the
 requirement falls to about 0.34 ns. The upper end bounds the spread of the
 macro groups. The macros' setup requirement is negative, so at 8.547 ns a lead
-of 0.9 ns still leaves the input paths more than 6.5 ns, and the read path of
-section 9.2 needs a lead of at least 0.1 ns. The window of 0.75 to 0.9 ns
-therefore holds at both grades.
+of 0.9 ns still leaves the input paths more than 6.5 ns. The read path of
+section 9.2 keeps 0.10 ns without a lead and gains the lead as slack. The
+window of 0.75 to 0.9 ns therefore holds at both grades.
 
 9.4 Port budgets
 ----------------
@@ -809,19 +816,22 @@ which they decode, and a few with enough noise to leave residual errors. The
 bench compares bits, not error rates.
 
 The measured figures are listed in the following table. They come from runs
-``workload`` and ``full_load`` with the stream paced for three lanes, which
-serves every legal lane count (*bdec Test Plan*, sections 3 and 9).
+``workload`` and ``full_load`` of the 117 MHz RTL (commit 6c7e6f6, clock period
+8.547 ns) with the stream paced for three lanes, which serves every legal lane
+count (*bdec Test Plan*, sections 3 and 9). The four-lane figures come from a
+copy of the RTL with ``EQ_LANES`` at 4.
 
 ===================== ============ ======================== ============
 Figure                Run          Three lanes (default)    Four lanes
 ===================== ============ ======================== ============
 ``burst_cycles``      workload     2,938                    2,242
 ``block_cycles``      workload     2,945                    2,945
-``timeslot_cycles``   full_load    39,032                   38,357
+``timeslot_cycles``   full_load    39,040                   38,365
 ===================== ============ ======================== ============
 
-The measured ``timeslot_cycles`` lies 491 cycles above the formula of section
-2.4 at three lanes and 512 at four. The formula leaves out the handover of the
+The measured ``timeslot_cycles`` lies 499 cycles above the formula of section
+2.4 at three lanes and 520 at four, 8 cycles more than the 104 MHz RTL at both
+counts, which the decision cycle of section 6.3 adds. The formula leaves out the handover of the
 half and the detection of the first burst, and it counts the whole of D for
 every block, although the decoder sets up each block while the record ahead of
 it is still being sent. ``block_cycles`` does not depend on the lane count,
