@@ -249,12 +249,11 @@ not yet been through a review of the kind described above.
    * - array writes checked against their range
      - None. Every write whose index could pass the range of its array is
        held inside by the RTL (section 3.1), so RTL and netlist write the
-       same entries. Assertions for the seven unchecked writes change the
-       synthesized netlist, so they are not added to the released RTL.
+       same entries. The assertions for the six writes that had no check are
+       in the RTL of the 117 MHz grade.
      - reading of the RTL, Verilator's parse tree and lint, and Yosys
-       (section 3.1). Three of the ten writes are judged by existing
-       front-end assertions, one by its own condition, and six have no
-       simulation check.
+       (section 3.1). Nine of the ten writes are judged by assertions in
+       every RTL run of the bench, and one by its own condition.
 
 3.1 Array writes whose index can pass the range
 -----------------------------------------------
@@ -310,7 +309,7 @@ RTL holds the index inside.
      - 0 to 15
      - The carrier clock runs without an end or header word only for a
        counted sample, and a sample is counted only for carriers 0 to 11.
-     - none (see below)
+     - ``fe_counted_carrier``
    * - ``header_pending`` (12 bits)
      - front end
      - ``header_carrier`` (4 bits)
@@ -324,7 +323,7 @@ RTL holds the index inside.
      - 0 to 3
      - Reset to 0, set to 0 at every abort and burst start, and back to 0
        after 2.
-     - none (see below)
+     - ``equalizer_queue_entry``
    * - store bank write enables (9 banks)
      - soft-bit writer
      - ``burst_bank`` (4 bits)
@@ -333,20 +332,20 @@ RTL holds the index inside.
        most 56 times, while its four passes take five cycles for each
        training sample. Each burst takes the bank when its detection is
        accepted, and a soft value follows only an accepted detection.
-     - none (see below)
+     - ``softbit_store_bank``
    * - ``blocked`` (96 flags), cleared
      - block tracker
      - ``taken_channel[0]`` (7 bits)
      - 0 to 127
      - Loaded only from the closing channel, which is the ring position of
        the block, and reset to 0.
-     - none (see below)
+     - ``tracker_cleared_channel``
    * - ``blocked`` (96 flags), set
      - block tracker
      - ``position`` (7 bits)
      - 0 to 127
      - Reset to 0 and back to 0 after 95.
-     - none (see below)
+     - ``tracker_closed_channel``
    * - ``cps`` (5 bits)
      - block decoder
      - ``cps_offset[2:0]`` (3 bits)
@@ -359,7 +358,7 @@ RTL holds the index inside.
      - 0 to 3
      - Loaded only from the decoder's block slot, which is 0, 1 or 2, and
        reset to 0.
-     - none (see below)
+     - ``check_flag_slot``
 
 No input sequence that the interface allows drives one of these indices out
 of range. That includes a reset of either domain at any time, lost bursts and
@@ -373,26 +372,38 @@ checks the carrier of every configuration and header word, and
 ``fe_header_carrier`` checks the header carrier in every cycle. The bench
 cannot check the other writes, because the design check of the sign-off
 command counts a ``bind`` into any module of the design, and any hierarchical
-name below ``dut``, as reaching inside the design. Six assertions were
-therefore written for the RTL beside the writes, in the style of the existing
-index checks (``fe_counted_carrier``, ``equalizer_queue_entry``,
-``softbit_store_bank``, ``tracker_cleared_channel``,
-``tracker_closed_channel`` and ``check_flag_slot``). Every bench run passed
-with them, and each failed the bench once with its bound lowered (11
-carriers, two queue entries, eight banks, 40 channels for both tracker
-writes, and two slots). With the bound at 90 the two tracker assertions still
-passed, so the runs close and release blocks only on channels below 90.
+name below ``dut``, as reaching inside the design. Six assertions therefore
+stand in the RTL beside the writes, in the style of the existing index checks.
+Each holds the index in range at its write. The write of the CPS field is
+guarded in its own statement, so an assertion there could only repeat the
+guard.
 
-The assertions are not in the released RTL. Synthesis removes assertions, but
-their presence changes the netlist that it gives: with the assertions of one
-file added at a time, the synthesized netlist of the release changed in each
-of the five files, from 379 differing lines for the soft-bit writer to 20,517
-for the block check, and from 141 fewer cell instances to 46 more. An added
-assertion therefore rebuilds the layout of the whole block, where the
-release's changes are made by ECO on its routed database. The six writes stay
-without a simulation check. The assertions wait for the next RTL change,
-with these conditions: the carrier of a counted sample below 12, the equalizer's queue
-entry below 3 at an arrival, the soft-bit bank below 9 at a word written
-without abort, both tracker channels below 96 at their writes, and the check
-slot below 3 when a block's check finishes. The write of the CPS field is guarded in its own
-statement, so an assertion there could only repeat the guard.
+The six assertions were held out of release 1.1, because an added assertion
+changes the synthesized netlist, and the release changed its layout only by
+ECO. The RTL of the 117 MHz grade is synthesized and laid out again in any
+case, so the assertions are in it. Every run of the top-level bench passes
+with them. Each was seen to fail the bench once with its bound lowered in the
+checked-out RTL, which was then restored from the repository (*bdec Test
+Plan*, section 10). The conditions and the lowered bounds are listed in the
+following table.
+
+=========================== ======================================= ==========
+Assertion                   Condition at the write                  Lowered to
+=========================== ======================================= ==========
+``fe_counted_carrier``      carrier of a counted sample below 12    below 11
+``equalizer_queue_entry``   queue entry below 3 at an arrival       below 2
+``softbit_store_bank``      bank below 9 at a word written without  below 8
+                            abort
+``tracker_cleared_channel`` cleared channel below 96                below 40
+``tracker_closed_channel``  closed channel below 96                 below 40
+``check_flag_slot``         check slot below 3 when a block's check below 2
+                            finishes
+=========================== ======================================= ==========
+
+In a trial for release 1.1 the two tracker assertions still passed with the
+bound at 90, so the runs close and release blocks only on channels below 90.
+
+The same RTL adds ``acs_code_copy`` to the Viterbi array. Each ACS state that
+both codes share keeps its own copy of ``code_k7``, loaded at the start of a
+block, and the assertion holds the copy equal to its source whenever a step is
+in work. It failed the bench with the copy never loaded.

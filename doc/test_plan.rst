@@ -674,14 +674,26 @@ its March test in test mode.
 9.1 Mutant survivors
 --------------------
 
-Six mutants survive every run of the bench (release 1.0, run 45, and release 1.1, run 48). Each was traced through
-the RTL from the mutated line to the ports. Five change no port output under
-any input sequence that the interface allows, resets in mid-traffic and lost
-bursts among them. The wait constant of the burst reader delays output words
-by a few cycles and changes no outcome that the specification defines, so it
-stays a survivor with no test. These arguments rest on reading the RTL, with
-no proof and no simulation of the corner sequences they name. The survivors
-are listed with the reason in the following table.
+Six mutants survived every run of the bench in release 1.0 (run 45) and
+release 1.1 (run 48). On the RTL of the 117 MHz grade the sign-off command
+(``--only design,bench,coverage,mutants``) caught 27 of 30 mutants over all
+modules and 16 of 20 in control logic, and seven survived. Five of them are
+survivors of the releases, with the detector's line now at 201. Two are new,
+in the core status synchronizer and in the front-end reset synchronizer. The
+sixth survivor of the releases, the half index of the burst handshake, was
+set aside by the command's rule, without proof, and its row is kept.
+
+Each survivor was traced through the RTL from the mutated line to the ports.
+Five of the releases' six change no port output under any input sequence that
+the interface allows, resets in mid-traffic and lost bursts among them. The
+wait constant of the burst reader delays output words by a few cycles and
+changes no outcome that the specification defines, so it stays a survivor
+with no test. Of the two new ones, the status synchronizer's change can
+reach the ports after a core reset, and no run shows it. The reset
+synchronizer's change shows only in scan shift. These arguments rest on
+reading the RTL, with no proof and no simulation of the corner sequences they
+name, beyond the one trial stated in the table. The survivors are listed with
+the reason in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +712,9 @@ are listed with the reason in the following table.
        whatever the noise or channel.
    * - ``burst_handshake.sv``, line 40
      - the core's half index keeps its value through a reset
-     - The index is read only while the core owns a half or hands one back.
+     - Set aside by the sign-off command's rule on the RTL of the 117 MHz
+       grade.
+       The index is read only while the core owns a half or hands one back.
        Both of these states are cleared by the same reset, and the index is
        written in the cycle in which the core takes its next half. After a
        reset the core first acknowledges every requested half unread and
@@ -720,7 +734,7 @@ are listed with the reason in the following table.
        those limits, so a delay of two cycles for each header read breaks
        none of them, and a check tighter than the limits would test the
        implementation instead of the specification.
-   * - ``blind_detector.sv``, line 194
+   * - ``blind_detector.sv``, line 201
      - the training-sequence code taken in every cycle, not only at a start
      - The change loads the reader's code in every step of the slot
        division, which ends at most 42 cycles after a start. The reader
@@ -755,6 +769,36 @@ are listed with the reason in the following table.
        ``out_ready`` pattern, resets or lost bursts, so the counts and every
        USF keep their values. No run changed a USF, the USF period with a
        random ``out_ready`` included.
+   * - ``sync_2ff.sv``, line 19, in ``u_core_status_sync``
+     - bit 2 of the first stage stuck at 1, so the front end always sees
+       ``core_up`` high
+     - The front end never sees a core reset. It keeps writing the timeslot
+       that the reset cuts, and at the next timeslot-end word it writes that
+       timeslot's headers and requests its half. The interface makes that
+       word the start word and writes nothing for the timeslot it ends
+       (*bdec Interface*, section 6.1). By then the core has left ``FLUSH``,
+       so it reads the cut timeslot. In ``core_reset`` the reset cuts place
+       0 of a block period, and place 1 ends 959 ``fe_clk`` cycles after it.
+       A trial build with the synchronizer's input tied high and a print at
+       each timeslot-end word showed the front end write places 0 and 1 and
+       discard place 2, because the core was still reading the half of place
+       0. Every block of the period still closed incomplete, so the run
+       passed. With place 1 sent late enough for the core to finish place 0,
+       the period would decode complete where the specification loses it.
+       That case was not simulated. The bench is locked for this release, so
+       the change stays a survivor until such a run is added.
+   * - ``reset_sync.sv``, line 27, in ``u_fe_reset_sync``
+     - ``test_mode`` stuck at 0 in the choice of the front-end reset
+     - Assertion is asynchronous in both paths, so the change shows only
+       while ``test_mode`` is 1 and ``fe_rst_n`` is released, where the
+       release comes two ``fe_clk`` edges later. The bench sets and clears
+       ``test_mode`` only with both resets asserted, and ``fe_rst_n`` stays
+       asserted through the test-mode pass of ``bist`` (section 4.3). The
+       interface uses ``test_mode`` at 1 only for scan (*bdec Interface*,
+       section 4), and the bypass exists because shift toggles the
+       synchronizer flops. The RTL has no chains, so no RTL run can show the
+       change. The scan shift simulation of section 8.1 runs on the netlist,
+       and it was not run with this change.
 
 Each check of section 2 was seen to fail once on a bad input: a changed
 expected word, a removed expected record (extra words), missing case files, a
@@ -930,7 +974,58 @@ file.
    * - ``check_row_bit``
      - 13 precoded bits for the 12-bit USF code
 
-Writes with an index that can pass the range (the configuration and carrier
-tables, the pending flags and the drop flags) were not examined in the same
-way. The scan with Yosys was made at three lanes only, so reads that other lane
+The scan with Yosys was made at three lanes only, so reads that other lane
 counts would add were not listed.
+
+Writes whose index can pass the range are listed in *bdec Design Review*,
+section 3.1. The RTL of the 117 MHz grade checks six of them with assertions
+in the same sections, and the Viterbi array adds ``acs_code_copy``. Each ACS
+state that both codes share keeps its own copy of ``code_k7``, loaded at the
+start of a block, and that assertion holds the copy equal to its source
+whenever a step is in work. Each of the seven was seen to fail once. The
+change listed in the following table was made in the checked-out RTL, the
+sign-off command was run with ``--only design,bench``, and the file was then
+restored from the repository. Every change failed the named assertion in the
+runs given, and the first line is quoted from run ``workload`` or
+``full_load``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Assertion
+     - Change
+     - Failed runs and first line
+   * - ``fe_counted_carrier``
+     - bound lowered from 12 to 11
+     - six of nine, ``[5949000] %Error: fe_ingest.sv:373: Assertion failed
+       in bdec_tb.dut.u_fe_ingest.fe_counted_carrier``
+   * - ``equalizer_queue_entry``
+     - bound lowered from 3 to 2
+     - all nine, ``[83202000] %Error: equalizer.sv:649: Assertion failed in
+       bdec_tb.dut.u_equalizer.equalizer_queue_entry``
+   * - ``softbit_store_bank``
+     - bound lowered from 9 to 8
+     - all nine, ``[304296000] %Error: softbit_writer.sv:170: Assertion
+       failed in bdec_tb.dut.u_softbit_writer.softbit_store_bank``
+   * - ``tracker_cleared_channel``
+     - bound lowered from 96 to 40
+     - five of nine, ``[1242020000] %Error: block_tracker.sv:339: Assertion
+       failed in bdec_tb.dut.u_block_tracker.tracker_cleared_channel``
+   * - ``tracker_closed_channel``
+     - bound lowered from 96 to 40
+     - five of nine, ``[1215769000] %Error: block_tracker.sv:342: Assertion
+       failed in bdec_tb.dut.u_block_tracker.tracker_closed_channel``
+   * - ``check_flag_slot``
+     - bound lowered from 3 to 2
+     - five of nine, ``[1369471000] %Error: block_check.sv:332: Assertion
+       failed in bdec_tb.dut.u_block_check.check_flag_slot``
+   * - ``acs_code_copy``
+     - copy never loaded (it keeps its reset value)
+     - all nine, ``[1345297000] %Error: viterbi_acs.sv:149: Assertion failed
+       in bdec_tb.dut.u_viterbi_acs.gen_state[0].gen_code.acs_code_copy``
+
+A copy loaded one cycle after the start passed every run. The assertion
+judges the copy only in a cycle with a step in work, and in these runs no such
+cycle came directly after the start of a block whose code differs from the
+code of the block before.
