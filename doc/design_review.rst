@@ -378,6 +378,38 @@ Each holds the index in range at its write. The write of the CPS field is
 guarded in its own statement, so an assertion there could only repeat the
 guard.
 
+The six assertions were held out of release 1.1, because an added assertion
+changes the synthesized netlist, and the release changed its layout only by
+ECO. The RTL of the 117 MHz grade is synthesized and laid out again in any
+case, so the assertions are in it. Every run of the top-level bench passes
+with them. Each was seen to fail the bench once with its bound lowered in the
+checked-out RTL, which was then restored from the repository (*bdec Test
+Plan*, section 10). The conditions and the lowered bounds are listed in the
+following table.
+
+=========================== ======================================= ==========
+Assertion                   Condition at the write                  Lowered to
+=========================== ======================================= ==========
+``fe_counted_carrier``      carrier of a counted sample below 12    below 11
+``equalizer_queue_entry``   queue entry below 3 at an arrival       below 2
+``softbit_store_bank``      bank below 9 at a word written without  below 8
+                            abort
+``tracker_cleared_channel`` cleared channel below 96                below 40
+``tracker_closed_channel``  closed channel below 96                 below 40
+``check_flag_slot``         check slot below 3 when a block's check below 2
+                            finishes
+=========================== ======================================= ==========
+
+In a trial for release 1.1 the two tracker assertions still passed with the
+bound at 90, so the runs close and release blocks only on channels below 90.
+
+The same RTL adds ``acs_code_copy`` to the Viterbi array. Each ACS state that
+both codes share keeps its own copy of ``code_k7``, loaded at the start of a
+block, and the assertion holds the copy equal to its source whenever a step is
+in work. It failed the bench with the copy never loaded.
+
+4 Review of the 117 MHz grade
+=============================
 
 The change to the 117 MHz grade was reviewed in the same manner, with only the
 requirements and the changed plan at hand: the specification of the grade and
@@ -442,36 +474,3 @@ findings are listed in the following table.
      - Section 9.3 states that the read path keeps 0.10 ns without a lead
        and gains the lead as slack.
      - sign-off setup at slow on the macro read-data registers
-=======
-The six assertions were held out of release 1.1, because an added assertion
-changes the synthesized netlist, and the release changed its layout only by
-ECO. The RTL of the 117 MHz grade is synthesized and laid out again in any
-case, so the assertions are in it. Every run of the top-level bench passes
-with them. Each was seen to fail the bench once with its bound lowered in the
-checked-out RTL, which was then restored from the repository (*bdec Test
-Plan*, section 10). The conditions and the lowered bounds are listed in the
-following table.
-
-=========================== ======================================= ==========
-Assertion                   Condition at the write                  Lowered to
-=========================== ======================================= ==========
-``fe_counted_carrier``      carrier of a counted sample below 12    below 11
-``equalizer_queue_entry``   queue entry below 3 at an arrival       below 2
-``softbit_store_bank``      bank below 9 at a word written without  below 8
-                            abort
-``tracker_cleared_channel`` cleared channel below 96                below 40
-``tracker_closed_channel``  closed channel below 96                 below 40
-``check_flag_slot``         check slot below 3 when a block's check below 2
-                            finishes
-=========================== ======================================= ==========
-
-In a trial for release 1.1 the two tracker assertions still passed with the
-bound at 90, so the runs close and release blocks only on channels below 90.
-
-The same RTL adds ``acs_code_copy`` to the Viterbi array. Each ACS state that
-both codes share keeps its own copy of ``code_k7``, loaded at the start of a
-block, and the assertion holds the copy equal to its source whenever a step is
-in work. It failed the bench with the copy never loaded.
-
-4 Review of the 117 MHz grade
-======================
