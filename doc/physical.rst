@@ -322,7 +322,9 @@ Every net of a tree drives at most 8 sinks, the Liberty fanout limit, and a gate
 a few dozen sinks, which the tree builder drives from one buffer, is split into groups of
 eight by place. Each group, gate and macro clock group hangs on the nearest trunk repeater
 with a free load through a buffer beside it, so the trunk sees one small load, and a second
-buffer at the sink drives its pins. Macro clock groups are hung first, because they need
+buffer at the sink drives its pins. The buffers of one repeater stand in a column through
+it, one in each row, alternately north and south, so that each Metal1 rail there feeds
+only two or three of them (*bdec Power Grid*, section 6). Macro clock groups are hung first, because they need
 the earliest repeaters. Delay cells next to the sink then bring every group's mean arrival
 at the slow corner to one target per clock, the latest that any group (or any macro group
 plus its lead) reaches from its nearest repeater, within 0.05 ns. A group that arrives too

@@ -13,7 +13,8 @@ Section 5 gives the figures of the final layout from the sign-off power and IR c
 of both workloads (sign-off run 48, commit 522d0b4, release 1.1). They replace the figures of sections
 2 to 4, which are estimates on the placed database of the first full netlist in the first
 outline, before clock tree synthesis and routing, with the SRAM power taken from access
-counts.
+counts. Section 6 gives the rails at the clock root for the 117 MHz grade, as an estimate on
+the release 1.1 layout, and the placement change that relieves them.
 
 1 Grid
 ======
@@ -330,9 +331,9 @@ power. The worst element of each rail is listed in the following table.
 +-----------------+------+--------+------------------+-------------------------+-------------------+
 
 The second pass (run 17) had 86% of the 70% target on a rail of the clock root, run 38 had
-78% of it (54.6% of the DC limit, on VDD), and runs 45 and 48 have 88.9% (62.2%, on VSS). The clock
-tree of the present netlist stands differently at the root; why the VSS rail there carries
-more was not examined.
+78% of it (54.6% of the DC limit, on VDD), and runs 45 and 48 have 88.9% (62.2%, on VSS).
+In runs 45 and 48 nine clock branch buffers draw from that VSS rail, which reaches
+TopMetal1 only 46 um and more away from them. Section 6 gives the cause and the fix.
 
 5.4 Sizing
 ----------
@@ -487,6 +488,7 @@ clock root would reach 70% of its DC limit first, at 134.4 mW, which is 1.12 tim
 memory BIST power. That rail's current does not grow with the macro power, so for a rise
 in macro power alone the figure is pessimistic. The figures of the sustained workload
 rest on the same scaling, and its Metal1 rail carries the same current as in memory BIST.
+At 117 MHz the clock current alone brings that rail to the 70% target (section 6).
 
 5.6 Drop Maps
 -------------
@@ -505,7 +507,158 @@ tables, and the copies in ``runs/`` are those of run 48.
 
    VSS drop of memory BIST at 1.25 times 119.47 mW (sign-off run 48), worst 9.73 mV.
 
-6 Runs
+6 Clock Root at 117 MHz
+=======================
+
+6.1 Cause
+---------
+
+The 117 MHz grade raises the current of every cell by 9.615/8.547, or 1.125. In release
+1.1 the worst wire is the VSS Metal1 rail at y 1,217.16 um, east of the clk root, and at
+117 MHz it would carry the whole 70% target. The ``clk`` root buffer and the first
+repeaters of trunks A and B (``sg13g2_buf_16``, 24.9 to 28.5 uW each) are placed at the
+balance point, and the 20 branch buffers that hang on them (``sg13g2_buf_4``) were
+placed beside them. The legalizer put those 23 cells into eight rows between x 3,421 and
+3,445 um. Each branch buffer drives a branch of up to 4 mm in every cycle, so most of its
+power is the switching of that wire.
+
+The cells that draw from that rail between its two via stacks are listed in the following
+table, with their power in memory BIST at 104 MHz (sign-off run 48).
+
++-------------------------+----------------------------------+----------------+-----------------+
+| Row (y um)              | Cells                            | Cell           | Power           |
++=========================+==================================+================+=================+
+| 1,213.38 to 1,217.16    | ``clock_branch_17``, ``_18``,    | sg13g2_buf_4   | 43.6 to 55.3 uW |
+|                         | ``_22``, ``_23``, ``_28``        |                | each            |
++-------------------------+----------------------------------+----------------+-----------------+
+| 1,217.16 to 1,220.94    | ``clock_branch_11``, ``_16``,    | sg13g2_buf_4   | 8.1 to 54.9 uW  |
+|                         | ``_21``, ``_125``                |                | each            |
++-------------------------+----------------------------------+----------------+-----------------+
+| Both                    | other cells between the stacks   | logic          | 15 uW together  |
++-------------------------+----------------------------------+----------------+-----------------+
+| Total                   |                                  |                | 412 uW, 0.34 mA |
++-------------------------+----------------------------------+----------------+-----------------+
+
+A Metal1 rail reaches TopMetal1 only under a TopMetal1 strap of its own net, through a
+stack of four cuts on each via layer, and it has no Metal2 to Metal5 strap between the
+stacks. The VSS straps nearest the root stand at x 3,334 and 3,491 um, 86 to 111 um and
+46 to 71 um from the nine branch buffers, so most of their current flows east along
+50 um of a 0.44 um rail. The VDD strap at x 3,412.6 um lies 8 to 32 um from them, so the
+VDD rails carry less. The cause is therefore the crowding of the branch buffers on a few
+rails, not the size of the grid, and every other wire and via stays under 27% of the target.
+
+6.2 Fix
+-------
+
+``flow/cts.tcl`` now places the branch buffers of each trunk point in a column through it,
+one in each row, alternately north and south. The 20 branch buffers of the root then take
+21 rows (about 80 um), and each Metal1 rail there feeds two or three of the root's cells
+instead of up to nine. The same rule holds at every repeater of the trunks, which carry up
+to seven branch buffers each. A column buffer stays FIRM until the sinks are balanced, so
+that the legalizer moves the logic around it and not the buffer. Without that, four branch
+buffers of the repeater north of the root (``clock_trunk_A_1``) ended on one rail beside
+the dense traceback logic. The grid of ``flow/pdn.tcl`` is unchanged. Extra stacks or
+Metal2 straps at the root were not added, because they would take Metal2 to Metal5 tracks
+where the clock branches leave the root, and the column removes the crowding itself.
+
+6.3 Estimate
+------------
+
+The column was tried on a copy of the release 1.1 database (after the antenna ECO) as
+follows. The fillers were removed, the branch buffers of every trunk point were moved
+into their columns, and ``detailed_placement`` legalized the result (largest move
+11.5 um) with ``check_placement`` clean. The routing was left as it was, since the supply
+nets do not change. OpenROAD ``analyze_power_grid`` then solved each rail of the old and
+the new database with the instance powers of sign-off run 48 times 1.125 (134.40 mW in
+memory BIST), the resistances of the technology LEF and the ten tap pins as sources.
+``scripts/grid_check.py`` judged each solve at 1.0 and 1.25 times. On the old database the
+solve gave the drops of run 48 times 1.125 to within 0.01 mV, which checks the setup.
+The powers of the moved buffers were not recomputed, and their branch wires change by
+less than 40 um. All figures of this section are therefore estimates.
+
+The worst drop of each rail in memory BIST at 117 MHz is listed in the following table.
+
++------+-----------------+------------------+-----------------+------------------+------------------------------+
+| Rail | Release 1.1,    | Release 1.1,     | Columns, 1.0    | Columns, 1.25    | Worst pin with columns       |
+|      | 1.0 times       | 1.25 times       | times           | times            | (x, y um)                    |
++======+=================+==================+=================+==================+==============================+
+| VDD  | 7.53 mV         | 9.41 mV          | 5.09 mV         | 6.36 mV          | clock_branch_21              |
+|      |                 |                  |                 |                  | (3430.5, 1182.6)             |
++------+-----------------+------------------+-----------------+------------------+------------------------------+
+| VSS  | 8.75 mV         | 10.94 mV         | 6.35 mV         | 7.93 mV          | clock_branch_134             |
+|      |                 |                  |                 |                  | (44.5, 1073.9)               |
++------+-----------------+------------------+-----------------+------------------+------------------------------+
+
+The worst element of each layer at 1.25 times, as a share of the 70% target, is listed
+in the following table. Via1 to Via4 have the same figure, since they form the rail
+stacks.
+
++------------+-------------+-------------+-------------+-------------+
+| Layer      | VDD, release| VSS, release| VDD,        | VSS,        |
+|            | 1.1         | 1.1         | columns     | columns     |
++============+=============+=============+=============+=============+
+| Metal1     | 83.8%       | 100.0%      | 35.9%       | 27.1%       |
++------------+-------------+-------------+-------------+-------------+
+| Via1 to    | 17.3%       | 21.2%       | 7.6%        | 6.9%        |
+| Via4       |             |             |             |             |
++------------+-------------+-------------+-------------+-------------+
+| Metal4     | 15.0%       | 11.0%       | 14.9%       | 11.0%       |
++------------+-------------+-------------+-------------+-------------+
+| Metal5     | 26.7%       | 18.0%       | 26.7%       | 18.0%       |
++------------+-------------+-------------+-------------+-------------+
+| TopVia1    | 5.8%        | 6.0%        | 5.8%        | 5.4%        |
++------------+-------------+-------------+-------------+-------------+
+| TopMetal1  | 8.6%        | 10.8%       | 8.6%        | 10.8%       |
++------------+-------------+-------------+-------------+-------------+
+| TopVia2    | 1.8%        | 1.6%        | 1.8%        | 1.6%        |
++------------+-------------+-------------+-------------+-------------+
+| TopMetal2  | 4.3%        | 3.4%        | 4.3%        | 3.4%        |
++------------+-------------+-------------+-------------+-------------+
+
+The columns move no tap current by more than 0.01 mA. The tap currents of memory BIST at
+117 MHz are listed in the following table.
+
++-------+----------+-------------+-------------+--------------+--------------+
+| Edge  | Position | VDD, 1.0    | VSS, 1.0    | VDD, 1.25    | VSS, 1.25    |
+|       |          | times       | times       | times        | times        |
++=======+==========+=============+=============+==============+==============+
+| North | 1/6      | 17.54 mA    | 23.30 mA    | 21.93 mA     | 29.13 mA     |
++-------+----------+-------------+-------------+--------------+--------------+
+| North | 1/2      | 20.72 mA    | 26.79 mA    | 25.90 mA     | 33.49 mA     |
++-------+----------+-------------+-------------+--------------+--------------+
+| North | 5/6      | 25.73 mA    | 23.42 mA    | 32.16 mA     | 29.28 mA     |
++-------+----------+-------------+-------------+--------------+--------------+
+| South | 1/3      | 24.96 mA    | 21.13 mA    | 31.20 mA     | 26.41 mA     |
++-------+----------+-------------+-------------+--------------+--------------+
+| South | 2/3      | 23.07 mA    | 17.36 mA    | 28.83 mA     | 21.70 mA     |
++-------+----------+-------------+-------------+--------------+--------------+
+| Total |          | 112.01 mA   | 112.01 mA   | 140.01 mA    | 140.01 mA    |
++-------+----------+-------------+-------------+--------------+--------------+
+
+The sustained MCS-9 workload was judged the same way, at 28.53 mW times 1.125
+(32.09 mW). For the release 1.1 layout the tables of its run 48 solve were scaled by
+1.406 (1.125 times 1.25) and not solved again. At 1.25 times the worst drop falls from
+6.39 to 3.35 mV on VDD and from 8.00 to 4.71 mV on VSS. The worst Metal1 wire falls from
+84.2% to 36.1% on VDD and from 99.8% to 26.4% on VSS, because the same rails carry the same
+clock current in both workloads.
+
+6.4 Open Items
+--------------
+
+The clock tree stage of the new ``flow/cts.tcl`` was run on the release 1.1 placed
+database with the 117 MHz constraints, as far as the balanced tree before timing repair,
+followed by ``detailed_placement`` and ``check_placement``, which passed. It put at most
+two branch buffers of one trunk point on any Metal1 rail, against nine at the root and six
+at ``clock_trunk_B_1`` in release 1.1. Before repair the macro leads at the slow corner
+ranged from 0.782 to 0.897 ns (release 1.1 from 0.794 to 0.893 ns), and the ``clk``
+registers spread over 0.415 ns (0.409 ns). The timing repair of the stage, routing and
+the later stages were not run, since the 117 MHz netlist is not yet built. The figures
+of 6.3 rest on the columns made by hand, which put up to three cells on one rail, and not
+on a layout built by the flow. The sign-off power and IR checks have not been run at
+117 MHz, and the figures of this section must be replaced by theirs on the next 117 MHz
+layout.
+
+7 Runs
 ======
 
 The sign-off power and IR checks cannot run on a placed database. On both workloads they
@@ -535,7 +688,7 @@ the per-square values that ``set_layer_rc`` wrote (1.367 ohm on Metal1 against 0
 values over those of the database. Either gives a drop that is wrong by about ten times
 on the rails.
 
-7 Grid check
+8 Grid check
 ============
 
 ``scripts/grid_check.py`` judges what the sign-off IR check measures but does not judge.

@@ -605,7 +605,7 @@ foreach {clock name source start band end} [list \
 # ----------------------------------------------------------------------------
 
 # Every register group, clock gate and macro clock group is a sink of the
-# trunks. A sink hangs on a trunk net through a buffer next to the trunk
+# trunks. A sink hangs on a trunk net through a buffer beside the trunk
 # buffer, so that the trunk sees one small input, and delay cells stand at
 # the sink's end.
 set sinks {}
@@ -677,6 +677,82 @@ proc pick_trunk {table location {latest ""}} {
   return [lindex $best 0]
 }
 
+# ----------------------------------------------------------------------------
+# Branch buffer column
+# ----------------------------------------------------------------------------
+
+# The branch buffers of one trunk point stand in a column through it, one in
+# each row, alternately north and south. Each drives a branch of up to 4 mm
+# in every cycle. In release 1.1 the 20 branch buffers of the clk root stood
+# on eight rows 46 to 71 um from the nearest VSS via stack, and one VSS
+# Metal1 rail fed nine of them at 89% of its allowed current at 104 MHz. In
+# a column each Metal1 rail at the root feeds two or three.
+#
+# A column buffer is FIRM until the sinks are balanced, so that the logic
+# around it makes room. Left PLACED, the legalizer stacked four of them on
+# one rail beside the dense traceback logic north of the root.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_spans  [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set branch_spots {}
+
+proc row_span {y left right} {
+  global row_spans
+  if {![dict exists $row_spans $y]} {
+    return ""
+  }
+  foreach span [dict get $row_spans $y] {
+    lassign $span span_left span_right
+    if {$left >= $span_left && $right <= $span_right} {
+      return $span
+    }
+  }
+  return ""
+}
+
+proc place_in_column {inst place} {
+  global row_height site_width core branch_spots
+  lassign $place x y
+  set x [dbu $x]
+  set width [[$inst getMaster] getWidth]
+  set core_south [$core yMin]
+  set row [expr {round(([dbu $y] - $core_south) / double($row_height))}]
+  for {set step 1} {$step < 200} {incr step} {
+    foreach spot_row [list [expr {$row + $step}] [expr {$row - $step}]] {
+      set spot_y [expr {$core_south + $spot_row * $row_height}]
+      set taken 0
+      foreach spot $branch_spots {
+        lassign $spot spot_x taken_y
+        if {$taken_y == $spot_y && abs($spot_x - $x) < [dbu 10.0]} {
+          set taken 1
+          break
+        }
+      }
+      if {$taken} {
+        continue
+      }
+      set left [expr {$x - $width / 2}]
+      set span [row_span $spot_y $left [expr {$left + $width}]]
+      if {$span eq ""} {
+        continue
+      }
+      lassign $span span_left span_right orient
+      set left [expr {$span_left + (($left - $span_left) / $site_width) * $site_width}]
+      lappend branch_spots [list $x $spot_y]
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation $left $spot_y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no row for [$inst getName] near $place"
+}
+
 set branch_count 0
 # A second buffer at the sink drives its pins, so that the clock edge at a
 # macro or gate stays sharp however long the branch is.
@@ -685,6 +761,7 @@ proc hang {sink row} {
   lassign $row net time place
   incr branch_count
   set buffer [new_cell clock_branch_$branch_count $branch_cell $place]
+  place_in_column $buffer $place
   set branch_net [new_net clock_branch_${branch_count}_net]
   set pin_buffer [new_cell clock_branch_${branch_count}_end $branch_cell [dict get $sink location]]
   set pin_net [new_net clock_branch_${branch_count}_end_net]
@@ -906,7 +983,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             set input [input_of [dict get $sink buffer]]
             $input disconnect
             $input connect [lindex $row 0]
-            [dict get $sink buffer] setLocation [dbu [lindex $row 2 0]] [dbu [lindex $row 2 1]]
+            place_in_column [dict get $sink buffer] [lindex $row 2]
             dict set sink source [lindex $row 0]
             incr open
           }
@@ -948,6 +1025,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$raised} {
     break
   }
+}
+
+# Column buffers are legalized like any other cell from here on.
+foreach sink $sinks {
+  [dict get $sink buffer] setPlacementStatus PLACED
 }
 
 global_connect

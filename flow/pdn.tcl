@@ -134,6 +134,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch
 
 # A few cuts per rail crossing are enough for the cells' current and keep
 # most Metal2 to Metal5 tracks under the straps free for signals.
+#
+# A Metal1 rail reaches TopMetal1 only under a strap of its own net, so a
+# cell can draw its current over up to 78 um of 0.44 um rail. Cells that
+# switch in every cycle must not crowd one rail. The clock branch buffers
+# are therefore spread over rows by cts.tcl, and no stacks are added
+# between the straps, to keep those tracks free for routing.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -223,6 +223,12 @@ figure for the column.
 |    | run 48's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
 |    | SIGNOFF PASS     |          |                |          |          | +0.0498)  |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 50 | clock root       | 6c7e6f6+ | grid estimate  | --       | --       | --        | --       | --  | --       | 2026-12-23-clock-root-rail.rst         |
+|    | columns, 117 MHz |          | on release 1.1 |          |          |           |          |     |          |                                        |
+|    | current          |          | layout, tree   |          |          |           |          |     |          |                                        |
+|    |                  |          | stage to the   |          |          |           |          |     |          |                                        |
+|    |                  |          | balanced tree  |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
