@@ -45,11 +45,11 @@ picture: $(FLOW_BUILD)/5_place.odb
 	    openroad -no_splash scripts/layout_picture.tcl
 	magick build/flow/place_full.png -resize 900x -colors 32 png8:runs/placement.png
 
-routed-picture: build/eco/6_final.odb
+routed-picture: $(FLOW_BUILD)/6_final.odb
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=build/eco/6_final.odb PICTURE_FILE=build/eco/routed_full.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(FLOW_BUILD)/6_final.odb PICTURE_FILE=$(FLOW_BUILD)/routed_full.png \
 	    openroad -no_splash scripts/layout_picture.tcl
-	magick build/eco/routed_full.png -resize 900x -colors 32 png8:runs/routed.png
+	magick $(FLOW_BUILD)/routed_full.png -resize 900x -colors 32 png8:runs/routed.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -58,8 +58,9 @@ routed-picture: build/eco/6_final.odb
 ci:
 	bash scripts/ci.sh
 
-# Release 1.1 is release 1.0's layout with the antenna ECO on it.
-signoff: $(FLOW_BUILD)/6_final.gds build/eco/6_final.gds build/eco/antenna_nets_after.tsv
+# The flow places the SRAM input diodes itself, so the flow's own final
+# database is signed off.
+signoff: $(FLOW_BUILD)/6_final.gds
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 clean:

@@ -436,13 +436,15 @@ breaks the ratio, and fill follows; the stage extracts the result again for its 
 - a signal routing limit above TopMetal1, or a signal shape on TopMetal2,
 - a die or core that differs by one database unit from the frozen outline of section 1.
 
-9 Antenna ECO
-=============
+9 SRAM Input Diodes
+===================
 
-Release 1.1 is the layout of release 1.0 with diodes added at the SRAM inputs by a
-scripted ECO (``eco/antenna.tcl``) on the released database. The released flow and its
-scripts are unchanged, so ``make`` builds the release 1.0 database first and the ECO
-starts from it (``build/flow/6_final.odb`` to ``build/eco``).
+The global route stage places an ``sg13g2_antennanp`` beside every SRAM input that the
+strict antenna deck could mark, before detailed routing, so the flow's own final
+database passes that deck without an ECO and ``make signoff`` judges it directly. Release
+1.1 added 81 such diodes by a scripted ECO (``eco/antenna.tcl``) on the routed release 1.0
+database. The 117 MHz grade rebuilds the whole flow, so the diodes now come from the
+flow for the same cause, and the ECO stays only as the record of release 1.1.
 
 9.1 Cause
 ---------
@@ -483,22 +485,71 @@ the macro's own ratio. It leaves vias and the router's small patches out. On rel
 it gives the deck's two figures (274 and 207) to the first decimal, and a third input,
 ``u_bb0`` ``B_ADDR[2]``, at 206.0.
 
-9.2 Change
-----------
+9.2 Selection Before Detailed Routing
+-------------------------------------
 
-Every SRAM input whose estimate reaches 100, half the deck's limit of 200, gets an
-``sg13g2_antennanp`` on its net. The margin covers what the estimate leaves out. Each
-diode starts on its pin and is legalized to the nearest free site outside the 40 um macro
-halo while every other cell is locked. Only the nets with a new diode lose their wires,
-and they are routed again incrementally (global route between ``-start_incremental`` and
-``-end_incremental``, then detailed route). Antenna repair and detailed route would repeat
-while the router's check found a net over its ratio, and fill is placed again around the
-diodes. ``eco/eco_compare.py`` compares the result with release 1.0.
+After global routing and the router's own antenna repair, ``flow/macro_antennas.tcl``
+estimates the strict ratio of every SRAM input from the macro LEF and the global route
+guides of its net. For each judged layer, guide boxes on that layer and below are joined
+where they overlap on one layer or on neighbouring layers. Every gcell that a guide covers
+counts one gcell pitch (7.2 um) of wire at the layer's width, which is an upper estimate
+of the wire inside the guide, and the macro's own ratio is added. A layer counts nothing
+above the layer where a driver or a diode is joined. The joining layer itself still
+counts, because the detailed router often joins the driver one layer higher than its
+guides (``u_di3`` ``A_BIST_ADDR[7]`` is joined on Metal2 by its guides and on Metal3 by
+its routed wire).
 
-9.3 Result
-----------
+Every input whose estimate reaches 90, less than half the deck's limit of 200, gets a
+diode. The margin covers the detours of detailed routing and the vias, which the guides
+do not show, and the nets that the timing rounds after routing change. Each diode starts
+on its pin, is legalized to the nearest free site outside the 40 um macro halo while
+every other cell is locked, and is joined to the net and to the supplies. The touched
+nets are routed again by the incremental global router. The stage then estimates every
+input again, with the joining layer as the guides give it, and stops if any input still
+reaches 200. Its log gives the inputs at the limit, the diodes placed, the farthest diode
+from its pin and the worst estimate before and after.
 
-The ECO of release 1.1 (run 48) is listed against release 1.0 in the following table.
+9.3 Selection on the Release Layout
+-----------------------------------
+
+The selection was run on a copy of the release 1.0 global route database, with its fill
+taken out first, and it selects every one of the 81 inputs that the ECO of release 1.1
+protected. The figures are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - SRAM inputs estimated
+     - 4,124
+   * - Worst estimate before the diodes
+     - 349.9 (``u_di6`` ``A_ADDR[5]``)
+   * - Inputs at 90 or more, diodes placed
+     - 680
+   * - ECO inputs selected, lowest estimate among them
+     - 81 of 81, 94.3 (``u_bb0`` ``B_BIST_ADDR[5]``)
+   * - Distance from diode to pin, median and largest
+     - 58.5 um, 110.8 um
+   * - Lowest layer joining a diode or driver, by the guides
+     - 320 on Metal2, 321 on Metal3, 38 on Metal4, 1 on Metal5
+   * - Worst estimate after the diodes
+     - 156.3 (``u_di6`` ``A_ADDR[5]``)
+
+The flow places 599 diodes more than the ECO. The guides cannot show the layer where the
+router joins the driver, so the joining layer counts, and without it a limit of 100
+selects only 69 of the 81 inputs (a limit of 50 is needed, with 1,107 diodes). Nine of the
+81 inputs are on nets that the timing rounds after routing changed, so their routed ratio
+was never visible to the guides. Of the 599 further inputs, 69 reach 80 on the routed
+release database and 221 stay below 50. The limit of 90 was set from this comparison, and
+it lies 4.3 below the lowest of the 81 inputs. Detailed routing and the strict deck were
+not run on this copy, so the result on a routed layout is not yet shown.
+
+9.4 Release 1.1 ECO
+-------------------
+
+Every SRAM input whose routed estimate reached 100 got a diode. The ECO of release 1.1
+(run 48) is listed against release 1.0 in the following table.
 
 .. list-table::
    :header-rows: 1

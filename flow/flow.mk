@@ -68,7 +68,7 @@ gds:   $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/6_1_cts.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/6_2_grt.odb: $(FLOW_BUILD)/6_1_cts.odb flow/grt.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_2_grt.odb: $(FLOW_BUILD)/6_1_cts.odb flow/grt.tcl flow/macro_antennas.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_2_grt.log flow/grt.tcl
 
 $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_grt.odb flow/route.tcl $(FLOW_COMMON)

@@ -1,5 +1,5 @@
 # ============================================================================
-# grt.tcl: global route, antenna repair and filler cells
+# grt.tcl: global route, antenna repair, SRAM diodes and fill
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -72,6 +72,23 @@ report_tns -digits 3
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas
+
+# ----------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The router's check leaves out the macro's own ratio of each SRAM input, so
+# these diodes are chosen from the guides before detailed routing. An input
+# gets a diode at an estimate of 90, well below the strict deck's 200, and
+# the layer where the guides first reach a driver still counts, because the
+# detailed router often joins the driver one layer higher than its guides.
+source flow/macro_antennas.tcl
+set antenna_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach macro $sram_macros {
+  lappend antenna_lefs $sram_dir/lef/$macro.lef
+}
+protect_macro_inputs $antenna_lefs 90 1 200 $flow_build/6_2_grt_macro_inputs.tsv
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Filler cells

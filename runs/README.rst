@@ -223,6 +223,10 @@ figure for the column.
 |    | run 48's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
 |    | SIGNOFF PASS     |          |                |          |          | +0.0498)  |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 50 | SRAM diodes from | 6c7e6f6+ | global route   | --       | --       | --        | --       | --  | --       | 2026-12-23-antenna-selection.rst       |
+|    | the guides, on a |          | (release copy) |          |          |           |          |     |          |                                        |
+|    | release copy     |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the

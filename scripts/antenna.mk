@@ -2,7 +2,7 @@
 # antenna.mk: strict antenna deck on the final GDS
 # ============================================================================
 
-ANTENNA_GDS     ?= build/eco/6_final.gds
+ANTENNA_GDS     ?= build/flow/6_final.gds
 ANTENNA_OUT     ?= build/antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

@@ -4,7 +4,7 @@
 
 set lef_file $::env(HANDOFF_LEF)
 
-read_db build/eco/6_final.odb
+read_db build/flow/6_final.odb
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

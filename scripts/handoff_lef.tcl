@@ -8,7 +8,7 @@
 set raw_lef    $::env(HANDOFF_RAW_LEF)
 set shape_file $::env(HANDOFF_SHAPES)
 
-read_db build/eco/6_final.odb
+read_db build/flow/6_final.odb
 set block [ord::get_db_block]
 
 write_abstract_lef -bloat_occupied_layers $raw_lef

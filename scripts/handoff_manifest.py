@@ -15,12 +15,12 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 
 SOURCES = [
-    ("gds/",      "copy of build/eco/6_final.gds, the filled GDS that sign-off judged"),
-    ("lef/",      "scripts/handoff_lef.tcl and handoff_lef.py on build/eco/6_final.odb"),
-    ("lib/",      "scripts/handoff_lib.tcl (write_timing_model, mode func) on build/eco/6_final.odb and spef/"),
-    ("netlist/",  "scripts/handoff_netlist.tcl (write_verilog) on build/eco/6_final.odb"),
+    ("gds/",      "copy of build/flow/6_final.gds, the filled GDS that sign-off judged"),
+    ("lef/",      "scripts/handoff_lef.tcl and handoff_lef.py on build/flow/6_final.odb"),
+    ("lib/",      "scripts/handoff_lib.tcl (write_timing_model, mode func) on build/flow/6_final.odb and spef/"),
+    ("netlist/",  "scripts/handoff_netlist.tcl (write_verilog) on build/flow/6_final.odb"),
     ("spef/",     "copy of sign-off's extraction, build/signoff/bdec/parasitics/"),
-    ("sdc/",      "scripts/handoff_sdc.tcl (write_sdc) from constraints/ on build/eco/6_final.odb"),
+    ("sdc/",      "scripts/handoff_sdc.tcl (write_sdc) from constraints/ on build/flow/6_final.odb"),
     ("reports/bist/",     "copy of sign-off's drop and current, build/signoff/bdec/ir/ (memory BIST)"),
     ("reports/workload/", "copy of sign-off's drop and current, build/signoff/bdec-workload/ir/ (sustained MCS-9)"),
     ("reports/grid_check_", "scripts/grid_check.py on the sign-off folder of the workload"),

@@ -5,7 +5,7 @@
 set netlist    $::env(HANDOFF_NETLIST)
 set pg_netlist $::env(HANDOFF_PG_NETLIST)
 
-read_db build/eco/6_final.odb
+read_db build/flow/6_final.odb
 set block [ord::get_db_block]
 
 # Fill cells have no signal pin and stay out of both netlists, as in the

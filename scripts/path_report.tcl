@@ -6,7 +6,7 @@ set mode     $::env(PATHS_MODE)
 set corner   $::env(PATHS_CORNER)
 set source   $::env(PATHS_SOURCE)
 set data     $::env(PATHS_DATA)
-set database [expr {[info exists ::env(PATHS_DATABASE)] ? $::env(PATHS_DATABASE) : "build/eco/6_final.odb"}]
+set database [expr {[info exists ::env(PATHS_DATABASE)] ? $::env(PATHS_DATABASE) : "build/flow/6_final.odb"}]
 set signoff  [expr {[info exists ::env(PATHS_SIGNOFF)] ? $::env(PATHS_SIGNOFF) : "build/signoff/bdec"}]
 set flow     [file dirname $database]
 

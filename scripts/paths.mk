@@ -6,7 +6,7 @@ PATHS_THREADS  ?= 2
 PATHS_SESSIONS ?= 4
 PATHS_OUT      ?= build/reports/paths
 PATHS_SIGNOFF  ?= build/signoff/bdec
-PATHS_DATABASE ?= build/eco/6_final.odb
+PATHS_DATABASE ?= build/flow/6_final.odb
 
 # One session for each mode, corner and extraction: sign-off's own SPEF and
 # the one that the final stage wrote

@@ -2,7 +2,7 @@
 # pin_table.tcl: pin and tap tables from the final database
 # ============================================================================
 
-set database build/eco/6_final.odb
+set database build/flow/6_final.odb
 if {[info exists ::env(PIN_TABLE_DATABASE)]} {
   set database $::env(PIN_TABLE_DATABASE)
 }

@@ -5,9 +5,9 @@
 set -uo pipefail
 
 threads=${NUM_CORES:-8}
-config=signoff/bdec_eco.toml
+config=signoff/bdec.toml
 out=build/signoff/bdec
-final=build/eco/6_final.odb
+final=build/flow/6_final.odb
 
 passed=0
 failed=0
@@ -41,7 +41,7 @@ step "signoff" bash -c "signoff run $config -j $threads --out $out $record $rele
 
 # Own checks on the final layout and netlist
 step "flow timing finds every parasitic net" bash -c '
-    logs="build/flow/logs/6_4_eco.log build/flow/logs/6_5_eco.log build/flow/logs/6_6_eco.log build/flow/logs/6_final.log build/eco/logs/6_final.log"
+    logs="build/flow/logs/6_4_eco.log build/flow/logs/6_5_eco.log build/flow/logs/6_6_eco.log build/flow/logs/6_final.log"
     for log in $logs; do [ -s "$log" ] || { echo "missing $log"; exit 1; }; done
     count=$(cat $logs | grep -c -E "STA-(1648|1650)")
     echo "STA-1648 and STA-1650 warnings in the ECO and final logs: $count"
@@ -50,7 +50,7 @@ step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-dire
 step "scan shift" make --no-print-directory scan-sim SCAN_NETLIST=$out/layout/final.v
 step "four-state reset" make --no-print-directory xcheck XCHECK_NETLISTS="build/flow/1_synth.v $out/layout/final.v"
 step "grid drop and current density, memory BIST" python3 scripts/grid_check.py --signoff $out
-step "strict antenna deck" make --no-print-directory antenna-strict ANTENNA_GDS=build/eco/6_final.gds ANTENNA_THREADS=$threads
+step "strict antenna deck" make --no-print-directory antenna-strict ANTENNA_GDS=build/flow/6_final.gds ANTENNA_THREADS=$threads
 
 # The second peak workload, sustained MCS-9 on four carriers
 workload=build/signoff/bdec-workload

@@ -160,7 +160,7 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | `make scan-sim`, `make xcheck` | scan shift through every chain, and the four-state reset check |
 | `make picture` | the layout picture in `runs/` |
 | `make routed-picture` | the routed layout picture in `runs/` |
-| `make signoff` | the antenna ECO on the release 1.0 layout (`build/eco/`), then the whole sign-off run and the project's own checks on the final layout; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which an open item fails |
+| `make signoff` | the whole flow to GDS, with the SRAM input diodes placed at global route, then the whole sign-off run and the project's own checks, the strict antenna deck among them, on the flow's final layout (`build/flow/`); `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which an open item fails |
 | `make handoff` | after `make signoff`: the hand-off views in `build/handoff/` (GDS, abstract LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF, a standalone SDC of each mode, the grid reports), each read back in OpenROAD |
 | `make grid-report` | after `make signoff`: drop, tap currents, current density per layer and drop maps of both peak workloads in `build/handoff/grid/` |
 | `make path-report` | after `make signoff`: worst paths, hold at every macro input, clock insertion, and the flow's own slack beside sign-off's, in `build/reports/paths/` |
