@@ -488,26 +488,33 @@ it gives the deck's two figures (274 and 207) to the first decimal, and a third 
 9.2 Selection Before Detailed Routing
 -------------------------------------
 
-After global routing and the router's own antenna repair, ``flow/macro_antennas.tcl``
-estimates the strict ratio of every SRAM input from the macro LEF and the global route
-guides of its net. For each judged layer, guide boxes on that layer and below are joined
-where they overlap on one layer or on neighbouring layers. Every gcell that a guide covers
-counts one gcell pitch (7.2 um) of wire at the layer's width, which is an upper estimate
-of the wire inside the guide, and the macro's own ratio is added. A layer counts nothing
-above the layer where a driver or a diode is joined. The joining layer itself still
-counts, because the detailed router often joins the driver one layer higher than its
-guides (``u_di3`` ``A_BIST_ADDR[7]`` is joined on Metal2 by its guides and on Metal3 by
-its routed wire).
+At the end of the global route stage, after the router's own antenna repair and the
+stage's timing reports, ``flow/macro_antennas.tcl`` estimates the strict ratio of every
+SRAM input from the macro LEF and the global route guides of its net. For each judged
+layer, guide boxes on that layer and below are joined where they overlap on one layer or
+on neighbouring layers. Every gcell that a guide covers counts one gcell pitch (7.2 um) of
+wire at the layer's width, which is an upper estimate of the wire inside the guide, and
+the macro's own ratio is added. A layer counts nothing above the layer where a driver or a
+diode is joined. The joining layer itself still counts, because the detailed router often
+joins the driver one layer higher than its guides (``u_di3`` ``A_BIST_ADDR[7]`` is joined
+on Metal2 by its guides and on Metal3 by its routed wire).
 
 Every input whose estimate reaches 90, less than half the deck's limit of 200, gets a
-diode. The margin covers the detours of detailed routing and the vias, which the guides
-do not show, and the nets that the timing rounds after routing change. Each diode starts
-on its pin, is legalized to the nearest free site outside the 40 um macro halo while
-every other cell is locked, and is joined to the net and to the supplies. The touched
-nets are routed again by the incremental global router. The stage then estimates every
-input again, with the joining layer as the guides give it, and stops if any input still
-reaches 200. Its log gives the inputs at the limit, the diodes placed, the farthest diode
-from its pin and the worst estimate before and after.
+diode. The margin covers the detours of detailed routing and the vias, which the guides do
+not show, and the nets that the timing rounds after routing change. The fill is taken out,
+and each diode starts on its pin, is legalized to the nearest free site outside the 40 um
+macro halo while every other cell is locked, and is joined to the net and to the supplies.
+The touched nets are routed again by the incremental global router, and the fill returns.
+The stage then estimates every input again, with the joining layer as the guides give it,
+and stops if any input still reaches 200. Its log gives the inputs at the limit, the
+diodes placed, the farthest diode from its pin and the worst estimate before and after.
+
+The step comes after the stage's timing repair, because repair and the parasitics estimate
+stopped on an inconsistent state (EST-0104) when the diodes went in earlier in the same
+session. Repair in this stage therefore does not see the diodes' load, which takes some
+SRAM inputs past the macro's slew limit of 0.60 ns (0.64 ns at ``u_di6`` ``A_MEN`` on the
+release layout). The timing rounds after detailed routing repair slew on extracted
+parasitics.
 
 9.3 Selection on the Release Layout
 -----------------------------------

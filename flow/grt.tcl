@@ -74,23 +74,6 @@ check_placement -verbose
 check_antennas
 
 # ----------------------------------------------------------------------------
-# Diodes at the SRAM inputs
-# ----------------------------------------------------------------------------
-
-# The router's check leaves out the macro's own ratio of each SRAM input, so
-# these diodes are chosen from the guides before detailed routing. An input
-# gets a diode at an estimate of 90, well below the strict deck's 200, and
-# the layer where the guides first reach a driver still counts, because the
-# detailed router often joins the driver one layer higher than its guides.
-source flow/macro_antennas.tcl
-set antenna_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
-foreach macro $sram_macros {
-  lappend antenna_lefs $sram_dir/lef/$macro.lef
-}
-protect_macro_inputs $antenna_lefs 90 1 200 $flow_build/6_2_grt_macro_inputs.tsv
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
 
@@ -111,6 +94,29 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The router's check leaves out the macro's own ratio of each SRAM input, so
+# these diodes are chosen from the guides before detailed routing. An input
+# gets a diode at an estimate of 90, well below the strict deck's 200, and
+# the layer where the guides first reach a driver still counts, because the
+# detailed router often joins the driver one layer higher than its guides.
+# The step comes after the reports, because the parasitics estimate stopped
+# on an inconsistent state (EST-0104) after the diodes in the same session.
+# The fill makes way for the diodes and returns after.
+source flow/macro_antennas.tcl
+set antenna_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach macro $sram_macros {
+  lappend antenna_lefs $sram_dir/lef/$macro.lef
+}
+remove_fillers
+protect_macro_inputs $antenna_lefs 90 1 200 $flow_build/6_2_grt_macro_inputs.tsv
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 check_supply_pins
 report_stage grt

@@ -62,7 +62,34 @@ The same step with a limit of 1,000 placed no diode and stopped with
 and on the clock tree database, which has no global route, it stopped with
 ``no global route in the database``.
 
-3 Not Run
+3 Place in the Stage
+====================
+
+The step was first placed after the router's antenna repair and before
+fill. On the copy, with the whole design routed again in the session first,
+the parasitics estimate that follows the step stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+Placed ahead of timing repair, with a whole global route after the diodes,
+``repair_design`` stopped on the same error, while the same session without
+the step went on into setup repair. The step therefore ends the stage,
+after its timing reports, with the fill taken out and placed again. That
+tail of ``flow/grt.tcl`` ran on the copy after a whole global route and a
+parasitics estimate in the same session, and wrote its database::
+
+    macro antenna: 4124 macro inputs, worst estimate 355.9 at u_tb/u_macro/A_ADDR[9], 660 at 90 or more
+    macro antenna: 660 diodes placed, farthest 111.9 um from its pin
+    macro antenna: after the diodes, worst estimate 169.5 at u_di6/u_macro/A_ADDR[9], 0 at 200 or more
+
+The route of that session differs a little from the release's, so 660
+inputs are selected there instead of 680. Stage repair does not see the
+diodes' load. On the copy, the slew, capacitance and fanout report after the
+diodes listed 15 violators against 6 in the release's own stage, among them
+SRAM inputs at up to 0.64 ns against the macro's 0.60 ns (``u_di6``
+``A_MEN``).
+
+4 Not Run
 =========
 
 Detailed routing of the copy was not run. It took 36 minutes at 12 threads
@@ -70,4 +97,6 @@ for release 1.0, and at three threads it would have ended after the time set
 for this change. The strict deck, timing on the diodes' extra load and the
 flow's own rebuild at 117 MHz were not run either, so the effect of the 680
 diodes on routing near the macro pin edges and on the macro input timing is
-not yet known.
+not yet known. The whole global route stage was started on a copy of the
+release clock tree database and stopped by hand after 34 minutes, still in
+its first setup repair at the 117 MHz period.
