@@ -37,7 +37,33 @@ if [ -n "$record" ] && [ -n "$release" ]; then
     echo "signoff: the release bars compare with the record, so RELEASE=1 runs after a RECORD=1 run"
     exit 1
 fi
-step "signoff" bash -c "signoff run $config -j $threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
+# The strict antenna deck and the second peak workload need only the final
+# layout, so they run beside the sign-off run with threads of their own, and
+# their results are collected after it. The sign-off run keeps every thread,
+# since its checks leave cores idle for long stretches.
+side_threads=$(( threads / 3 > 2 ? threads / 3 : 2 ))
+main_threads=$threads
+mkdir -p build/signoff_steps
+side() {
+    local name=$1
+    shift
+    ( start=$SECONDS
+      if "$@"; then echo "=== $name passed in $((SECONDS - start)) s"
+      else echo "=== $name FAILED in $((SECONDS - start)) s"; fi ) > "build/signoff_steps/$name.log" 2>&1 &
+    side_pids+=("$!")
+    side_names+=("$name")
+}
+side_pids=()
+side_names=()
+
+side "strict antenna deck" make --no-print-directory antenna-strict ANTENNA_GDS=build/flow/6_final.gds ANTENNA_THREADS=$side_threads
+
+# The second peak workload, sustained MCS-9 on four carriers
+workload=build/signoff/bdec-workload
+side "power and drop, sustained workload" signoff run $config -j $side_threads --only power,ir --out $workload \
+    -D power_run=test=workload -D power_mode=func -D power_from=sustained_from_ns -D power_to=sustained_to_ns
+
+step "signoff" bash -c "signoff run $config -j $main_threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
 step "flow timing finds every parasitic net" bash -c '
@@ -50,12 +76,19 @@ step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-dire
 step "scan shift" make --no-print-directory scan-sim SCAN_NETLIST=$out/layout/final.v
 step "four-state reset" make --no-print-directory xcheck XCHECK_NETLISTS="build/flow/1_synth.v $out/layout/final.v"
 step "grid drop and current density, memory BIST" python3 scripts/grid_check.py --signoff $out
-step "strict antenna deck" make --no-print-directory antenna-strict ANTENNA_GDS=build/flow/6_final.gds ANTENNA_THREADS=$threads
 
-# The second peak workload, sustained MCS-9 on four carriers
-workload=build/signoff/bdec-workload
-step "power and drop, sustained workload" signoff run $config -j $threads --only power,ir --out $workload \
-    -D power_run=test=workload -D power_mode=func -D power_from=sustained_from_ns -D power_to=sustained_to_ns
+# Steps that ran beside the sign-off run
+for index in "${!side_pids[@]}"; do
+    name=${side_names[$index]}
+    wait "${side_pids[$index]}"
+    cat "build/signoff_steps/$name.log"
+    if grep -q "^=== $name passed" "build/signoff_steps/$name.log"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 step "grid drop and current density, sustained workload" python3 scripts/grid_check.py --signoff $workload
 
 # Summary
