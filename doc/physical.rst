@@ -417,7 +417,57 @@ non-orthogonal segments of 102 nets. Cells
 that keep their master and place are locked while new and resized cells are legalized,
 every net on a new, resized or moved cell loses its wires, and those nets are routed
 again incrementally. Antenna repair and routing repeat up to three times, until no net
-breaks the ratio, and fill follows; the stage extracts the result again for its report.
+breaks the ratio, and fill follows. The stage extracts the result again for its report.
+
+7.1 Clock wires in the ECO rounds
+---------------------------------
+
+The detailed router rips up and reroutes the nets in every window that it repairs,
+including nets that it was not asked to route. In the rounds of run 48, which built
+release 1.1, it gave new wire to hundreds of clock nets that no round had edited, trunks
+included, and the following table lists them.
+A clock net here is a net of the timed clock network of ``clk`` and ``fe_clk``, from the
+port to every register and macro clock pin, or a net that the database marks as a clock
+net. A net is edited on purpose when it is new or gone, or when its pins, their cells'
+masters or their cells' places changed. These are exactly the nets that a round buffers,
+trims, repairs or legalizes, and the lead trim of section 5.2 is among them.
+
++------------------------+-------------+-------------------------------+-------------------+
+| Round                  | Clock nets  | Edited on purpose             | New wire, no edit |
++========================+=============+===============================+===================+
+| route to first round   | 3,063       | 94 new (78 far-sink buffers,  | 284               |
+|                        |             | 16 trim cells), 3 gone,       |                   |
+|                        |             | 40 with changed pins          |                   |
++------------------------+-------------+-------------------------------+-------------------+
+| first to second round  | 3,067       | 4 new (trim cells), 3 with    | 244               |
+|                        |             | changed pins                  |                   |
++------------------------+-------------+-------------------------------+-------------------+
+| second to third round  | 3,068       | 1 new (trim cell), 1 with     | 126               |
+|                        |             | changed pins                  |                   |
++------------------------+-------------+-------------------------------+-------------------+
+| third round to final   | 3,068       | none                          | 0                 |
++------------------------+-------------+-------------------------------+-------------------+
+
+Among them were ``clock_trunk_B_3_net`` in the second round and ``clock_branch_25_net`` in
+the third, both on the path to ``u_di6`` ``A_CLK``. The antenna ECO of section 9 gave new
+wire to 107 more clock nets by the same count.
+
+Every clock net that keeps its wire is therefore held through detailed routing and
+antenna repair (``flow/clock_wires.tcl``). The net becomes a special net, its wire is
+copied shape by shape into special wires, which the router keeps as fixed shapes, and the
+wire itself is set aside and put back after the last antenna round. Only the nets that
+the round edited are routed again. The router joins every net's global-route guides to
+its pins and stops with DRT-0218 on a special net that has guides, so the held nets lose
+their guides. The hold has been run in the first round only, at 117 MHz on run 48's
+routed database, and that run was stopped in detailed routing before it wrote a database
+(*Run record: held clock wires in the ECO rounds*). Its effect on the routed wires and on
+timing is therefore not shown yet.
+
+Each round records every clock net's wire and pins before its first edit and again after
+fill. A clock net whose wire changed without an edit stops the stage before its database
+is written, and the table of the round is kept as ``<stage>_clock_wires.tsv``. The final
+stage compares its database with the table of the third round the same way, and
+``make clock-wires`` compares the stage databases of a build folder one after the other.
 
 8 Checks
 ========

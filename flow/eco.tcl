@@ -13,6 +13,10 @@ set eco_from  [dict get {1 6_3_route 2 6_4_eco 3 6_5_eco} $eco_round]
 set eco_to    [dict get {1 6_4_eco 2 6_5_eco 3 6_6_eco} $eco_round]
 read_stage $eco_from
 
+# Clock wiring before the round
+source flow/clock_wires.tcl
+set clock_wires_before [clock_wire_table]
+
 set_dont_use $repair_dont_use
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
@@ -437,6 +441,11 @@ dict for {name net} $touched {
 puts "ECO: [dict size $changed] new or resized cells, [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $flow_build/${eco_to}_congestion.rpt
 
+# Every clock net that kept its wire is held through detailed routing and
+# antenna repair. In run 48 the routing of the three rounds gave new wire to
+# 654 clock nets that no round had edited, trunks included.
+set held_clock_nets [hold_nets [clock_net_names]]
+
 # ----------------------------------------------------------------------------
 # Detailed route and antennas
 # ----------------------------------------------------------------------------
@@ -458,12 +467,18 @@ while {[check_antennas] && $antenna_rounds < 3} {
     -verbose 1
 }
 puts "ECO: $antenna_rounds antenna repair rounds, [check_antennas] nets left over their ratio"
+release_nets $held_clock_nets
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supply_pins
 report_stage eco
+
+# A clock net may change wire only where the round edited it.
+set clock_wires_after [clock_wire_table]
+write_clock_wire_table $clock_wires_after $flow_build/${eco_to}_clock_wires.tsv
+check_clock_wires $clock_wires_before $clock_wires_after "ECO round $eco_round"
 write_stage $eco_to
 
 # ----------------------------------------------------------------------------

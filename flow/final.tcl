@@ -14,6 +14,13 @@ read_stage 6_6_eco
 # router's patches from the database.
 global_connect
 check_supply_pins
+
+# No clock net changes wire after the last ECO round.
+source flow/clock_wires.tcl
+set clock_wires_final [clock_wire_table]
+write_clock_wire_table $clock_wires_final $flow_build/6_final_clock_wires.tsv
+check_clock_wires [read_clock_wire_table $flow_build/6_6_eco_clock_wires.tsv] $clock_wires_final "final stage"
+
 write_db     $flow_build/6_final.odb
 write_def    $flow_build/6_final.def
 write_verilog $flow_build/6_final.v

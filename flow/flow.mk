@@ -21,7 +21,7 @@ OPENROAD     = FLOW_BUILD=$(FLOW_BUILD) /usr/bin/time -f "$@: %e s" openroad -no
 CONSTRAINTS  = $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON  = flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan pdn scan place cts grt route eco final gds check-floorplan
+.PHONY: synth floorplan pdn scan place cts grt route eco final gds check-floorplan clock-wires
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -77,13 +77,13 @@ $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_grt.odb flow/route.tcl $(FLOW_COM
 $(FLOW_BUILD)/6_4_eco_in.spef: $(FLOW_BUILD)/6_3_route.odb flow/extract.tcl flow/load.tcl
 	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(FLOW_BUILD)/6_4_eco_in.spef flow/eco.tcl flow/clock_lead.tcl flow/clock_wires.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_4_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_5_eco_in.spef: $(FLOW_BUILD)/6_4_eco.odb flow/extract.tcl flow/load.tcl
 	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.spef flow/eco.tcl flow/clock_lead.tcl flow/clock_wires.tcl $(FLOW_COMMON)
 	ECO_ROUND=2 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_5_eco.log flow/eco.tcl
 
 # A third round mends what the second round's routing left: in run 42 one
@@ -92,11 +92,31 @@ $(FLOW_BUILD)/6_5_eco.odb: $(FLOW_BUILD)/6_4_eco.odb $(FLOW_BUILD)/6_5_eco_in.sp
 $(FLOW_BUILD)/6_6_eco_in.spef: $(FLOW_BUILD)/6_5_eco.odb flow/extract.tcl flow/load.tcl
 	EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/6_6_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_6_eco_in.spef flow/eco.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_6_eco.odb: $(FLOW_BUILD)/6_5_eco.odb $(FLOW_BUILD)/6_6_eco_in.spef flow/eco.tcl flow/clock_lead.tcl flow/clock_wires.tcl $(FLOW_COMMON)
 	ECO_ROUND=3 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_6_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_6_eco.odb flow/final.tcl flow/clock_lead.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_6_eco.odb flow/final.tcl flow/clock_lead.tcl flow/clock_wires.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
+
+# Clock wiring of each routed stage against the stage before. CLOCK_TABLES
+# puts the tables elsewhere when FLOW_BUILD cannot be written.
+CLOCK_STAGES  = 6_3_route 6_4_eco 6_5_eco 6_6_eco 6_final
+CLOCK_TABLES ?= $(FLOW_BUILD)/clock_wires
+
+clock-wires:
+	mkdir -p $(CLOCK_TABLES)
+	for stage in $(CLOCK_STAGES); do \
+	  CLOCK_DATABASE=$(FLOW_BUILD)/$$stage.odb CLOCK_TABLE=$(CLOCK_TABLES)/$$stage.tsv \
+	    openroad -no_init -no_splash -exit -threads 1 -log $(CLOCK_TABLES)/$$stage.log flow/clock_wire_table.tcl || exit 1; \
+	done
+	status=0; previous=; \
+	for stage in $(CLOCK_STAGES); do \
+	  if [ -n "$$previous" ]; then \
+	    tclsh flow/clock_wire_check.tcl $(CLOCK_TABLES)/$$previous.tsv $(CLOCK_TABLES)/$$stage.tsv || status=1; \
+	  fi; \
+	  previous=$$stage; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # GDS (KLayout)

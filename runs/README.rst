@@ -223,6 +223,18 @@ figure for the column.
 |    | run 48's build:  |          | (--release)    |          |          | (fast     |          |     |          |                                        |
 |    | SIGNOFF PASS     |          |                |          |          | +0.0498)  |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 50 | clock wiring of  | 6c7e6f6+ | tables of the  | --       | --       | --        | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | run 48's routed  |          | routed stages  |          |          |           |          |     |          |                                        |
+|    | stages           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 51 | first ECO round, | 6c7e6f6+ | detailed route | --       | --       | --        | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | 117 MHz, clock   |          | (DRT-0218)     |          |          |           |          |     |          |                                        |
+|    | wires held       |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 52 | first ECO round, | 6c7e6f6+ | detailed route | -0.465   | --       | +0.050    | --       | 2775| --       | 2026-12-23-held-clock-wires.rst        |
+|    | 117 MHz, clock   |          | (stopped in    | (repair  |          | (repair   |          |(pass|          |                                        |
+|    | wires held       |          | pass 3)        | count)   |          | count)    |          | 2)  |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
