@@ -231,9 +231,9 @@ figure for the column.
 |    | 117 MHz, clock   |          | (DRT-0218)     |          |          |           |          |     |          |                                        |
 |    | wires held       |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
-| 52 | first ECO round, | 6c7e6f6+ | detailed route | -0.465   | --       | +0.050    | --       | 2775| --       | 2026-12-23-held-clock-wires.rst        |
-|    | 117 MHz, clock   |          | (stopped in    | (repair  |          | (repair   |          |(pass|          |                                        |
-|    | wires held       |          | pass 3)        | count)   |          | count)    |          | 2)  |          |                                        |
+| 52 | first ECO round, | 6c7e6f6+ | detailed route | -0.465   | --       | +0.050    | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | 117 MHz, clock   |          | (stopped in    | (repair  |          | (repair   |          |     |          |                                        |
+|    | wires held       |          | pass 3)        | count)   |          | count)    |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
