@@ -233,6 +233,18 @@ figure for the column.
 |    | the guides, on a |          | (release copy) |          |          |           |          |     |          |                                        |
 |    | release copy     |          |                |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 52 | clock wiring of  | 6c7e6f6+ | tables of the  | --       | --       | --        | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | run 48's routed  |          | routed stages  |          |          |           |          |     |          |                                        |
+|    | stages           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 53 | first ECO round, | 6c7e6f6+ | detailed route | --       | --       | --        | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | 117 MHz, clock   |          | (DRT-0218)     |          |          |           |          |     |          |                                        |
+|    | wires held       |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 54 | first ECO round, | 6c7e6f6+ | detailed route | -0.465   | --       | +0.050    | --       | --  | --       | 2026-12-23-held-clock-wires.rst        |
+|    | 117 MHz, clock   |          | (stopped in    | (repair  |          | (repair   |          |     |          |                                        |
+|    | wires held       |          | pass 3)        | count)   |          | count)    |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
