@@ -305,8 +305,8 @@ The units are listed in data-flow order in the following table, with the
 document that specifies each. Each unit is one module in its own file, with
 sub-modules where its document names them. The plan column holds the first
 estimates. The synthesis column holds the logic cells of each unit in the
-flow's synthesis (``make synth``) at three lanes, without buffers and ties and
-before scan insertion.
+flow's synthesis (``make synth``) of the 117 MHz RTL at three lanes (run 55),
+without buffers and ties and before scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ before scan insertion.
      - stream parsing, 96-entry configuration table, burst-buffer writes,
        handshake
      - 2,000
-     - 2,158
+     - 2,129
      - *Front End and Block Tracking*
    * - ``burst_handshake``, synchronizers
      - both
@@ -335,21 +335,21 @@ before scan insertion.
      - core
      - next burst of a ready half, port B reads, derotation for the equalizer
      - 600
-     - 1,956
+     - 2,110
      - *Burst path*
    * - ``blind_detector``
      - core
      - derotation under GMSK (pi/2) and 8PSK (3pi/8), five-tap estimate for
        each, better fit kept
      - 5,000
-     - 3,878
+     - 3,997
      - *Burst path*
    * - ``equalizer``
      - core
      - rotated-tap table (5 taps by 8 phases), ``EQ_LANES`` lanes, 8-state
        add-compare-select with per-survivor feedback, soft outputs
      - 10,000
-     - 10,268
+     - 10,373
      - *Equalizer*
    * - ``softbit_writer``
      - core
@@ -361,31 +361,31 @@ before scan insertion.
      - core
      - burst records, block closing, pending flags, decoder queue
      - 3,000
-     - 2,978
+     - 2,965
      - *Front End and Block Tracking*
    * - ``block_decoder``
      - core
      - coding scheme, depuncturing, coded-order reads
      - 3,000
-     - 5,376
+     - 5,623
      - *Channel decoding*
    * - ``viterbi_acs``
      - core
      - 64-state radix-2 array, one step per cycle
      - 6,500
-     - 10,995
+     - 10,086
      - *Viterbi decoder*
    * - ``viterbi_traceback``
      - core
      - decisions to the traceback store, traceback
      - 800
-     - 1,571
+     - 1,558
      - *Viterbi decoder*
    * - ``block_check``, ``out_stream``
      - core
      - fire code, CRC-16, CRC-8 and CRC-12, 32-bit output
      - 700
-     - 828
+     - 870
      - *Viterbi decoder*
    * - memory wrappers, ``mbist_ctrl``, ``mbist_collar``
      - both
@@ -413,9 +413,12 @@ stream*.
 --------
 
 The specification estimates the block at about 32,000 standard cells. The
-flow's synthesis gives 44,641 logic cells at three lanes, or 50,251 cells with
-buffers and ties (run 45), against the bound of 1.5 times the planned cells, or 48,000
-logic cells. Synthesis keeps every register apart, with its RTL name and state
+flow's synthesis of the 117 MHz RTL gives 43,317 logic cells at three lanes, or
+48,558 cells with buffers and ties (run 55), against the bound of 1.5 times the
+planned cells, or 48,000 logic cells. Release 1.1 had 44,652 logic cells and
+50,265 in all in the same count (run 48). The new registers of section 6.3 take
+the flip-flops from 9,008 to 9,119, and the detector and the Viterbi array came out 471 and
+831 logic cells smaller, as synthesis mapped them for the shorter period. Synthesis keeps every register apart, with its RTL name and state
 encoding, so that the netlist can be proved against the RTL register by
 register. That costs about 1,400 logic cells against a synthesis that merges
 registers with equal next states. A fourth lane adds about 2,200 logic cells,
@@ -736,6 +739,15 @@ moved. Its sign-off from a clean clone with an empty build folder (run 48) gives
 PASS, and the strict deck gives no marker. The review's list of array writes needs no
 RTL change, and the assertions for the six unchecked writes are left out of the RTL
 because they change the synthesized netlist (*bdec Design Review*, section 3.1).
+
+Release 2.0 is the 117 MHz grade of section 3.1. Its RTL changes are the three register
+stages of section 6.3, taken at their causes from the longest paths of the 104 MHz
+layout, and the six assertions on array writes whose index the RTL holds in range
+(*bdec Design Review*, section 3.1), which release 1.1 left out because they change the
+synthesized netlist. The RTL freeze moves to commit 6c7e6f6, which holds all of them.
+Later changes of the RTL need a failing test, a report or a review finding as their
+reason. The flow places the SRAM input diodes of release 1.1 itself, before detailed
+routing (*bdec Physical Design*, section 9), so the layout needs no antenna ECO.
 
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
