@@ -50,6 +50,9 @@ proc insert_pin_buffer {iterm name location} {
   global db block
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+  if {$buffer eq "NULL"} {
+    error "ECO: no buffer $name, a cell of that name exists"
+  }
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set pin_net [odb::dbNet_create $block ${name}_net]
@@ -169,7 +172,7 @@ foreach inst [$block getInsts] {
       }
     }
     incr macro_buffers
-    insert_pin_buffer $iterm macro_out_buffer_$macro_buffers $best
+    insert_pin_buffer $iterm macro_out_buffer_${eco_round}_$macro_buffers $best
   }
 }
 puts "ECO: $macro_buffers macro outputs over 75% of their capacitance limit buffered at the pin"
