@@ -245,6 +245,10 @@ figure for the column.
 |    | 117 MHz, clock   |          | (stopped in    | (repair  |          | (repair   |          |     |          |                                        |
 |    | wires held       |          | pass 3)        | count)   |          | count)    |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 55 | 117 MHz RTL,     | 6c7e6f6+ | second ECO     | -0.004   | --       | clean     | none     | 0   | --       | 2026-12-23-117mhz-first-pass.rst       |
+|    | flow of release  |          | round (machine | (round 2)|          | (round 2) |          |     |          |                                        |
+|    | 1.1              |          | stopped)       |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
