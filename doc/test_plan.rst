@@ -532,11 +532,55 @@ runs every entry of ``bench.plusargs`` in ``design.json``::
     signoff run signoff/bdec.toml --only design,bench
 
 The unit benches under ``tests/unit/`` run with ``make unit``, one ``run.sh`` for
-each unit, in about three minutes. Each must pass on its vectors and fail on
-altered ones. The equalizer's bench had no ``run.sh`` before the RTL freeze and
-so was left out of ``make unit`` and CI. It now runs every lane count, and its
-bursts aborted during the table build found the fault that the last RTL change
-fixed (*Equalizer*, section 6).
+each unit, in about three minutes. Each bench with vectors must pass on them
+and fail on altered ones. The equalizer's bench had no ``run.sh`` before the
+RTL freeze and so was left out of ``make unit`` and CI. It now runs every lane
+count, and its bursts aborted during the table build found the fault that the
+last RTL change fixed (*Equalizer*, section 6).
+
+``tests/unit/sync/run.sh`` runs two benches without vectors, one for each
+synchronizer wrapper, built alone in Verilator. They judge the wrapper at its
+own ports against the rules of *bdec Specification*, sections 3 and 4, and are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bench
+     - Expected behaviour and stimulus
+   * - ``sync_2ff_tb``
+     - ``sync_2ff`` with ``WIDTH`` at 3, as in the top. Each bit of ``q``
+       follows ``d`` two rising edges of ``clk`` later, and is 0 while
+       ``rst_n`` is asserted and until the second edge after its release.
+       ``d`` changes between edges, each bit alone to 1 and to 0, then at
+       random for one to four edges. ``rst_n`` is asserted five times in
+       this traffic, once with every bit of ``q`` high.
+   * - ``reset_sync_tb``
+     - ``reset_sync``. With ``test_mode`` at 0, ``reset_n`` falls with
+       ``rst_n`` at once and rises at the second rising edge after ``rst_n``
+       rises. The release comes at each whole nanosecond between two edges
+       of the 10 ns clock, after a pulse of 2 ns, one edge before a new
+       assertion, with the clock stopped, and in 40 random pulses. With
+       ``test_mode`` at 1, ``reset_n`` equals ``rst_n`` at every instant
+       through 50 random changes of ``rst_n``, 10 of them with the clock
+       stopped. ``test_mode`` changes only while ``rst_n`` is asserted.
+
+Each bench compares the output with its expected value once every nanosecond,
+half a nanosecond away from every stimulus change and clock edge, and prints a
+``BENCH FAIL`` line for each of the first ten mismatches. ``sync_2ff_tb`` also
+fails if a bit of ``q`` never rose or never fell. The script prints one
+``PASS`` or ``FAIL`` line for each bench and exits with 1 on any failure, a
+failed build included. The variables ``SYNC_2FF_RTL`` and ``RESET_SYNC_RTL``
+replace the two RTL files with copies kept outside the repository. Both
+benches pass on the RTL and take about 30 seconds together, nearly all of it
+Verilator's build.
+
+Each check was seen to fail on a changed copy. Besides the two survivors of
+section 9.1, the copies were a ``sync_2ff`` with bit 2 of ``q`` held at 0,
+which also failed the rise and fall check, a ``reset_sync`` that releases at
+the first edge, and a copy of each wrapper whose reset acts only at clock
+edges.
 
 8 Netlist simulations
 =====================
@@ -689,11 +733,12 @@ the interface allows, resets in mid-traffic and lost bursts among them. The
 wait constant of the burst reader delays output words by a few cycles and
 changes no outcome that the specification defines, so it stays a survivor
 with no test. Of the two new ones, the status synchronizer's change can
-reach the ports after a core reset, and no run shows it. The reset
-synchronizer's change shows only in scan shift. These arguments rest on
-reading the RTL, with no proof and no simulation of the corner sequences they
-name, beyond the one trial stated in the table. The survivors are listed with
-the reason in the following table.
+reach the ports after a core reset, and no run of the top-level bench shows
+it. At the block's ports the reset synchronizer's change shows only in scan
+shift. The unit benches of section 7 catch both at the synchronizers' own
+ports. These arguments rest on reading the RTL, with no proof and no
+simulation of the corner sequences they name, beyond the one trial stated in
+the table. The survivors are listed with the reason in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -786,7 +831,14 @@ the reason in the following table.
        passed. With place 1 sent late enough for the core to finish place 0,
        the period would decode complete where the specification loses it.
        That case was not simulated. The bench is locked for this release, so
-       the change stays a survivor until such a run is added.
+       the change stays a survivor until such a run is added. The unit bench
+       ``sync_2ff_tb`` (section 7) catches the change at the synchronizer's
+       own ports. On a copy of ``sync_2ff.sv`` with bit 2 of ``stage1``
+       forced to 1 in reset and at every edge, bit 2 of ``q`` was high while
+       ``d`` held it low from the first edge after the release, and 5,380 of
+       10,447 samples failed. The sign-off command judges mutants with the
+       top-level bench alone, which still misses the change, so the command's
+       count of caught mutants is unchanged.
    * - ``reset_sync.sv``, line 27, in ``u_fe_reset_sync``
      - ``test_mode`` stuck at 0 in the choice of the front-end reset
      - Assertion is asynchronous in both paths, so the change shows only
@@ -796,9 +848,16 @@ the reason in the following table.
        asserted through the test-mode pass of ``bist`` (section 4.3). The
        interface uses ``test_mode`` at 1 only for scan (*bdec Interface*,
        section 4), and the bypass exists because shift toggles the
-       synchronizer flops. The RTL has no chains, so no RTL run can show the
-       change. The scan shift simulation of section 8.1 runs on the netlist,
-       and it was not run with this change.
+       synchronizer flops. The RTL has no chains, so no RTL run of the
+       top-level bench can show the change. The scan shift simulation of
+       section 8.1 runs on the netlist, and it was not run with this change.
+       The unit bench ``reset_sync_tb`` (section 7) catches the change at the
+       synchronizer's own ports. On a copy of ``reset_sync.sv`` with
+       ``test_mode`` replaced by 0 in the choice of ``reset_n``, ``reset_n``
+       stayed low after ``rst_n`` rose in test mode until the second clock
+       edge, and 354 of 4,252 samples failed. The sign-off command judges
+       mutants with the top-level bench alone, which still misses the change,
+       so the command's count of caught mutants is unchanged.
 
 Each check of section 2 was seen to fail once on a bad input: a changed
 expected word, a removed expected record (extra words), missing case files, a
