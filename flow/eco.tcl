@@ -337,13 +337,23 @@ set slow_stage_slew 0.8e-9
 if {$eco_round == 3} {
   lappend repair_options -skip_pin_swap
   package require json
+
+  # The report is read as JSON, so the warning that clk and fe_clk have no
+  # common period (8.547 ns against 38.462 ns) is held out of it. Any other
+  # text ahead of the report stops the round.
+  suppress_message STA 1010
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -slack_max $setup_margin \
     -group_path_count 100000 -endpoint_path_count 1 -format json -digits 6
-  set text [sta::redirect_string_end]
+  set text [string trim [sta::redirect_string_end]]
+  unsuppress_message STA 1010
+  if {$text ne "" && [string index $text 0] ne "\{"} {
+    error "ECO: the setup report is not JSON: [string range $text 0 120]"
+  }
+
   # Slews in the report are in seconds.
   set checks {}
-  if {[string trim $text] ne ""} {
+  if {$text ne ""} {
     set checks [dict get [json::json2dict $text] checks]
   }
   set slow_stages [dict create]

@@ -361,9 +361,17 @@ proc last_arrival {points} {
 # the totals come from the path end and the wire steps alone from the points.
 proc path_parts {side pin slack period arrival capture required margin} {
   global derate
+
+  # The warning that clk and fe_clk have no common period is held out of
+  # the JSON text.
+  suppress_message STA 1010
   sta::redirect_string_begin
   report_checks -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1 -format json -digits 6
-  set text [sta::redirect_string_end]
+  set text [string trim [sta::redirect_string_end]]
+  unsuppress_message STA 1010
+  if {[string index $text 0] ne "\{"} {
+    error "the report of $pin is not JSON: [string range $text 0 120]"
+  }
   set found ""
   foreach check [dict get [json::json2dict $text] checks] {
     if {abs([dict get $check slack] - $slack) < 5e-13} {
