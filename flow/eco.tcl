@@ -317,7 +317,12 @@ set setup_margin 0.1
 set repair_options {}
 
 # No round follows the last one to time what it changes on fresh wires, so
-# it takes no pin swaps and buffers slow stages itself.
+# it takes no pin swaps, adds or removes no buffer in setup repair, and
+# buffers slow stages itself.
+#
+# Buffer moves time the changed net on its global route. In run 56 the
+# incremental router held a route to 1 of the 8 loads of
+# u_block_decoder/u_read/fanout8224, and setup repair stopped with RSZ-0074.
 #
 # A swapped pin keeps the extracted wire of the pin it took the place of
 # until its net is routed again. In run 43 the last round swapped pins on
@@ -335,7 +340,7 @@ set repair_options {}
 # next endpoints.
 set slow_stage_slew 0.8e-9
 if {$eco_round == 3} {
-  lappend repair_options -skip_pin_swap
+  lappend repair_options -skip_pin_swap -skip_buffering -skip_buffer_removal
   package require json
 
   # The report is read as JSON, so the warning that clk and fe_clk have no
