@@ -464,12 +464,31 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# A reroute can break the antenna rule on another net, so repair and route
-# again up to three times (one net was left over after a single round).
+# Repair keeps 30% of the antenna ratio in hand after every detailed route,
+# also where the router's own check passes, and routes again until it adds
+# no diode, up to three times. The strict antenna deck reads slightly more
+# than that check: in run 56 it marked the D pin of u_di6/u_collar.
+# macro_address[9] at 200.9 and the A pin of u_di6/wire21687 at 200.0, which
+# the router put at 199.99 and 199.54 after reroutes that no repair followed.
+proc antenna_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  incr antenna_rounds
+while {$antenna_rounds < 3} {
+  set diodes [antenna_diodes]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  if {[antenna_diodes] == $diodes} {
+    break
+  }
+  incr antenna_rounds
+  puts "ECO: antenna round $antenna_rounds added [expr {[antenna_diodes] - $diodes}] diodes"
   check_placement -verbose
   detailed_route \
     -output_drc $flow_build/${eco_to}_drc.rpt \
