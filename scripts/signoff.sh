@@ -72,7 +72,9 @@ step "flow timing finds every parasitic net" bash -c '
     count=$(cat $logs | grep -c -E "STA-(1648|1650)")
     echo "STA-1648 and STA-1650 warnings in the ECO and final logs: $count"
     [ "$count" -eq 0 ]'
-step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-directory check-floorplan
+# The signed-off database is checked as it stands. In run 56 a flow script
+# newer than the ECO databases made this step build the rounds again.
+step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-directory -o $final check-floorplan
 step "scan shift" make --no-print-directory scan-sim SCAN_NETLIST=$out/layout/final.v
 step "four-state reset" make --no-print-directory xcheck XCHECK_NETLISTS="build/flow/1_synth.v $out/layout/final.v"
 step "grid drop and current density, memory BIST" python3 scripts/grid_check.py --signoff $out
