@@ -13,6 +13,23 @@ set eco_from  [dict get {1 6_3_route 2 6_4_eco 3 6_5_eco} $eco_round]
 set eco_to    [dict get {1 6_4_eco 2 6_5_eco 3 6_6_eco} $eco_round]
 read_stage $eco_from
 
+# The strict antenna deck reads slightly more than the router's check: in
+# runs 56 and 57 it marked the D pin of u_di6/u_collar.macro_address[9] at
+# 200.9 and the A pin of u_di6/wire21687 at 200.0 against 200, where the
+# router read 199.99 and 199.54. The last round checks and repairs antennas
+# against 95% of each layer's cumulative limit, and the limits of the
+# technology are put back before the database is written.
+set antenna_limits {}
+if {$eco_round == 3} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set rule [$layer getDefaultAntennaRule]
+    if {$rule ne "NULL" && [$rule getCAR] > 0} {
+      lappend antenna_limits $rule [$rule getCAR]
+      $rule setCAR [expr {0.95 * [$rule getCAR]}]
+    }
+  }
+}
+
 set_dont_use $repair_dont_use
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
@@ -505,12 +522,10 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# Repair keeps 30% of the antenna ratio in hand after every detailed route,
-# also where the router's own check passes, and routes again until it adds
-# no diode, up to three times. The strict antenna deck reads slightly more
-# than that check: in run 56 it marked the D pin of u_di6/u_collar.
-# macro_address[9] at 200.9 and the A pin of u_di6/wire21687 at 200.0, which
-# the router put at 199.99 and 199.54 after reroutes that no repair followed.
+# A reroute can break the antenna rule on another net, so repair runs after
+# every detailed route and routes again until it adds no diode, up to three
+# times. Its ratio margin sizes the repair of a net that the check finds
+# over the limit and adds nothing to a net just under it (run 57).
 proc antenna_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -535,7 +550,14 @@ while {$antenna_rounds < 3} {
     -output_drc $flow_build/${eco_to}_drc.rpt \
     -verbose 1
 }
+set tightened [check_antennas]
+foreach {rule limit} $antenna_limits {
+  $rule setCAR $limit
+}
 puts "ECO: $antenna_rounds antenna repair rounds, [check_antennas] nets left over their ratio"
+if {$antenna_limits ne ""} {
+  puts "ECO: $tightened nets left over 95% of the cumulative ratio"
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
