@@ -249,8 +249,24 @@ figure for the column.
 |    | flow of release  |          | round (machine | (round 2)|          | (round 2) |          |     |          |                                        |
 |    | 1.1              |          | stopped)       |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 56 | release 2.0      | 2284a6f  | sign-off       | +0.0989  | 0        | +0.0286   | none     | 0   | 1.236    | 2026-12-23-release-2.0.rst             |
+|    | candidate, empty |          | (strict deck   |          |          | (fast)    |          |     |          |                                        |
+|    | build folder     |          | failed)        |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 57 | antenna repair   | 140b60a  | sign-off       | +0.0989  | 0        | +0.0286   | none     | 0   | 1.236    | 2026-12-23-release-2.0.rst             |
+|    | after every      |          | (strict deck   |          |          | (fast)    |          |     |          |                                        |
+|    | route            |          | failed)        |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 58 | third round:     | cf34ba4  | sign-off:      | +0.0989  | 0        | +0.0503   | none     | 0   | 1.236    | 2026-12-23-release-2.0.rst             |
+|    | macro hold,      |          | SIGNOFF PASS   |          |          | (fast)    |          |     |          |                                        |
+|    | 95% antenna      |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 59 | release bars on  | cd4c025  | sign-off       | +0.0989  | 0        | +0.0503   | --       | 0   | 1.236    | 2026-12-23-release-2.0.rst             |
+|    | run 58's build   |          | (--release):   |          |          | (fast)    |          |     |          |                                        |
+|    |                  |          | SIGNOFF PASS   |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 48. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
+routed block of run 58. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48 and 49 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

@@ -5,141 +5,140 @@ receiver. It takes every uplink burst of 12 carriers and 8 timeslots from the di
 front end, finds each burst's modulation (GMSK or 8PSK), equalizes it into 4-bit soft
 bits, deinterleaves the four bursts of a radio block, decodes CS-1 to CS-4 and MCS-1 to
 MCS-9 with a 64-state Viterbi decoder and sends each checked block on a 32-bit
-valid/ready stream. It is one flat block in IHP SG13G2 with a 104 MHz core clock, a
-26 MHz front-end clock and 14 SRAM macros.
+valid/ready stream. It is one flat block in IHP SG13G2 with a 117 MHz core clock, a
+26 MHz front-end clock and 14 SRAM macros. Release 2.0 is the 117 MHz grade, and
+releases 1.0 and 1.1 are the 104 MHz grade of the same block in the same outline.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 1.1 (run 48 in `runs/`) without its supply:
+The picture shows the routed block of release 2.0 (run 58 in `runs/`) without its supply:
 deinterleave macros along the north edge and back to back in the middle, burst buffers
 along the south edge, the logic in the two bands between them, and fill cells in grey.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit 522d0b4: the layout of release 1.0 with an `sg13g2_antennanp` diode
-at 81 SRAM inputs, added by a scripted ECO on the routed database of release 1.0. The
-RTL (that of e1c7627), constraints and flow are those of release 1.0, so `make` builds the
-release 1.0 database first (`build/flow/6_final.odb`) and the ECO stage (`eco/`) writes
-`build/eco/`, from which the GDS, sign-off and hand-off are taken. Run 48, `make signoff
-RECORD=1 NUM_CORES=12` in a clean clone of 522d0b4 with an empty build folder, an empty
-`HOME` and the locked limits beside it, gives SIGNOFF PASS (30 checks pass, `lock`, `frozen`
-and the RTL proof among them), and the project's own steps pass, 9 of 9 with the strict
-antenna deck (15,076 s). The release bars on run 48's build at the record commit 84a6f02
-(run 49) also give SIGNOFF PASS.
+Release 2.0 is commit cf34ba4. Its core clock `clk` runs at 117 MHz (8.547 ns, 9 times
+the 13 MHz reference), set once as the target period of `clk` in `design.json`, from
+which the constraints of every mode and the synthesis take it. Everything else that the
+specification fixes holds as in release 1.1: `fe_clk` at 26 MHz, scan shift at 25 MHz,
+the margins, the port budgets in nanoseconds, the die of 3,765.60 x 2,362.50 um with its
+pin sides and taps, and the cycle budgets of the 104 MHz grade. The RTL freeze is commit
+6c7e6f6.
 
-What changed since release 1.0, and why:
+Run 56, `make signoff RECORD=1 NUM_CORES=14` in a clean clone with an empty build folder,
+an empty `HOME` and the locked limits beside it, built the layout and gave SIGNOFF PASS,
+but its strict antenna deck marked two gates at cumulative ratios of 200.0 and 200.9 and
+one macro input held by +0.0286 ns, under the +0.050 ns that review R6 asks at every macro
+input. The third ECO round was mended for both (*Run record: release 2.0*, section 3), and
+run 58 ran the last round again on run 56's build at cf34ba4: SIGNOFF PASS with 29 checks,
+`lock` and the locked bench among them, and the project's own steps 9 of 9 (2,396 s). The
+release bars on run 58's build at the record commit cd4c025 (run 59) give SIGNOFF PASS with
+30 checks, `record` among them. The stages before the rounds were not run again after
+8796714, and the commits since then change only the ECO rounds, reports and documents.
 
-- A stricter copy of the kit's antenna deck, which counts a diode only where the metal up
-  to the judged layer reaches it, marked gates inside `u_bb0` at a cumulative ratio of 274
-  and inside `u_di1` at 207 against 200 on the release 1.0 GDS. The router's check adds
-  the routed ratio alone and leaves out the macro pin's own ratio from its LEF, so neither
-  the flow's repair nor sign-off saw them. Every SRAM input whose estimate reaches 100 now
-  has a diode (81 on all 14 macros), and the deck gives 0 markers. No cell moved; 200 nets
-  changed wire and the signal wire grew by 730 um (*bdec Physical Design*, section 9).
-- `make antenna-strict` writes the strict copy of the deck into `build/` from the kit's
-  own deck and runs it on the final GDS. It is an own step of `make signoff`.
-- `make path-report` and `make path-clock-report` give the earliest, mean and latest
-  clock arrival at register and macro clock pins for both clocks in every mode at slow,
-  typical and fast (*bdec Integration Notes*, section 5.2).
-- The array writes whose index can pass the range were listed (*bdec Design Review*,
-  section 3.1). The RTL holds every one inside, so none needs a change. The mutant
-  survivors were traced through the RTL (*bdec Test Plan*, section 9.1).
+What changed since release 1.1, and why:
 
-Release 1.0 is still built from its commit 67e18f8 with `make signoff`. At release 1.1,
-`make gds` builds the same release 1.0 layout (run 48 reproduced its signal wire and via
-count), and `make -f flow/flow.mk build/flow/6_final.gds` gives its GDS.
+- Three register stages cut the three kinds of long path that fell 0.69 to 0.83 ns short
+  of 8.547 ns on the 104 MHz layout: a decision register between the blind detector and
+  the equalizer's tap table, the puncturing period, MCS-6 rule and segments decoded into
+  registers when a block is loaded, and a copy of the code selection in each of the 16
+  add-compare-select state groups, loaded before the recursion starts, so that the
+  recursion itself stays one cycle (*bdec Specification*, section 6.3). The decision
+  cycle ends each burst one cycle later. The output stream of the bench is unchanged.
+- Six assertions check the array writes whose index could pass its range (*bdec Design
+  Review*, section 3.1), and a seventh holds each code copy equal to its source. Each was
+  seen to fail once with its bound lowered.
+- The flow places the SRAM input diodes itself at the end of global routing, wherever
+  the strict antenna estimate of an input reaches 90, so the layout needs no antenna ECO
+  (*bdec Physical Design*, section 9).
+- The clock branch buffers of each trunk repeater stand in a column, one per row, so that
+  each Metal1 rail beside the clock root feeds two or three of them. At 117 MHz the VSS
+  rail there would otherwise have carried the whole of the 70% current density limit
+  (*bdec Power Grid*, section 6).
+- `make signoff` runs the strict antenna deck and the sustained workload's power run
+  beside the sign-off run, and judges the grid of both peak workloads.
+- The ECO rounds name their macro output buffers by round, since a repeated name had
+  stopped the second round. The last round repairs setup by sizing alone, puts a delay
+  cell in front of each macro input under the hold margin on the extraction, and checks
+  antennas against 95% of the cumulative limit, since the strict deck reads slightly more
+  than the router's check.
+- Unit benches of the level and reset synchronizers catch the two new mutant survivors at
+  the modules' own ports (*bdec Test Plan*, section 9.1).
+
+Release 1.1 (522d0b4) is still built from its commit with `make signoff`, which builds
+the release 1.0 layout and its antenna ECO. Release 1.0 is built from 67e18f8.
 
 ## Targets and measured figures
 
-The targets of the specification are listed below against the figures of release 1.1,
-run 48 at 522d0b4. Each figure names its run in `runs/`.
+The targets of the specification are listed below against the figures of release 2.0
+(run 58 at cf34ba4) and of release 1.1 (run 48 at 522d0b4). Each figure names its run in
+`runs/`.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Release 2.0, run 58 | Release 1.1, run 48 | State |
 |---|---|---|---|---|
-| Core clock | 104 MHz (9.615 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.237 ns in `func` and `bist` at slow (`u_blind_detector/detect_fit_8psk[0]` to `u_equalizer/u_tap_table/difference[5]`); `shift` +5.29 ns | sign-off run 48, 522d0b4 | met |
-| Hold | at slow and fast, 50 ps uncertainty | +0.0498 ns at fast in `func` and `bist` (`u_di1` `A_ADDR[6]`), +0.0503 ns in `shift` at fast, +0.0875 ns at slow, every mode | sign-off run 48 | met |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | bench `workload`, sign-off run 48 | met |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | bench `workload`, sign-off run 48 | met |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,032 cycles | bench `full_load`, sign-off run 48 | met |
-| Size | about 32,000 cells; at most 48,000 logic cells (1.5 times) | 44,641 logic cells, 50,251 in all, at three lanes | synthesis, run 48 | size goal met, 1.4 times the estimate |
-| Outline | frozen: die at most 8,896,230 um2; 1.6:1, 56% utilization | die 3,765.60 x 2,362.50 um (8,896,230 um2), core 3,756.00 x 2,347.38 um, 56.0% routed (65,577 cells, 1.241 mm2) | sign-off goal and floorplan check, run 48 | met |
-| Pins | sample stream west, output and test east | as specified | floorplan check on the final database, run 48 | met |
-| Layers | signals Metal1 to TopMetal1, TopMetal2 supply only | as specified | floorplan check on the final database, run 48 | met |
-| Scan | full scan, 8 chains (7 on `clk`, 1 on `fe_clk`) | 9,000 scan flops in 8 chains, shift through every chain passes on the final netlist | `make signoff`, run 48 | met |
-| Clock slew | sign-off's bar: 150 ps at typical on every register clock pin | 108.7 ps worst (`u_burst_reader/absent_place[0]`), every mode | sign-off run 48 | met |
-| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 35 of 36 macro clock pins in the window at slow; `u_di6/A_CLK` leads by 0.721 ns; none lags at slow or fast | final stage of the ECO, run 48 | not met by 0.029 ns at one pin |
-| Static IR drop | 2% of 1.2 V (24 mV) per rail at 1.25 times peak | 7.78 mV (0.65%) on VSS and 6.69 mV on VDD at memory BIST power of 119.47 mW; 9.73 mV on VSS and 8.37 mV on VDD at 1.25 times | sign-off run 48 (`ir`), grid check | met |
-| Current density | 70% of the LEF DC limit on every wire and via | worst wire 88.9% of the 70% limit (a VSS Metal1 rail beside the clock root), vias 18.8%; taps 19.3 to 29.8 mA, 124.45 mA in all against 124.45 mA from the power | grid check in run 48 | met |
-| Antenna, strict deck | cumulative ratio at most 200 with a diode counted only where the metal reaches it | 0 markers (20 on release 1.0, worst 274.0) | own step of `make signoff`, run 48 (run 47 for release 1.0) | met |
-| Coverage | 90% of lines and branches | 99.18% and 98.73% | sign-off run 48 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | sign-off run 48 | met |
-| DRC and LVS | no marker, main and well rules; LVS clean | 0 markers (590 rules); LVS passes | sign-off run 48 | met |
-| Flow parasitics | no net of the flow's SPEF unread | 0 STA-1648 and STA-1650 warnings in the ECO and final logs | `make signoff`, run 48 | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: 30 checks pass, 4 not applicable (`rebuilt`, `levels`, `faults`, and `record`, which the run renewed); own steps 9 of 9 | sign-off run 48, 522d0b4 | met |
+| Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.0989 ns in `bist`, +0.0992 ns in `func` at slow (`out_ready` to `u_out_stream/out_data[3]`); `shift` +3.70 ns | +0.237 ns at 9.615 ns | met |
+| Hold | at slow and fast, 50 ps uncertainty | +0.0503 ns at fast in every mode (`u_block_decoder/walk_index[0][1]`), +0.0964 ns at slow | +0.0498 ns at fast | met |
+| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0517 ns worst at fast (`u_di3` `A_DIN[20]`); 0.0286 ns in run 56 before the fix | +0.0498 ns | met |
+| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 36 of 36 macro clock pins in the window at slow, none lagging at slow or fast | 35 of 36 | met |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | 2,938 | met |
+| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | 2,945 | met |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,040 cycles | 39,032 | met |
+| Size | about 32,000 cells; at most 48,000 logic cells | 43,304 logic cells (sign-off's count), 48,558 cells from synthesis, 64,645 placed | 44,641 logic, 50,251 in all | size goal met, 1.35 times the estimate |
+| Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 55.9% utilization (1.236 mm2 of cells) | 56.0% | met |
+| Pins, layers, scan | as specified; 8 chains | as specified; shift through every chain passes on the final netlist | same | met |
+| Clock slew | 150 ps at typical | 107.6 ps worst, every mode | 108.7 ps | met |
+| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 134.76 mW: 5.36 mV VDD and 6.04 mV VSS, 6.70 and 7.55 mV at 1.25 times; sustained 31.18 mW: 3.65 and 4.54 mV at 1.25 times | 8.37 and 9.73 mV at 1.25 times | met |
+| Current density | 70% of the LEF DC limit | worst wire 39.3% of the target (VSS Metal1), vias 10.1%; taps 21.7 to 33.6 mA, 140.4 mA in all, at 1.25 times BIST | 88.9%, vias 18.8% | met |
+| Antenna, strict deck | cumulative ratio at most 200 with a diode counted only where the metal reaches it | 0 markers, with no antenna ECO (32 markers on 8 gates in run 56) | 0 after the ECO | met |
+| Clock wires in the ECO rounds | untouched unless edited | 255, 218 and 135 clock nets rewired without an edit in rounds 1 to 3 | 284, 244, 126 | open |
+| Coverage | 90% of lines and branches | 99.19% and 98.75% | 99.18% and 98.73% | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | 28 of 30 and 16 of 20 | met, 7 survivors listed |
+| DRC and LVS | no marker; LVS clean | 0 markers (590 rules); LVS passes | same | met |
+| Sign-off | SIGNOFF PASS | run 58: 29 checks pass, own steps 9 of 9; run 59 release bars: 30 checks pass | run 48 and 49: pass | met |
 
 ## Status
 
-Release 1.1 signs off at its commit. The ECO moved no cell and resized none, and the
-release 1.0 figures hold except where the detailed router of the ECO rerouted clock nets
-beside the diode nets (*Run record: release 1.1*, section 3): hold at fast fell from
-+0.0500 ns to +0.0498 ns at `u_di1` `A_ADDR[6]` (and `u_di0` `A_ADDR[7]` is at +0.0499
-ns), and the lead of `u_di6/A_CLK` fell from 0.772 ns to 0.721 ns. Sign-off's hold bar,
-with the 50 ps uncertainty inside, is met.
-
-The release bars, `signoff run signoff/bdec_eco.toml --release` on run 48's build at the
-record commit 84a6f02 (run 49), also give SIGNOFF PASS: 31 checks pass, `lock`, `frozen` and
-`record` among them, with nothing open other than the pending row below.
+Release 2.0 signs off at its commit. The flow's final extraction gives sign-off's worst
+slack in every mode and corner to 0.1 ps (`make path-report` on run 58's build).
 
 Open items, each a row of `signoff/pending`:
 
 - `lock_cells`: the locked planned size of 64,000 cells is twice the specification's
   32,000. A goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead; synthesis
-  gives 44,641 (run 48), 1.4 times the estimate, at three lanes, the count nearest the
-  estimate.
+  gives 43,304 by sign-off's count (run 58), 1.35 times the estimate, at three lanes.
 
 Not applied or not checked:
 
-- Six array writes whose index the RTL holds in range have no simulation check. The
-  assertions for them change the synthesized netlist, which would rebuild the layout, so
-  they wait for the next RTL change (*bdec Design Review*, section 3.1).
 - The kit's extra DRC rules, which the release bars leave out above 10,000 cells, were not
   run.
-- The reasons given for the six mutant survivors rest on reading the RTL, without a proof
-  or a simulation of the sequences they name (*bdec Test Plan*, section 9.1). No new test
-  catches any of them.
+- The stages from synthesis to detailed routing were run once, at 8796714 (run 56), and not
+  again at cf34ba4; the later commits change only the ECO rounds, reports and documents.
+- The reasons given for the seven mutant survivors rest on reading the RTL. Unit benches
+  catch two of them at the modules' ports; the locked top-level bench still does not.
 
 Weaknesses found and not mended:
 
-- `u_di6/A_CLK` leads its registers by 0.721 ns at slow, 0.029 ns short of review R6's
-  window, since the ECO rerouted its clock root (run 48).
-- Hold at fast is met by +0.0498 ns (run 48), 0.2 ps under the flow's repair margin of
-  +0.050 ns, at two macro address inputs.
-- A VSS Metal1 rail beside the clock root carries 88.9% of the 70% current density limit
-  at 1.25 times memory BIST power (run 48), the grid's smallest margin.
-- The burst reader's wait constant can be raised by two cycles with no test noticing: the
-  output words arrive later and the specification defines no cycle-exact schedule.
-- Repair at global routing no longer reroutes repaired nets as it goes, and leaves the slow
-  corner further from closure, which the ECO rounds must take up.
-
-Timing here is that of one flat block, so flat timing across a hierarchy does not apply.
-The sign-off power and drop are those of memory BIST, the larger peak: 119.47 mW (run 48)
-against 28.53 mW (5.68 mV of drop on VDD and 7.11 mV on VSS at 1.25 times) for the
-sustained MCS-9 workload on the same routed database. The clock tree estimates clock
-wires with the platform's Metal5 figures, since the platform's clock figure had put long
-branches up to 2.75 ns later than sign-off's extraction (run 22), and the ECO rounds trim
-the macro clock leads on their own extraction.
+- The ECO rounds still give new wire to clock nets that they did not edit (255, 218 and 135
+  in run 58, `make clock-wires` fails on them). A way to hold those wires exists
+  (`flow/clock_wires.tcl`) but is not in the rounds, since its only trial did not converge
+  (*bdec Physical Design*, section 7.1).
+- The SRAM diode threshold of the global route stage (estimate 90) was fitted to the
+  release 1.1 layout, and the last round's 95% antenna limit rests on the two gates of
+  run 56.
+- A front-end reset seen in the decision cycle closes a burst's block as incomplete where
+  the 104 MHz RTL wrote it (review finding G2); no bench run sweeps that case.
+- The worst setup path at slow is the `out_ready` input budget (+0.099 ns).
 
 ## Hand-off
 
 After `make signoff`, `make handoff` writes the hand-off views into `build/handoff/` and
 reads each back in OpenROAD: the GDS as judged, an abstract LEF with the ten TopMetal2
-supply taps as `VDD` and `VSS` pins, Liberty models of `func` at slow, typical and fast
-(one corner a session), the final netlist with and without supply pins, the SPEF of the
-three RC corners, an SDC of each mode that sources no tool file, and the IR drop and
+supply taps as `VDD` and `VSS` pins, Liberty models of `func` at slow, typical and fast at
+117 MHz (one corner a session), the final netlist with and without supply pins, the SPEF of
+the three RC corners, an SDC of each mode that sources no tool file, and the IR drop and
 current density reports of both peak workloads (`make grid-report`). No view is committed.
-*bdec Integration Notes* gives the outline, pins, taps, clocks, budgets, resets, test
-access and known weaknesses for the chip team. The views of run 48 come from the
-signed-off database of release 1.1.
+On run 58's build every view was built and read back (40 files). *bdec Integration Notes*
+gives the outline, pins, taps, clocks, budgets, resets, test access and known weaknesses.
 
 ## Building and testing
 
@@ -152,11 +151,11 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | installs what CI needs and runs `make ci` |
-| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants (6 threads), the unit benches, and beside them synthesis to placement (8 threads), the floorplan and scan check, and the early sign-off of the placed database |
+| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants (6 threads), the unit benches (the synchronizer benches among them), and beside them synthesis to placement (8 threads), the floorplan and scan check, and the early sign-off of the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model in `model/` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan and placement under `build/flow/` |
-| `make gds` | clock tree, global and detailed route, ECO on extracted parasitics, final database and GDS of the release 1.0 layout |
+| `make gds` | clock tree, global and detailed route, ECO on extracted parasitics, final database and GDS |
 | `make scan-sim`, `make xcheck` | scan shift through every chain, and the four-state reset check |
 | `make picture` | the layout picture in `runs/` |
 | `make routed-picture` | the routed layout picture in `runs/` |
@@ -165,6 +164,7 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | `make grid-report` | after `make signoff`: drop, tap currents, current density per layer and drop maps of both peak workloads in `build/handoff/grid/` |
 | `make path-report` | after `make signoff`: worst paths, hold at every macro input, clock insertion, and the flow's own slack beside sign-off's, in `build/reports/paths/` |
 | `make path-clock-report` | the clock arrival at register and macro clock pins of both clocks in every mode at slow, typical and fast, on the final stage's extraction, in `build/reports/paths/clock_arrival.txt` |
+| `make clock-wires` | the wire and pins of every clock net in each routed stage, compared stage to stage; fails where a clock net changed wire without an edit |
 | `make antenna-strict` | the strict copy of the kit's antenna deck, written into `build/antenna/` from the kit's deck, on the ECO's GDS (`ANTENNA_GDS=` another); fails on any marker |
 
 `build/` is never committed. Each stage saves its database there, and `make` rebuilds
