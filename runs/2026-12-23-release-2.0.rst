@@ -239,7 +239,7 @@ the following table. Timing is sign-off's, on its own extraction.
 +------------------------------+---------------------+---------------------+
 | Logic cells, sign-off count  | 44,641              | 43,304              |
 +------------------------------+---------------------+---------------------+
-| Signal wire                  | 4,661,508 um        | 4,537,400 um        |
+| Signal wire                  | 4.662 m             | 4.537 m             |
 +------------------------------+---------------------+---------------------+
 
 ``make path-report`` on run 58's build (21 sessions) gives sign-off's worst
