@@ -747,7 +747,10 @@ layout, and the six assertions on array writes whose index the RTL holds in rang
 synthesized netlist. The RTL freeze moves to commit 6c7e6f6, which holds all of them.
 Later changes of the RTL need a failing test, a report or a review finding as their
 reason. The flow places the SRAM input diodes of release 1.1 itself, before detailed
-routing (*bdec Physical Design*, section 9), so the layout needs no antenna ECO.
+routing (*bdec Physical Design*, section 9), so the layout needs no antenna ECO. Release 2.0
+is commit cf34ba4. Its sign-off (run 58) gives SIGNOFF PASS, with a setup slack of
++0.099 ns at slow and a hold slack of +0.050 ns at fast, and the release bars pass on the
+same build (run 59).
 
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
