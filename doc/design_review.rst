@@ -103,7 +103,11 @@ section 8. A check that has not run yet is marked so.
        release 1.1 (run 48) rerouted clock nets beside its diode nets: 35 of
        36 at slow, ``u_di6/A_CLK`` at 0.721 ns, none lagging, and hold
        +0.0498 ns at fast and +0.0875 ns at slow. The finding is open at that
-       pin.
+       pin. At 117 MHz
+       the window is derived again (*bdec Specification*, section 9.3). In
+       release 2.0 (run 58) all 36 macro clock pins lead by 0.75 to 0.9 ns
+       at slow and none lags, and hold at every macro input is +0.0513 ns
+       or more at fast after the last ECO round.
    * - R7
      - Macro via arrays sized for current density drop 5.6 mV in Via4 and 3.7
        mV in TopVia1, over their share, because the kit's vias are resistive.
@@ -440,7 +444,9 @@ findings are listed in the following table.
        Metal1 rail beside the clock root, the wire with the least margin at
        104 MHz, is mended at its cause.
      - sign-off ``ir`` and the grid check at 1.0 and 1.25 times both
-       workloads on the routed 117 MHz layout; not yet run
+       workloads on the routed 117 MHz layout (run 58): 7.55 mV on VSS
+       and 6.70 mV on VDD at 1.25 times memory BIST power, worst wire at
+       39.3% of the 70% target; closed
    * - G2
      - The decision cycle ends each burst one cycle later. A front-end reset
        that the core sees in that one cycle finds the burst in flight and

@@ -10,11 +10,12 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 workloads and the static drop and current density that they cause in the grid.
 
 Section 5 gives the figures of the final layout from the sign-off power and IR checks
-of both workloads (sign-off run 48, commit 522d0b4, release 1.1). They replace the figures of sections
-2 to 4, which are estimates on the placed database of the first full netlist in the first
-outline, before clock tree synthesis and routing, with the SRAM power taken from access
-counts. Section 6 gives the rails at the clock root for the 117 MHz grade, as an estimate on
-the release 1.1 layout, and the placement change that relieves them.
+of both workloads. Section 5.0 holds those of release 2.0 at 117 MHz (sign-off run 58,
+commit cf34ba4), and sections 5.1 to 5.6 those of release 1.1 at 104 MHz (sign-off run
+48, commit 522d0b4). They replace the figures of sections 2 to 4, which are estimates on
+the placed database of the first full netlist in the first outline, before clock tree
+synthesis and routing, with the SRAM power taken from access counts. Section 6 gives the
+cause and fix of the rail at the clock root for the 117 MHz grade and their result.
 
 1 Grid
 ======
@@ -214,6 +215,196 @@ with the activity of the netlist simulation over each window, and the solver fee
 rail only at its five taps. ``scripts/grid_check.py`` judges the solver's tables, and
 ``make grid-report`` writes the tables of this section and the drop maps of section 5.6
 to ``build/handoff/grid``.
+
+5.0 Release 2.0 at 117 MHz
+--------------------------
+
+The tables of this section were written by ``make grid-report`` from the sign-off tables of
+run 58 (release 2.0 at 8.547 ns), on the same grid, with the same workloads, windows and
+corner as below. Memory BIST draws 134.76 mW (119.47 mW at 104 MHz) and the sustained
+MCS-9 workload 31.18 mW (28.53 mW). Every drop stays under a third of the 24 mV limit at
+1.25 times, and the worst wire carries 39.3% of the 70% target, against 88.9% in release
+1.1, because the clock branch buffers now stand in columns (section 6). The worst via is
+at 10.1% (Via4 at a VSS Metal1 rail, memory BIST at 1.25 times), and every tap carries
+33.6 mA or less.
+
+The power and the worst static drop of each rail are listed in the following table.
+
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)              |
++=================+===========+======+=============+==============+================+==================================+
+| Memory BIST     | 134.76 mW | VDD  | 5.36 mV     | 6.70 mV      | 27.9%          | clock_trunk_A_0 (3438.5, 1205.3) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Memory BIST     | 134.76 mW | VSS  | 6.04 mV     | 7.55 mV      | 31.5%          | FILLER_317_7131 (3428.2, 1209.6) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Sustained MCS-9 | 31.18 mW  | VDD  | 2.92 mV     | 3.65 mV      | 15.2%          | clock_trunk_A_0 (3438.5, 1205.3) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+| Sustained MCS-9 | 31.18 mW  | VSS  | 3.63 mV     | 4.54 mV      | 18.9%          | FILLER_317_7131 (3428.2, 1209.6) |
++-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+
+
+The current of each tap at 1.25 times the workload's power is listed in the following table.
+
++----------------+----------+-----------+-----------+------------+------------+
+| Edge           | Position | VDD, BIST | VSS, BIST | VDD, MCS-9 | VSS, MCS-9 |
++================+==========+===========+===========+============+============+
+| North          | 1/6      | 21.97 mA  | 29.15 mA  | 3.76 mA    | 4.98 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 1/2      | 25.96 mA  | 33.59 mA  | 4.93 mA    | 6.75 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 5/6      | 32.41 mA  | 29.56 mA  | 7.05 mA    | 6.77 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 1/3      | 31.15 mA  | 26.39 mA  | 8.20 mA    | 7.35 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 2/3      | 28.89 mA  | 21.70 mA  | 8.55 mA    | 6.61 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| Total          |          | 140.38 mA | 140.38 mA | 32.48 mA   | 32.48 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+| From the power |          | 140.38 mA | 140.38 mA | 32.48 mA   | 32.48 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+
+The worst current density of each layer at 1.25 times the workload's power is listed in the following table as a share of the layer's DC limit in the technology LEF. The target is 70%.
+
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Layer     | DC limit     | VDD, BIST      | VSS, BIST      | VDD, MCS-9     | VSS, MCS-9     |
++===========+==============+================+================+================+================+
+| Metal1    | 1 mA/um      | 26.8%          | 27.5%          | 26.9%          | 26.9%          |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via1      | 0.4 mA a cut | 6.2%           | 7.1%           | 6.0%           | 6.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal2    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via2      | 0.4 mA a cut | 6.2%           | 7.1%           | 6.0%           | 6.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal3    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via3      | 0.4 mA a cut | 6.2%           | 7.1%           | 6.0%           | 6.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal4    | 2 mA/um      | 10.6%          | 7.7%           | 3.0%           | 1.8%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via4      | 0.4 mA a cut | 6.2%           | 7.1%           | 6.0%           | 6.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal5    | 2 mA/um      | 18.8%          | 12.6%          | 4.2%           | 3.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia1   | 1.4 mA a cut | 4.1%           | 3.8%           | 1.7%           | 2.0%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal1 | 15 mA/um     | 6.1%           | 7.5%           | 1.4%           | 2.0%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia2   | 10 mA a cut  | 1.3%           | 1.1%           | 0.3%           | 0.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal2 | 16 mA/um     | 3.0%           | 2.4%           | 0.7%           | 0.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+
+The worst element of each workload is listed in the following table.
+
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Workload        | Rail | Layer  | Place (x, y um)  | Current                 | Share of DC limit |
++=================+======+========+==================+=========================+===================+
+| Memory BIST     | VDD  | Metal1 | (3419.8, 1606.5) | 0.118 mA on 0.44 um     | 26.8%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VDD  | Via4   | (3412.6, 1606.5) | 0.0248 mA a cut, 4 cuts | 6.2%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Metal1 | (3475.8, 1602.7) | 0.121 mA on 0.44 um     | 27.5%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Via4   | (3491.0, 1602.7) | 0.0283 mA a cut, 4 cuts | 7.1%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Metal1 | (3419.8, 1606.5) | 0.118 mA on 0.44 um     | 26.9%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Via4   | (3412.6, 1606.5) | 0.0240 mA a cut, 4 cuts | 6.0%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Metal1 | (3475.8, 1602.7) | 0.118 mA on 0.44 um     | 26.9%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Via4   | (3491.0, 1602.7) | 0.0277 mA a cut, 4 cuts | 6.9%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+
+The headroom of each workload is listed in the following table. A static solve is linear in the load, so the drop and every current scale with the power while the load's distribution is held.
+
++-----------------+-----------+---------------------+-------------------------+
+| Workload        | Power     | 24 mV at 1.25 times | 70% at 1.25 times       |
++=================+===========+=====================+=========================+
+| Memory BIST     | 134.76 mW | VSS, 428.5 mW       | Metal1 on VSS, 342.6 mW |
++-----------------+-----------+---------------------+-------------------------+
+| Sustained MCS-9 | 31.18 mW  | VSS, 165.0 mW       | Metal1 on VDD, 81.2 mW  |
++-----------------+-----------+---------------------+-------------------------+
+
+The straps and via arrays of the database are listed in the following table, for each rail.
+
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Element               | Rail | Layer     | Width or array   | Count | Pitch     | Cuts each |
++=======================+======+===========+==================+=======+===========+===========+
+| Wire                  | VDD  | Metal1    | 0.44 um          | 461   | 7.56 um   |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | Metal5    | 6.00 um          | 88    | 59.53 um  |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal1 | 10.00 um         | 24    | 156.90 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal2 | 20.00 um         | 21    | 100.00 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VDD  | TopMetal2 | 40.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Tap pin               | VDD  | TopMetal2 | 30.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | Metal1    | 0.44 um          | 461   | 7.56 um   |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | Metal5    | 6.00 um          | 74    | 59.53 um  |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal1 | 10.00 um         | 23    | 156.90 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal2 | 20.00 um         | 21    | 100.00 um |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Wire                  | VSS  | TopMetal2 | 40.00 um         | 4     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Tap pin               | VSS  | TopMetal2 | 30.00 um         | 5     |           |           |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via1      | 1.52 x 0.44 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via2      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via3      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | Via4      | 1.52 x 0.29 um   | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | Via4      | 2.81 x 6.00 um   | 4,304 |           | 72        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | Via4      | 4.42 x 6.00 um   | 896   |           | 108       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia1   | 10.00 x 1.26 um  | 3,806 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VDD  | TopVia1   | 10.00 x 6.00 um  | 431   |           | 66        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia2   | 10.00 x 20.00 um | 504   |           | 50        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VDD  | TopVia2   | 10.00 x 40.00 um | 48    |           | 100       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via1      | 1.52 x 0.44 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via2      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via3      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | Via4      | 1.52 x 0.29 um   | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | Via4      | 2.81 x 6.00 um   | 3,592 |           | 72        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | Via4      | 4.42 x 6.00 um   | 768   |           | 108       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia1   | 10.00 x 1.26 um  | 3,477 |           | 4         |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, macro grid | VSS  | TopVia1   | 10.00 x 6.00 um  | 368   |           | 66        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia2   | 10.00 x 20.00 um | 483   |           | 50        |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+| Via array, core grid  | VSS  | TopVia2   | 10.00 x 40.00 um | 46    |           | 100       |
++-----------------------+------+-----------+------------------+-------+-----------+-----------+
+
+The cuts of each macro grid are listed in the following table, for each rail.
+
++-------------------------------------------------+----------+----------------+----------+----------------+
+| Macros                                          | VDD Via4 | VDD TopVia1    | VSS Via4 | VSS TopVia1    |
++=================================================+==========+================+==========+================+
+| BB0, BB1, BB2, BB3                              | 28,224   | 1,848 to 2,310 | 24,192   | 1,584 to 1,980 |
++-------------------------------------------------+----------+----------------+----------+----------------+
+| DI0, DI1, DI2, DI3, DI4, DI5, DI6, DI7, DI8, TB | 29,376   | 1,980 to 2,376 | 24,480   | 1,650 to 1,980 |
++-------------------------------------------------+----------+----------------+----------+----------------+
 
 5.1 Power and Drop
 ------------------
@@ -497,15 +688,15 @@ The drop maps of memory BIST at 1.25 times are shown below. Each pixel is about 
 square and shows the worst pin drop inside it, on one colour scale for both rails. Grey
 areas hold no pin: the macros, which the solver's table gives as one point each, and the
 40 um halos around them. ``make grid-report`` draws the maps from the solver's voltage
-tables, and the copies in ``runs/`` are those of run 48.
+tables, and the copies in ``runs/`` are those of run 58 (release 2.0).
 
 .. figure:: ../runs/drop_vdd.png
 
-   VDD drop of memory BIST at 1.25 times 119.47 mW (sign-off run 48), worst 8.37 mV.
+   VDD drop of memory BIST at 1.25 times 134.76 mW (sign-off run 58), worst 6.70 mV.
 
 .. figure:: ../runs/drop_vss.png
 
-   VSS drop of memory BIST at 1.25 times 119.47 mW (sign-off run 48), worst 9.73 mV.
+   VSS drop of memory BIST at 1.25 times 134.76 mW (sign-off run 58), worst 7.55 mV.
 
 6 Clock Root at 117 MHz
 =======================
@@ -642,21 +833,16 @@ The sustained MCS-9 workload was judged the same way, at 28.53 mW times 1.125
 84.2% to 36.1% on VDD and from 99.8% to 26.4% on VSS, because the same rails carry the same
 clock current in both workloads.
 
-6.4 Open Items
---------------
+6.4 Result
+----------
 
-The clock tree stage of the new ``flow/cts.tcl`` was run on the release 1.1 placed
-database with the 117 MHz constraints, as far as the balanced tree before timing repair,
-followed by ``detailed_placement`` and ``check_placement``, which passed. It put at most
-two branch buffers of one trunk point on any Metal1 rail, against nine at the root and six
-at ``clock_trunk_B_1`` in release 1.1. Before repair the macro leads at the slow corner
-ranged from 0.782 to 0.897 ns (release 1.1 from 0.794 to 0.893 ns), and the ``clk``
-registers spread over 0.415 ns (0.409 ns). The timing repair of the stage, routing and
-the later stages were not run, since the 117 MHz netlist is not yet built. The figures
-of 6.3 rest on the columns made by hand, which put up to three cells on one rail, and not
-on a layout built by the flow. The sign-off power and IR checks have not been run at
-117 MHz, and the figures of this section must be replaced by theirs on the next 117 MHz
-layout.
+The flow of release 2.0 builds the columns itself. On its layout at 117 MHz (sign-off run
+58) the worst Metal1 wire at 1.25 times memory BIST power carries 38.3% of the 70% target
+on VDD and 39.3% on VSS, on rails near y 1,604 um, so the rails beside the root are no
+longer the worst. The estimate of section 6.3 gave 36.1% and 26.4% at the root. The two
+differ because the estimate scaled the currents of the release 1.1 layout, while the
+measurement is of the rebuilt layout with its own power. The worst drop of both rails
+still lies beside the clock root, 6.70 mV on VDD and 7.55 mV on VSS at 1.25 times.
 
 7 Runs
 ======
