@@ -247,48 +247,56 @@ relation between ``clk`` and ``fe_clk``.
 
 The insertion delay of each clock from its port to the register and macro
 clock pins is listed in the following table in nanoseconds, for every mode at
-slow, typical and fast. The figures come from OpenSTA sessions on the final
-database of release 1.1 (run 48) with the final stage's extraction (``make
-path-clock-report``), one mode and corner per session, with the port driven by
-``sg13g2_buf_4`` and the OCV derates of the constraints. Earliest is the
-smallest early-derated arrival and latest the largest late-derated one. Mean is
-the average over the pins of each pin's midpoint between early and late, which
-is the figure from which the port budgets of section 6 count. Clock gates are
-left out. The macro clock pins lead their wrapper registers by design
-(*bdec Specification*, section 9.3). ``clk`` reaches 32 macro clock pins and
-``fe_clk`` four.
+slow, typical and fast. The figures come from run 58, the sign-off of release
+2.0 at 117 MHz (release commit cf34ba4). They were made by ``make
+path-clock-report``, run as part of ``make path-report`` on that run's final
+database with the final stage's extraction, in OpenSTA sessions of one mode
+and corner each, with the port driven by ``sg13g2_buf_4`` and the OCV derates
+of the constraints. Earliest is the smallest early-derated arrival and latest
+the largest late-derated one. Mean is the average over the pins of each pin's
+midpoint between early and late, which is the figure from which the port
+budgets of section 6 count. Clock gates are left out. The macro clock pins lead
+their wrapper registers by design (*bdec Specification*, section 9.3).
+``clk`` reaches 32 macro clock pins and ``fe_clk`` four.
 
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
 Mode   Clock      Corner   Registers Earliest Mean     Latest   Macro    Macro    Macro
                                                                 earliest mean     latest
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
-func   ``clk``    slow     7,967     2.704    3.168    3.715    2.137    2.404    2.759
-                  typical  7,967     1.691    1.989    2.319    1.332    1.516    1.729
-                  fast     7,967     1.137    1.341    1.554    0.895    1.026    1.176
-       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
-                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
-                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
-shift  ``clk``    slow     8,216     2.704    3.167    3.715    2.137    2.404    2.759
-                  typical  8,216     1.691    1.990    2.319    1.332    1.516    1.729
-                  fast     8,216     1.137    1.341    1.554    0.895    1.026    1.176
-       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
-                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
-                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
-bist   ``clk``    slow     8,216     2.704    3.167    3.715    2.137    2.404    2.759
-                  typical  8,216     1.691    1.990    2.319    1.332    1.516    1.729
-                  fast     8,216     1.137    1.341    1.554    0.895    1.026    1.176
-       ``fe_clk`` slow     792       2.078    2.280    2.772    1.322    1.525    1.729
-                  typical  792       1.303    1.430    1.751    0.824    0.952    1.089
-                  fast     792       0.877    0.962    1.194    0.555    0.639    0.738
+func   ``clk``    slow     8,078     2.7253   3.0697   3.7342   2.0376   2.2910   2.5824
+                  typical  8,078     1.7243   1.9300   2.3317   1.2686   1.4450   1.6390
+                  fast     8,078     1.1584   1.3022   1.5492   0.8507   0.9771   1.1565
+       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
+                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
+                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
+shift  ``clk``    slow     8,327     2.7253   3.0699   3.7342   2.0376   2.2910   2.5824
+                  typical  8,327     1.7218   1.9304   2.3317   1.2686   1.4450   1.6390
+                  fast     8,327     1.1584   1.3027   1.5492   0.8507   0.9771   1.1565
+       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
+                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
+                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
+bist   ``clk``    slow     8,327     2.7253   3.0699   3.7342   2.0376   2.2910   2.5824
+                  typical  8,327     1.7218   1.9304   2.3317   1.2686   1.4450   1.6390
+                  fast     8,327     1.1584   1.3027   1.5492   0.8507   0.9771   1.1565
+       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
+                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
+                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
 
 In ``shift`` and ``bist`` the flip-flops of the BIST controller and collars
-join ``clk`` (8,216 registers against 7,967). In ``func`` no rising edge
-reaches these 249 registers under the mode's constants. The means of ``clk``
-and ``fe_clk`` in ``func`` at slow and fast are those of release 1.0 (run 45)
-to 1 ps, and the mean of ``clk`` at slow equals sign-off's
-``clock_latency_ns``. The spread from earliest to latest includes the derates,
-so it is wider than sign-off's clock skew.
+join ``clk`` (8,327 registers against 8,078). In ``func`` no rising edge
+reaches these 249 registers under the mode's constants. The mean of ``clk`` at
+slow is 3.070 ns in every mode, which is sign-off's ``clock_latency_ns`` of
+run 58 to 1 ps. The spread from earliest to latest includes the derates, so it
+is wider than sign-off's clock skew (*bdec Physical Design*, section 5.3).
+
+Release 1.1 (run 48, 104 MHz) had 7,967 registers on ``clk`` in ``func``, and
+its means in ``func`` were 3.168, 1.989 and 1.341 ns for ``clk`` and 2.280,
+1.430 and 0.962 ns for ``fe_clk`` at slow, typical and fast. The mean of
+``clk`` is therefore 0.098 ns earlier at slow in release 2.0 and 0.039 ns
+earlier at fast, while ``fe_clk`` is within 3 ps of release 1.1 at every
+corner. The mean at the ``clk`` macro clock pins fell from 2.404 to 2.291 ns
+at slow.
 
 To balance the block against the chip's other sinks of the same clock, the chip
 should take the mean as the block's insertion delay at each corner.
@@ -299,7 +307,8 @@ should take the mean as the block's insertion delay at each corner.
 Port budgets count from the mean arrival of the clock at the block's registers
 (section 5.2), not from the clock port. An input delay of 4.3 ns on ``clk``
 therefore means that the data reaches the pin at most 4.3 ns after the mean
-register clock edge, which is 3.168 ns after the port edge at slow. The modes
+register clock edge, which is 3.070 ns after the port edge at slow in run 58.
+The modes
 differ in their periods and in the inputs that they hold, as the following
 table lists.
 
@@ -330,11 +339,13 @@ Ports                                           Clock      func       bist      
 ``scan_en``                                     both       held 0     held 0     in 4.8 ns
 =============================================== ========== ========== ========== ==========
 
-``rst_n`` and ``fe_rst_n`` carry a maximum delay of 9.6 ns from the port and no
+``rst_n`` and ``fe_rst_n`` carry a maximum delay of 8.5 ns from the port and no
 removal check, because each is released through a synchronizer inside the
-block. In run 48 the worst setup
-slack is +0.237 ns in ``func`` and ``bist`` at slow, and every mode meets hold
-at slow and fast (section 10).
+block. In run 58 the worst setup
+slack is +0.0992 ns in ``func`` and +0.0989 ns in ``bist`` at slow, both on the path
+from ``out_ready`` to ``u_out_stream`` ``out_data[3]``. Every
+mode meets hold at slow and fast, and the smallest hold slack is +0.0503 ns at
+fast.
 
 7 Resets
 ========
