@@ -121,57 +121,57 @@ at these ten pins only, and a tap left open puts its current on its neighbours.
 
 Peak load is the larger of two workloads: memory BIST on all 14 macros at
 once, and a sustained run of back-to-back MCS-9 blocks on four carriers. In run
-45 the sign-off power is 119.47 mW for memory BIST and 28.53 mW for the
-sustained workload, at the typical corner. The current of each tap at 1.25
-times that power is listed in the following table, for sizing the drops of the
-chip's ring. Each figure is the current through the part of the pin between the
-die edge and the block's edge strap, from ``python3 scripts/grid_check.py
---signoff build/signoff/bdec`` (memory BIST) and ``--signoff
-build/signoff/bdec-workload`` (sustained MCS-9) on the sign-off IR tables of run
-45.
+58 (release 2.0, 117 MHz) the sign-off power is 134.76 mW for memory BIST and
+31.18 mW for the sustained workload, at the typical corner. The current of each
+tap at 1.25 times that power is listed in the following table, for sizing the
+drops of the chip's ring. Each figure is the current through the part of the
+pin between the die edge and the block's edge strap, from ``python3
+scripts/grid_check.py --signoff build/signoff/bdec`` (memory BIST) and
+``--signoff build/signoff/bdec-workload`` (sustained MCS-9) on the sign-off IR
+tables of run 58.
 
 ===== ======== ==== ========== ================ ====================
 Edge  Position Rail Centre x   Memory BIST, mA  Sustained MCS-9, mA
 ===== ======== ==== ========== ================ ====================
-north 1/6      VDD  588.38     19.49            3.41
-north 1/6      VSS  666.83     25.89            4.55
-north 1/2      VDD  1,843.58   23.02            4.45
-north 1/2      VSS  1,922.03   29.77            6.10
-north 5/6      VDD  3,098.78   28.59            6.24
-north 5/6      VSS  3,177.23   26.03            5.97
-south 1/3      VDD  1,215.98   27.72            7.68
-south 1/3      VSS  1,294.43   23.48            6.92
-south 2/3      VDD  2,471.18   25.62            7.93
-south 2/3      VSS  2,549.63   19.28            6.18
-all   five     VDD             124.44           29.72
-all   five     VSS             124.45           29.72
+north 1/6      VDD  588.38     21.97            3.76
+north 1/6      VSS  666.83     29.15            4.98
+north 1/2      VDD  1,843.58   25.96            4.93
+north 1/2      VSS  1,922.03   33.59            6.75
+north 5/6      VDD  3,098.78   32.41            7.05
+north 5/6      VSS  3,177.23   29.56            6.77
+south 1/3      VDD  1,215.98   31.15            8.20
+south 1/3      VSS  1,294.43   26.39            7.35
+south 2/3      VDD  2,471.18   28.89            8.55
+south 2/3      VSS  2,549.63   21.70            6.61
+all   five     VDD             140.38           32.48
+all   five     VSS             140.38           32.48
 ===== ======== ==== ========== ================ ====================
 
-The taps together carry the power divided by 1.2 V in both workloads (124.45 mA
-and 29.71 mA, to within 0.01 mA). Memory BIST is the peak by four times. The
-largest tap current is 29.77 mA, and the tap pins and edge straps were sized for 45 mA a tap
-(*bdec Physical Design*, section 4.2).
+The taps together carry the power divided by 1.2 V in both workloads. Memory
+BIST is the peak by four times. The largest tap current is 33.59 mA, and the
+tap pins and edge straps were sized for 45 mA a tap (*bdec Physical Design*,
+section 4.2).
 
 3.3 Drop
 --------
 
 The specification's limit is a static drop of 2% of 1.2 V (24 mV) per rail at
 1.25 times peak power. The worst drop inside the block, measured from the taps,
-is listed in the following table. Both places lie beside the clock root in
-the east connector.
+is listed in the following table for run 58. Both places lie beside the clock
+root in the east connector.
 
 ================ ==== ============= ===================================
 Workload         Rail Drop at 1.25  Place (um)
 ================ ==== ============= ===================================
-Memory BIST      VDD  8.37 mV       clock branch buffer (3,438.7, 1,212.9)
-Memory BIST      VSS  9.73 mV       clock branch buffer (3,429.0, 1,217.5)
-Sustained MCS-9  VDD  5.68 mV       clock branch buffer (3,438.7, 1,212.9)
-Sustained MCS-9  VSS  7.11 mV       clock branch buffer (3,429.0, 1,217.5)
+Memory BIST      VDD  6.70 mV       ``clock_trunk_A_0`` (3,438.5, 1,205.3)
+Memory BIST      VSS  7.55 mV       fill cell (3,428.2, 1,209.6)
+Sustained MCS-9  VDD  3.65 mV       ``clock_trunk_A_0`` (3,438.5, 1,205.3)
+Sustained MCS-9  VSS  4.54 mV       fill cell (3,428.2, 1,209.6)
 ================ ==== ============= ===================================
 
 The drops of the chip and of the block add. When the chip holds the whole path
 from its supply to the block's cells within 24 mV, its ring may therefore drop
-at most 24 - 9.73 = 14.27 mV at the taps with the currents of section 3.2. The
+at most 24 - 7.55 = 16.45 mV at the taps with the currents of section 3.2. The
 macros' currents enter the grid at the supply pins of their abstract views,
 so the drop inside a macro is not included, and in that respect the figures
 are estimates.
