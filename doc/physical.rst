@@ -346,12 +346,110 @@ groups are trimmed once more with delay cells and hold is repaired again.
 ``build/flow/6_1_cts_clock.txt`` lists the lead of every macro at both corners, and the
 final stage lists the lead of every macro clock pin on sign-off's extraction.
 
+In run 58, the sign-off of release 2.0 at 117 MHz (release commit cf34ba4), the final
+stage's report gives ``macro clock pins: 36 of 36 lead by 0.75 to 0.9 ns at slow, 0 lag at
+slow or fast``. The window is the one of *bdec Specification*, section 9.3, which holds at
+8.547 ns. The extremes of the report's per-pin table are listed in the following table,
+with the smallest hold slack at the macro inputs from ``make path-report`` at fast and from
+sign-off at slow, both on sign-off's extraction.
+
+========================================== ============================ ==========
+Figure, run 58                             Pin                          Value, ns
+========================================== ============================ ==========
+smallest lead at slow                      ``u_tb/A_BIST_CLK``          0.779
+largest lead at slow                       ``u_di2/A_CLK``              0.893
+smallest lead at fast                      ``u_di0/A_CLK``              0.264
+smallest lead of one register, slow        ``u_bb2/A_BIST_CLK``         0.580
+smallest lead of one register, fast        ``u_bb0/B_CLK``              0.215
+smallest macro input hold, fast, ``bist``  ``u_di4`` ``A_BIST_ADDR[1]`` +0.0513
+smallest macro input hold, fast, ``func``  ``u_di3`` ``A_DIN[20]``      +0.0517
+smallest macro input hold, slow            ``u_bb1`` ``A_DIN[27]``      +0.0964
+========================================== ============================ ==========
+
+The lead is taken from the pin to the mean arrival of the wrapper's registers, and the lead
+of one register from the pin to the earliest of them. Every register of every wrapper is
+therefore clocked after its macro pin at both corners. The smallest hold slack at a macro
+input meets the goal of +0.050 ns by 1.3 ps. In ``func`` 994 of the 4,124 macro input pins
+are timed and in ``bist`` 1,988, because the mode's case analysis holds the others
+constant. In ``shift`` test mode holds every macro disabled, and no macro input is timed.
+The largest lead, 0.893 ns at ``u_di2/A_CLK``, is 7 ps inside the upper end of the window.
+In release 1.1 (run 48) 35 of 36 pins were in the window, with ``u_di6/A_CLK`` at 0.721 ns,
+and the smallest macro input hold was +0.0498 ns at ``u_di1`` ``A_ADDR[6]``.
+
 The tree estimates clock wires with the platform's Metal5 figures (0.684 ohm and
 0.0857 fF a micron before the corner's capacitance scale), because the router lays most
 branch wire there: 51% on Metal5, 24% on Metal4 and 18% on Metal3 of the 98 mm of branch
 wire in run 18. The platform's clock figure (2.49 ohm and 0.145 fF a micron) put a 3.9 mm
 branch 2.75 ns later than sign-off's extraction (``u_bb0`` ``B_CLK`` at 4.37 ns in the tree
 and 1.61 ns routed), and the routed leads of run 18 spread from 0.68 to 3.16 ns.
+
+5.3 Figures at 117 MHz
+----------------------
+
+The clock tree figures of run 58 are listed in the following table beside those of release
+1.1 (run 48, 104 MHz). Insertion delay is the mean over the register clock pins of each
+pin's midpoint between its early and late arrival, from the clock sessions of ``make
+path-report`` on the final stage's extraction (*bdec Integration Notes*, section 5.2). The
+ranges of register midpoints come from the same report on sign-off's extraction. Skew and
+slew are sign-off's, from its ``clocks`` check and the ``clock_skew_ns`` and
+``clock_slew_ps`` figures of its report. Port skew is the largest distance of a port
+register's clock arrival from the mean, and its bar is sign-off's. A dash marks a figure
+that the project's records of run 48 do not hold.
+
++---------------------------------------------+----------------------+-------------------------------+
+| Figure                                      | Run 48, 104 MHz      | Run 58, 117 MHz               |
++=============================================+======================+===============================+
+| Registers on ``clk``, ``func``              | 7,967                | 8,078                         |
++---------------------------------------------+----------------------+-------------------------------+
+| Registers on ``clk``, ``shift`` and ``bist``| 8,216                | 8,327                         |
++---------------------------------------------+----------------------+-------------------------------+
+| Insertion delay, ``clk``, ``func``, slow,   | 3.168, 1.989, 1.341  | 3.0697, 1.9300, 1.3022 ns     |
+| typical, fast                               | ns                   |                               |
++---------------------------------------------+----------------------+-------------------------------+
+| Insertion delay, ``clk``, ``shift`` and     | 3.167, 1.990, 1.341  | 3.0699, 1.9304, 1.3027 ns     |
+| ``bist``, slow, typical, fast               | ns                   |                               |
++---------------------------------------------+----------------------+-------------------------------+
+| Insertion delay, ``fe_clk``, every mode,    | 2.280, 1.430, 0.962  | 2.2790, 1.4315, 0.9644 ns     |
+| slow, typical, fast                         | ns                   |                               |
++---------------------------------------------+----------------------+-------------------------------+
+| Macro clock pins, mean, slow, ``clk`` and   | 2.404, 1.525 ns      | 2.2910, 1.5232 ns             |
+| ``fe_clk``, every mode                      |                      |                               |
++---------------------------------------------+----------------------+-------------------------------+
+| Register arrivals of ``clk`` with derates,  | 2.704 to 3.715 ns    | 2.7253 to 3.7342 ns           |
+| slow, every mode                            |                      |                               |
++---------------------------------------------+----------------------+-------------------------------+
+| Sign-off clock skew (``clock_skew_ns``)     | --                   | 0.6876 ns                     |
++---------------------------------------------+----------------------+-------------------------------+
+| Register midpoints of ``clk``, ``func``,    | --                   | 2.8687 to 3.5563 ns,          |
+| slow and fast                               |                      | 1.2194 to 1.4754 ns           |
++---------------------------------------------+----------------------+-------------------------------+
+| Register midpoints of ``fe_clk``, ``func``, | --                   | 2.2167 to 2.6436 ns,          |
+| slow and fast                               |                      | 0.9344 to 1.1385 ns           |
++---------------------------------------------+----------------------+-------------------------------+
+| Port skew, slow, ``func`` and ``bist``      | --                   | ``clk`` 0.2591 and 0.2589 ns  |
+|                                             |                      | (bar 0.5), ``fe_clk`` 0.0813  |
+|                                             |                      | ns (bar 1.1538)               |
++---------------------------------------------+----------------------+-------------------------------+
+| Port skew, slow, ``shift``                  | --                   | ``clk`` 0.4864 ns, ``fe_clk`` |
+|                                             |                      | 0.3646 ns (bar 1.2)           |
++---------------------------------------------+----------------------+-------------------------------+
+| Clock slew, typical, every mode             | 108.72 ps            | 107.55 ps (bar 150)           |
++---------------------------------------------+----------------------+-------------------------------+
+| Macro clock pins in the window at slow      | 35 of 36             | 36 of 36, 0.779 to 0.893 ns   |
++---------------------------------------------+----------------------+-------------------------------+
+| Smallest macro clock lead at fast           | none lagging         | 0.264 ns                      |
++---------------------------------------------+----------------------+-------------------------------+
+| Smallest hold slack at a macro input, fast  | +0.0498 ns           | +0.0513 ns                    |
++---------------------------------------------+----------------------+-------------------------------+
+
+The mean of ``clk`` arrives 0.098 ns earlier at slow than in release 1.1, and ``fe_clk``
+is unchanged to 3 ps. Sign-off's clock skew equals the spread of the ``clk`` register
+midpoints in ``func`` at slow (3.5563 - 2.8687 = 0.6876 ns). The spread with derates is
+wider, because it sets each pin's early arrival against another pin's late one. The worst
+clock slew is at ``u_softbit_writer`` ``store_data[60]`` in every mode, and no port
+register is over its bar at any corner. The macros' fast Liberty views of the kit are
+characterized at 1.32 V and -55 C, while the cells' fast corner is at -40 C, so every
+hold check at a macro input at fast is read on that view.
 
 6 Scan Chains
 =============
@@ -454,6 +552,31 @@ Among them were ``clock_trunk_B_3_net`` in the second round and ``clock_branch_2
 the third, both on the path to ``u_di6`` ``A_CLK``. The antenna ECO of section 9 gave new
 wire to 107 more clock nets by the same count.
 
+The rounds of run 58, which built release 2.0 at 117 MHz, do the same. Its routed database
+is that of run 56, its first and second rounds were made in run 57 at 140b60a, and its
+third round and final stage in run 58 at cf34ba4. The counts of ``make clock-wires`` on
+that build folder are listed in the following table, by the same count as above.
+
++------------------------+-------------+-------------------------------+-------------------+
+| Round, run 58          | Clock nets  | Edited on purpose             | New wire, no edit |
++========================+=============+===============================+===================+
+| route to first round   | 3,028       | 76 new (60 far-sink buffers,  | 255               |
+|                        |             | 14 trim cells, 2 clock slew   |                   |
+|                        |             | buffers), 9 gone, 39 with     |                   |
+|                        |             | changed pins                  |                   |
++------------------------+-------------+-------------------------------+-------------------+
+| first to second round  | 3,027       | 2 new (trim cells), 3 gone,   | 218               |
+|                        |             | 3 with changed pins           |                   |
++------------------------+-------------+-------------------------------+-------------------+
+| second to third round  | 3,027       | none                          | 135               |
++------------------------+-------------+-------------------------------+-------------------+
+| third round to final   | 3,027       | none                          | 0                 |
++------------------------+-------------+-------------------------------+-------------------+
+
+No trunk net changed wire in run 58, while ``bist_clk`` did in every round. The third round
+edited no clock net, and the router still gave new wire to 135 of them. The leads and hold
+slacks of section 5.2 were measured on the final database, after all of these changes.
+
 A way to hold every clock net that keeps its wire through detailed routing and antenna
 repair was written (``flow/clock_wires.tcl``). The net becomes a special net, its wire is
 copied shape by shape into special wires, which the router keeps as fixed shapes, and the
@@ -464,12 +587,13 @@ guides, so the held nets lose their guides. It has been run in the first round o
 2,775 in three passes and hardly moved in the third. That run was stopped in detailed
 routing before it wrote a database (*Run record: held clock wires in the ECO rounds*).
 Since neither convergence nor its effect on timing is shown, the hold is not part of the
-ECO rounds, and the rounds still route clock nets again where the router chooses to. This
-stays open.
+ECO rounds, those of release 2.0 included, and the rounds still route clock nets again
+where the router chooses to. This stays open.
 
 ``make clock-wires`` records every clock net's wire and pins in each routed stage of a
 build folder and compares each stage with the one before. It fails when a clock net
-changed wire without an edit, as it does on run 48's first three rounds.
+changed wire without an edit, as it does on the first three rounds of run 48 and of run
+58.
 
 8 Checks
 ========
