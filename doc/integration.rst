@@ -308,9 +308,8 @@ Port budgets count from the mean arrival of the clock at the block's registers
 (section 5.2), not from the clock port. An input delay of 4.3 ns on ``clk``
 therefore means that the data reaches the pin at most 4.3 ns after the mean
 register clock edge, which is 3.070 ns after the port edge at slow in run 58.
-The modes
-differ in their periods and in the inputs that they hold, as the following
-table lists.
+The modes differ in their periods and in the inputs that they hold, as the
+following table lists.
 
 ====== ========================= =====================================================
 Mode   Periods                   Inputs held
@@ -339,13 +338,13 @@ Ports                                           Clock      func       bist      
 ``scan_en``                                     both       held 0     held 0     in 4.8 ns
 =============================================== ========== ========== ========== ==========
 
-``rst_n`` and ``fe_rst_n`` carry a maximum delay of 8.5 ns from the port and no
-removal check, because each is released through a synchronizer inside the
-block. In run 58 the worst setup
-slack is +0.0992 ns in ``func`` and +0.0989 ns in ``bist`` at slow, both on the path
-from ``out_ready`` to ``u_out_stream`` ``out_data[3]``. Every
-mode meets hold at slow and fast, and the smallest hold slack is +0.0503 ns at
-fast.
+``rst_n`` and ``fe_rst_n`` carry a maximum delay of 8.5 ns from the port, which
+is the core period of 8.547 ns rounded down to 0.1 ns, and no removal check,
+because each is released through a synchronizer inside the block. In run 58
+the worst setup slack is +0.0992 ns in ``func`` and +0.0989 ns in ``bist`` at
+slow, both on the path from ``out_ready`` to ``u_out_stream``
+``out_data[3]``. Every mode meets hold at slow and fast, and the smallest hold
+slack is +0.0503 ns at fast.
 
 7 Resets
 ========
