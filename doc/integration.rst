@@ -423,8 +423,8 @@ with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 4
 the shift simulation on the final netlist moved a marker through every chain in
 exactly its length and passed. It shifted the chains of one clock at a time with
 the other clock stopped, so shifting both clocks together has not been
-simulated. Mode ``shift`` meets recovery and setup by +5.29 ns or more at
-slow, and hold by +0.051 ns at fast. The chain order is part of the hand-off
+simulated. In release 2.0 (sign-off run 58) mode ``shift`` meets recovery and setup by
++3.70 ns or more at slow, and hold by +0.050 ns at fast. The chain order is part of the hand-off
 netlist.
 
 8.2 Memory BIST
@@ -558,22 +558,22 @@ The weaknesses that the chip should know of are listed in the following table.
      - Figure
      - Source
    * - Hold margin
-     - +0.0498 ns at fast in ``func`` and ``bist``, at ``u_di1``
-       ``A_ADDR[6]``, the smallest of the block, and +0.0499 ns at ``u_di0``
-       ``A_ADDR[7]``. The antenna ECO rerouted their capture clocks.
-     - sign-off run 48
+     - +0.0503 ns at fast in every mode (``u_block_decoder/walk_index[0][1]``),
+       and +0.0513 ns at the smallest macro input (``u_di4``
+       ``A_BIST_ADDR[1]``, ``bist``)
+     - sign-off run 58, path report
    * - Setup margin
-     - +0.237 ns at slow in ``func`` and ``bist``
-     - sign-off run 48
+     - +0.099 ns at slow in ``func`` and ``bist``, on the ``out_ready``
+       input budget
+     - sign-off run 58
    * - Macro clock lead
-     - ``u_di6/A_CLK`` leads its registers by 0.721 ns at slow, short of the
-       0.75 ns that the block's hold budget at the macro inputs was built on
-       (*bdec Design Review*, R6). Its hold is met (+0.062 ns at fast).
-     - final stage of the ECO, run 48
-   * - Rail current density
-     - a VSS Metal1 rail beside the clock root carries 88.9% of the 70%
-       limit at 1.25 times memory BIST power
-     - grid check, run 48
+     - all 36 pins inside 0.75 to 0.9 ns at slow, ``u_di2/A_CLK`` at
+       0.893 ns, 7 ps from the upper end
+     - final stage, run 58
+   * - Clock wires in the ECO rounds
+     - the rounds give new wire to clock nets they did not edit (255, 218 and
+       135), so the tree after the rounds differs from the tree as built
+     - ``make clock-wires``, run 58
    * - Bit error rate of the 8PSK equalizer
      - not measured. The bench compares every output word with the bit-exact
        model (*bdec Specification*, section 12), so it shows that the block
