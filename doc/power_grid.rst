@@ -228,6 +228,14 @@ MCS-9 workload 31.18 mW (28.53 mW). Every drop stays under a third of the 24 mV 
 at 10.1% (Via4 at a VSS Metal1 rail, memory BIST at 1.25 times), and every tap carries
 33.6 mA or less.
 
+Sign-off's power treats the SRAM enables (``MEN``, ``WEN``, ``REN``) as independent
+pins. Counted from run 58's pin activity by the access method of section 2.1, each 1P
+macro draws 11.85 mW instead of 9.37 mW and each 2P macro 6.26 mW instead of 3.17 mW, so
+memory BIST is about 172 mW and the sustained workload about 34 mW. Scaled in proportion,
+and not solved again, that gives about 9.6 mV on VSS at 1.25 times and 42.9 mA at the
+largest tap, both under their limits. These two figures are estimates, and release 1.1's
+sign-off power has the same undercount.
+
 The power and the worst static drop of each rail are listed in the following table.
 
 +-----------------+-----------+------+-------------+--------------+----------------+----------------------------------+

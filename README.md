@@ -128,6 +128,10 @@ Weaknesses found and not mended:
 - A front-end reset seen in the decision cycle closes a burst's block as incomplete where
   the 104 MHz RTL wrote it (review finding G2); no bench run sweeps that case.
 - The worst setup path at slow is the `out_ready` input budget (+0.099 ns).
+- Sign-off's power counts the SRAM enables as independent pins. Counted by access, memory
+  BIST is about 172 mW rather than 134.76 mW, which scales to about 9.6 mV on VSS and
+  42.9 mA at the largest tap at 1.25 times, still inside the limits (an estimate, *bdec
+  Power Grid*, section 5.0).
 
 ## Hand-off
 
