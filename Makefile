@@ -15,6 +15,7 @@ include scripts/dft.mk
 -include scripts/grid.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
+include scripts/power.mk
 include eco/eco.mk
 include scripts/antenna.mk
 

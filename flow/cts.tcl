@@ -619,7 +619,7 @@ foreach net $gated_nets {
   set clock_pin [$gate findITerm CLK]
   set clock [expr {[$clock_pin getNet] eq $fe_port_net ? "fe_clk" : "clk"}]
   lappend sinks [dict create name [$gate getName] clock $clock pins [list $clock_pin] \
-    registers [lindex [tree_sinks $net] 0] lead 0.0]
+    registers [lindex [tree_sinks $net] 0] lead 0.0 gate $gate]
 }
 foreach group $macro_groups {
   lassign $group wrapper kind clock pins
@@ -756,6 +756,12 @@ proc place_in_column {inst place} {
 set branch_count 0
 # A second buffer at the sink drives its pins, so that the clock edge at a
 # macro or gate stays sharp however long the branch is.
+#
+# A clock gate stands at the head of its branch, in the column beside the
+# trunk buffer, and the branch buffer follows it. The branch wire, the delay
+# cells, the pin buffer and the gate's own tree then stop with the gate. In
+# release 2.0 the gates stood at their registers, and the branches above
+# them drew 2.9 mW of the sustained workload's 31.2 mW in every cycle.
 proc hang {sink row} {
   global branch_cell branch_count
   lassign $row net time place
@@ -764,14 +770,28 @@ proc hang {sink row} {
   place_in_column $buffer $place
   set branch_net [new_net clock_branch_${branch_count}_net]
   set pin_buffer [new_cell clock_branch_${branch_count}_end $branch_cell [dict get $sink location]]
-  set pin_net [new_net clock_branch_${branch_count}_end_net]
-  [input_of $buffer] connect $net
+  if {[dict exists $sink gate]} {
+    set gate [dict get $sink gate]
+    place_in_column $gate $place
+    set gated_pin [output_of $gate]
+    set pin_net [$gated_pin getNet]
+    $gated_pin disconnect
+    set head_net [new_net clock_branch_${branch_count}_head_net]
+    $gated_pin connect $head_net
+    [input_of $buffer] connect $head_net
+    [$gate findITerm CLK] connect $net
+    dict set sink head [$gate findITerm CLK]
+  } else {
+    set pin_net [new_net clock_branch_${branch_count}_end_net]
+    [input_of $buffer] connect $net
+    foreach iterm [dict get $sink pins] {
+      $iterm connect $pin_net
+    }
+    dict set sink head [input_of $buffer]
+  }
   [output_of $buffer] connect $branch_net
   [input_of $pin_buffer] connect $branch_net
   [output_of $pin_buffer] connect $pin_net
-  foreach iterm [dict get $sink pins] {
-    $iterm connect $pin_net
-  }
   dict set sink buffer $buffer
   dict set sink pin_buffer $pin_buffer
   dict set sink source $net
@@ -980,10 +1000,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
           set row [pick_trunk [dict get $tables $clock] [dict get $sink location] [expr {$source_time + $error}]]
           if {$row ne "" && [lindex $row 0] ne [dict get $sink source]} {
             dict set tables $clock [take [dict get $tables $clock] [lindex $row 0]]
-            set input [input_of [dict get $sink buffer]]
+            set input [dict get $sink head]
             $input disconnect
             $input connect [lindex $row 0]
             place_in_column [dict get $sink buffer] [lindex $row 2]
+            if {[dict exists $sink gate]} {
+              place_in_column [dict get $sink gate] [lindex $row 2]
+            }
             dict set sink source [lindex $row 0]
             incr open
           }
@@ -1030,6 +1053,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Column buffers are legalized like any other cell from here on.
 foreach sink $sinks {
   [dict get $sink buffer] setPlacementStatus PLACED
+  if {[dict exists $sink gate]} {
+    [dict get $sink gate] setPlacementStatus PLACED
+  }
 }
 
 global_connect

@@ -68,6 +68,15 @@ proc read_constraints {{sdc constraints/bdec_func.sdc}} {
   set_multicycle_path -setup -start 4 -from [get_ports scan_en]
   set_multicycle_path -hold  -start 3 -from [get_ports scan_en]
 
+  # bist_en is held at 0 in func, at 1 in bist and changes only between
+  # runs of the tester, so sign-off never times a path from it at the core
+  # clock. The BIST clock gates stand at the head of their branches, where
+  # their clock arrives about 2.8 ns before the registers', and a one-period
+  # bound from the port's budget there would only add buffers. It gets the
+  # same four periods as scan_en.
+  set_multicycle_path -setup -start 4 -from [get_ports bist_en]
+  set_multicycle_path -hold  -start 3 -from [get_ports bist_en]
+
   # Liberty limits a pin's slew by its own table, and repair looks at the
   # driver's, so a weak gate with a high limit of its own can drive loads
   # past theirs (5.3 ns against 2.5 ns on one equalizer net in the first
