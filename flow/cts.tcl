@@ -310,24 +310,55 @@ foreach clock {clk fe_clk} {
 }
 
 # The functional clock pins lead the wrapper's port registers, and the BIST
-# clock pins lead the registers of the wrapper's BIST collar.
+# clock pins lead the registers of the wrapper's BIST collar. The BIST clock
+# pins hang on the BIST clock gate, which stops them outside memory BIST:
+# each of their groups gets a copy of that gate at the head of its branch.
+proc clock_of_pin {iterm} {
+  global clock_nets
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  dict for {clock port_net} $clock_nets {
+    if {$net eq $port_net} {
+      return [list $clock ""]
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+    set gate [$driver getInst]
+    set gate_net [[$gate findITerm CLK] getNet]
+    dict for {clock port_net} $clock_nets {
+      if {$gate_net eq $port_net} {
+        return [list $clock $gate]
+      }
+    }
+  }
+  return ""
+}
+
 set macro_groups {}
 dict for {wrapper inst} $macros {
   foreach clock {clk fe_clk} {
     foreach kind {functional bist} {
       set pins {}
+      set gate ""
       foreach iterm [$inst getITerms] {
         set name [[$iterm getMTerm] getName]
-        if {$name in $macro_clock_pins && [$iterm getNet] eq [dict get $clock_nets $clock] &&
-            [string match *BIST* $name] == ($kind eq "bist")} {
+        if {$name ni $macro_clock_pins || [string match *BIST* $name] != ($kind eq "bist")} {
+          continue
+        }
+        set source [clock_of_pin $iterm]
+        if {[lindex $source 0] eq $clock} {
           lappend pins $iterm
+          set gate [lindex $source 1]
         }
       }
       if {[llength $pins]} {
         foreach iterm $pins {
           $iterm disconnect
         }
-        lappend macro_groups [list $wrapper $kind $clock $pins]
+        lappend macro_groups [list $wrapper $kind $clock $pins $gate]
       }
     }
   }
@@ -608,6 +639,17 @@ foreach {clock name source start band end} [list \
 # trunks. A sink hangs on a trunk net through a buffer beside the trunk
 # buffer, so that the trunk sees one small input, and delay cells stand at
 # the sink's end.
+proc sink_location {sink} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [dict get $sink pins] {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength [dict get $sink pins]]}] [expr {$sum_y / [llength [dict get $sink pins]]}]]
+}
+
 set sinks {}
 foreach entry $register_nets {
   lassign $entry clock key pin net
@@ -622,8 +664,19 @@ foreach net $gated_nets {
     registers [lindex [tree_sinks $net] 0] lead 0.0 gate $gate]
 }
 foreach group $macro_groups {
-  lassign $group wrapper kind clock pins
-  lappend sinks [dict create name "$wrapper $kind" clock $clock pins $pins wrapper $wrapper kind $kind lead $macro_lead]
+  lassign $group wrapper kind clock pins gate
+  set sink [dict create name "$wrapper $kind" clock $clock pins $pins wrapper $wrapper kind $kind lead $macro_lead]
+  if {$gate ne ""} {
+    set copy [new_cell "[$gate getName]_copy_$wrapper" [[$gate getMaster] getName] [sink_location $sink]]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    dict set sink gate $copy
+  }
+  lappend sinks $sink
 }
 foreach sink $sinks {
   foreach iterm [dict get $sink pins] {
@@ -648,16 +701,6 @@ proc trunk_table {clock} {
   return $rows
 }
 
-proc sink_location {sink} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [dict get $sink pins] {
-    lassign [pin_location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength [dict get $sink pins]]}] [expr {$sum_y / [llength [dict get $sink pins]]}]]
-}
 
 # The nearest trunk net with a free load, and no later than a time if one
 # is given. Taking the latest early net instead sent a macro's branch 3 mm
@@ -775,7 +818,14 @@ proc hang {sink row} {
     place_in_column $gate $place
     set gated_pin [output_of $gate]
     set pin_net [$gated_pin getNet]
-    $gated_pin disconnect
+    if {$pin_net ne "NULL"} {
+      $gated_pin disconnect
+    } else {
+      set pin_net [new_net clock_branch_${branch_count}_end_net]
+      foreach iterm [dict get $sink pins] {
+        $iterm connect $pin_net
+      }
+    }
     set head_net [new_net clock_branch_${branch_count}_head_net]
     $gated_pin connect $head_net
     [input_of $buffer] connect $head_net

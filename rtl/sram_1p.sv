@@ -105,6 +105,8 @@ module sram_1p (
     .fail          (bist_fail)
   );
 
+  // The BIST clock pins take the gated BIST clock, which stops outside memory
+  // BIST, so that their branches of the clock tree stop in functional use.
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
@@ -115,7 +117,7 @@ module sram_1p (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (bist_clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (macro_bist_men),
     .A_BIST_WEN  (collar_write),

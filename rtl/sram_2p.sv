@@ -132,6 +132,8 @@ module sram_2p (
     .fail          (bist_fail)
   );
 
+  // The BIST clock pins take the gated BIST clock, which stops outside memory
+  // BIST, so that their branches of the clock tree stop in functional use.
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
     .A_MEN       (macro_write_men),
@@ -144,7 +146,7 @@ module sram_2p (
     .A_DOUT      (),
     /* verilator lint_on PINCONNECTEMPTY */
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (bist_clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (macro_bist_write_men),
     .A_BIST_WEN  (collar_write),
@@ -161,7 +163,7 @@ module sram_2p (
     .B_DLY       (1'b1),
     .B_DOUT      (macro_dout),
     .B_BM        ({32{1'b0}}),
-    .B_BIST_CLK  (clk),
+    .B_BIST_CLK  (bist_clk),
     .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (macro_bist_read_men),
     .B_BIST_WEN  (1'b0),

@@ -83,7 +83,7 @@ if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
 }
 
 proc rtl_gate {name} {
-  regsub {[./]u_cell(_copy_[0-9]+)?$} $name {} name
+  regsub {[./]u_cell(_copy_[0-9a-z_]+)?$} $name {} name
   return [string map {/ . \\ {}} $name]
 }
 
