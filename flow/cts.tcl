@@ -176,6 +176,17 @@ proc is_clock_gate {inst} {
   return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
 }
 
+# A gate with a tree of its own below it. A gate whose only loads were macro
+# clock pins, which are taken off before the trees are built, heads the
+# macro's branch instead.
+proc is_clock_gated_tree {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set net [[output_of $inst] getNet]
+  return [expr {$net ne "NULL" && [llength [loads_of $net]] > 0}]
+}
+
 # Nets of a tree from one net down through repeaters, without entering
 # clock gates
 proc tree_nets {net} {
@@ -513,7 +524,7 @@ global_connect
 
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gated_tree $inst]} {
     lappend gated_nets [[output_of $inst] getNet]
   }
 }
@@ -591,7 +602,7 @@ proc split_wide_nets {roots} {
 # of the tree, while the gates were listed only before the builder ran.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
+  if {[is_clock_gated_tree $inst]} {
     lappend gated_nets [[output_of $inst] getNet]
   }
 }
@@ -666,7 +677,11 @@ foreach net $gated_nets {
 foreach group $macro_groups {
   lassign $group wrapper kind clock pins gate
   set sink [dict create name "$wrapper $kind" clock $clock pins $pins wrapper $wrapper kind $kind lead $macro_lead]
-  if {$gate ne ""} {
+  # A gate that clocks these pins alone heads their branch itself. A gate
+  # that also clocks registers, such as the BIST clock gate, gets a copy.
+  if {$gate ne "" && ![llength [loads_of [[output_of $gate] getNet]]]} {
+    dict set sink gate $gate
+  } elseif {$gate ne ""} {
     set copy [new_cell "[$gate getName]_copy_$wrapper" [[$gate getMaster] getName] [sink_location $sink]]
     foreach iterm [$gate getITerms] {
       set net [$iterm getNet]
@@ -820,7 +835,13 @@ proc hang {sink row} {
     set pin_net [$gated_pin getNet]
     if {$pin_net ne "NULL"} {
       $gated_pin disconnect
-    } else {
+    }
+    # A macro group's pins get a net of their own below the pin buffer, and
+    # the gate's old net, which only they loaded, goes.
+    if {[dict exists $sink wrapper]} {
+      if {$pin_net ne "NULL" && ![llength [$pin_net getITerms]] && ![llength [$pin_net getBTerms]]} {
+        odb::dbNet_destroy $pin_net
+      }
       set pin_net [new_net clock_branch_${branch_count}_end_net]
       foreach iterm [dict get $sink pins] {
         $iterm connect $pin_net

@@ -37,6 +37,7 @@ module sram_1p (
   logic        read_late;
   logic        input_clk;
   logic        capture_clk;
+  logic        macro_clk;
 
   // Functional port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,6 +65,17 @@ module sram_1p (
   // Scan shift toggles every flop, so test mode blocks both enables at the pins.
   assign macro_men      = (read_q || write_q) && !test_mode;
   assign macro_bist_men = (collar_read || collar_write) && !test_mode;
+
+  // The macro's port clock runs only in a cycle in which the port registers
+  // hold an access, so that its branch of the clock tree stops between
+  // accesses. The macro samples its pins at that edge and does nothing at an
+  // edge with the enable low, which is the only edge that the gate removes.
+  clock_gate u_macro_clock_gate (
+    .clk       (clk),
+    .enable    (macro_men),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
 
   // Read data register at the pins, clocked only when a read returns
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +120,7 @@ module sram_1p (
   // The BIST clock pins take the gated BIST clock, which stops outside memory
   // BIST, so that their branches of the clock tree stop in functional use.
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (macro_men),
     .A_WEN       (write_q),
     .A_REN       (read_q),

@@ -44,6 +44,8 @@ module sram_2p (
   logic        write_input_clk;
   logic        read_input_clk;
   logic        capture_clk;
+  logic        macro_write_clk;
+  logic        macro_read_clk;
 
   // Write port registers
   always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -92,6 +94,24 @@ module sram_2p (
   assign macro_bist_write_men = collar_write && !test_mode;
   assign macro_bist_read_men  = collar_read && !test_mode;
 
+  // Each port clock of the macro runs only in a cycle in which its port
+  // registers hold an access, so that its branch of the clock tree stops
+  // between accesses. The macro does nothing at an edge with the port's
+  // enable low, which is the only edge that the gate removes.
+  clock_gate u_macro_write_clock_gate (
+    .clk       (write_clk),
+    .enable    (macro_write_men),
+    .scan_en   (scan_en),
+    .gated_clk (macro_write_clk)
+  );
+
+  clock_gate u_macro_read_clock_gate (
+    .clk       (clk),
+    .enable    (macro_read_men),
+    .scan_en   (scan_en),
+    .gated_clk (macro_read_clk)
+  );
+
   // Read data register at the pins, clocked only when a read returns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +155,7 @@ module sram_2p (
   // The BIST clock pins take the gated BIST clock, which stops outside memory
   // BIST, so that their branches of the clock tree stop in functional use.
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
-    .A_CLK       (write_clk),
+    .A_CLK       (macro_write_clk),
     .A_MEN       (macro_write_men),
     .A_WEN       (write_q),
     .A_REN       (1'b0),
@@ -154,7 +174,7 @@ module sram_2p (
     .A_BIST_ADDR (collar_address),
     .A_BIST_DIN  (collar_data),
     .A_BIST_BM   ({32{1'b1}}),
-    .B_CLK       (clk),
+    .B_CLK       (macro_read_clk),
     .B_MEN       (macro_read_men),
     .B_WEN       (1'b0),
     .B_REN       (read_q),

@@ -18,3 +18,9 @@ odb        = "build/flow/6_final.odb"
 synth = "build/flow/1_synth.v"
 odb   = "$odb"
 gds   = "build/flow/6_final.gds"
+
+# The extra rule sets of the kit's deck take over an hour on this die and are
+# left out of a release above 10,000 cells, so working runs leave them out
+# as well. bdec_extra.toml runs them on the same GDS.
+[decks]
+extra_rules = false

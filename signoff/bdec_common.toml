@@ -74,11 +74,8 @@ reason = "scan flops are swapped in and chained by the flow after synthesis, and
 # Layout decks
 # ------------------------------------------------------------------------------
 
-# The extra rule sets of the kit's deck take over an hour on this die and are
-# left out of a release above 10,000 cells, so working runs leave them out
-# as well.
-[decks]
-extra_rules = false
+# The deck settings stand in bdec.toml and bdec_extra.toml, since an
+# included file cannot be overridden.
 
 # ------------------------------------------------------------------------------
 # Power workload

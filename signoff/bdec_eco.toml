@@ -43,3 +43,7 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# As in bdec.toml, the extra rule sets run only through bdec_extra.toml.
+[decks]
+extra_rules = false
