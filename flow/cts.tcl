@@ -667,13 +667,36 @@ foreach entry $register_nets {
   lappend sinks [dict create name "registers $key" clock $clock pins [list $pin] \
     registers [lindex [tree_sinks $net] 0] lead 0.0]
 }
+# A gate whose enable comes from a functional input port stays at its
+# registers. Port budgets count from the tree's mean arrival, and at the
+# head of a branch the gate's clock comes up to 2.8 ns earlier, which left
+# the enable of the output stream's word gate, fed by out_ready, 0.41 ns
+# short of setup after repair.
+set test_ports {scan_en test_mode bist_en}
+proc enable_from_port {gate} {
+  global test_ports
+  foreach start [get_fanin -to [get_pins "[$gate getName]/GATE"] -startpoints_only] {
+    if {[get_property $start is_port] && [get_full_name $start] ni $test_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+set at_registers 0
 foreach net $gated_nets {
   set gate [[driver_of $net] getInst]
   set clock_pin [$gate findITerm CLK]
   set clock [expr {[$clock_pin getNet] eq $fe_port_net ? "fe_clk" : "clk"}]
-  lappend sinks [dict create name [$gate getName] clock $clock pins [list $clock_pin] \
-    registers [lindex [tree_sinks $net] 0] lead 0.0 gate $gate]
+  set sink [dict create name [$gate getName] clock $clock pins [list $clock_pin] \
+    registers [lindex [tree_sinks $net] 0] lead 0.0]
+  if {[enable_from_port $gate]} {
+    incr at_registers
+  } else {
+    dict set sink gate $gate
+  }
+  lappend sinks $sink
 }
+puts "clock: [expr {[llength $gated_nets] - $at_registers}] clock gates at the head of their branches, $at_registers at their registers"
 foreach group $macro_groups {
   lassign $group wrapper kind clock pins gate
   set sink [dict create name "$wrapper $kind" clock $clock pins $pins wrapper $wrapper kind $kind lead $macro_lead]
