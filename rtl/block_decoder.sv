@@ -218,12 +218,32 @@ module block_decoder (
     end
   end
 
+  // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Open while a block waits at the queue or the sequence is away from IDLE.
+  // In IDLE no register of the unit loads but on a queue request, and the
+  // walk and its reads have ended before the sequence returns there. The
+  // reset flag alone stays on the free clock.
+
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = state != IDLE || queue_valid;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (unit_active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
   assign queue_ready  = running && state == IDLE;
   assign record_valid = state == RECORD;
   assign block_valid  = state == BLOCK_OFFER;
   assign cps_found    = cps_decode(header_type, cps);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       channel           <= '0;
@@ -330,7 +350,7 @@ module block_decoder (
   assign code_block = code_block_of(scheme, header_type);
   assign puncturing = second ? second_puncturing : first_puncturing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       {block_code, block_tail_biting, block_length, block_parity, block_usf} <= '0;
       block_slot  <= '0;
@@ -363,7 +383,7 @@ module block_decoder (
 
   assign cps_offset = decoded_index - ((header_type == 2'd1) ? 10'd32 : 10'd22);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cps <= '0;
     end else if (state == BLOCK_OFFER) begin
@@ -384,7 +404,7 @@ module block_decoder (
   logic [3:0] first_bank;
   logic [9:0] first_base;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state == SETUP_ROW) begin
       first_row <= 6'((13'(channel) * 13'd57) >> 7);
     end
@@ -452,7 +472,7 @@ module block_decoder (
   assign step_advance = enable && walking && !walk_stealing && step_end;
   assign pass_start   = walk_start || (step_advance && last_step && !last_pass);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       walking        <= 1'b0;
       walk_stealing  <= 1'b0;
@@ -494,7 +514,7 @@ module block_decoder (
   end
 
   block_decoder_puncture u_puncture (
-    .clk         (clk),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
     .load        (state == BLOCK_LOAD),
     .start       (pass_start),
@@ -513,11 +533,21 @@ module block_decoder (
   // and the walk's own fields are delayed to meet it. These stages and the
   // read stages after them hold while a lost read is presented again.
 
-  logic stage_clk;
+  // Stage clock
+  // Open while the walk runs or a request is anywhere up to the bank
+  // request, and shut while a lost read is presented again. Once the last
+  // request has passed, the stages hold values that no valid request uses,
+  // and the request register holds no read.
+  logic       stage_clk;
+  logic       stage_active;
+  logic       walk_valid [2];
+  logic       stage_busy;
+
+  assign stage_active = (walking || walk_valid[0] || walk_valid[1] || stage_busy) && enable;
 
   clock_gate u_stage_clock_gate (
     .clk       (clk),
-    .enable    (enable),
+    .enable    (stage_active),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -532,7 +562,7 @@ module block_decoder (
   logic [8:0] mcs7_position;
 
   block_decoder_gmsk_address u_gmsk_address (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .stage_clk (stage_clk),
     .start     (pass_start),
@@ -544,7 +574,7 @@ module block_decoder (
   );
 
   block_decoder_header_address u_header_address (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .stage_clk (stage_clk),
     .start     (pass_start),
@@ -555,7 +585,7 @@ module block_decoder (
   );
 
   block_decoder_mcs5_address u_mcs5_address (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .stage_clk (stage_clk),
     .start     (pass_start),
@@ -565,7 +595,7 @@ module block_decoder (
   );
 
   block_decoder_mcs7_address u_mcs7_address (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .stage_clk (stage_clk),
     .start     (pass_start),
@@ -577,7 +607,6 @@ module block_decoder (
   );
 
   // Walk fields, two stages
-  logic       walk_valid     [2];
   logic [2:0] walk_read      [2];
   logic [1:0] walk_lane      [2];
   logic       walk_step_end  [2];
@@ -638,10 +667,11 @@ module block_decoder (
   logic [3:0] stealing_value;
 
   block_decoder_read u_read (
-    .clk              (clk),
+    .clk              (unit_clk),
     .rst_n            (rst_n),
     .stage_clk        (stage_clk),
     .enable           (enable),
+    .stage_busy       (stage_busy),
     .psk8             (psk8),
     .first_bank       (first_bank),
     .first_base       (first_base),
@@ -664,7 +694,7 @@ module block_decoder (
   );
 
   block_decoder_stealing u_stealing (
-    .clk        (clk),
+    .clk        (unit_clk),
     .rst_n      (rst_n),
     .start      (state == SETUP_BANK),
     .psk8       (psk8),

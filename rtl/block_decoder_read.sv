@@ -7,6 +7,7 @@ module block_decoder_read (
   input  logic        rst_n,
   input  logic        stage_clk,
   output logic        enable,
+  output logic        stage_busy,
 
   input  logic        psk8,
   input  logic [3:0]  first_bank,
@@ -147,7 +148,8 @@ module block_decoder_read (
   logic [3:0] sent_nibble  [SLOTS];
   logic [9:0] sent_address [SLOTS];
 
-  assign enable = !lost;
+  assign enable     = !lost;
+  assign stage_busy = place_valid || issue[HEAD-1];
   assign sent   = lost ? retry : issue;
 
   always_comb begin
