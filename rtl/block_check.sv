@@ -61,6 +61,33 @@ module block_check (
   localparam logic [11:0] TWELVE_ROW [3] = '{12'b110100001011, 12'b011011101100, 12'b101110110000};
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Open at a block start, for each decoded bit, away from RECEIVE, and
+  // while a payload bit or the done pulse is out. Between blocks the loads
+  // that it skips are the RECEIVE settings of the USF search, which are
+  // loaded again on the last bit before the search starts.
+
+  typedef enum logic [1:0] {
+    RECEIVE,
+    SEARCH,
+    EMIT
+  } phase_t;
+
+  phase_t phase;
+  logic   unit_active;
+  logic   unit_clk;
+
+  assign unit_active = block_start || decoded_valid || phase != RECEIVE || payload_valid || check_done;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (unit_active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  // ==========================================================================
   // Descriptor
   // ==========================================================================
 
@@ -71,7 +98,7 @@ module block_check (
   logic [5:0]               parity_bits;
   logic [3:0]               precoded_bits;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_q <= '0;
       usf_q   <= '0;
@@ -118,13 +145,6 @@ module block_check (
   // Bit classes
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    RECEIVE,
-    SEARCH,
-    EMIT
-  } phase_t;
-
-  phase_t     phase;
   logic [5:0] parity_seen;
   logic       in_parity;
   logic       in_precoded;
@@ -231,7 +251,7 @@ module block_check (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= RECEIVE;
       parity_seen   <= '0;
@@ -284,7 +304,7 @@ module block_check (
 
   assign finish = (phase == RECEIVE && last_bit && precoded_bits == '0) || (phase == EMIT && emit_left == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_valid <= 1'b0;
       payload_bit   <= 1'b0;
@@ -301,7 +321,7 @@ module block_check (
 
   assign pass_now = ({remainder[REGISTER_BITS-2:0], 1'b0} ^ (feedback ? taps : '0)) == '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_pass  <= 1'b0;
       check_flags <= '0;

@@ -40,6 +40,25 @@ module out_stream (
   phase_t phase;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Open while a record is offered or sent and while the last word waits
+  // for out_ready. A payload word arrives only for a read of STREAM, but its
+  // valid is taken in as well, so that no word can be missed.
+
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = phase != IDLE || record_valid || out_valid || payload_word_valid;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (unit_active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  // ==========================================================================
   // Record fields
   // ==========================================================================
 
@@ -131,7 +150,7 @@ module out_stream (
   end
 
   // Stream control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= IDLE;
       out_valid       <= 1'b0;

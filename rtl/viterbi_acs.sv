@@ -85,7 +85,19 @@ module viterbi_acs (
     assign branch_metric[label] = BRANCH_BITS'(term[0]) + BRANCH_BITS'(term[1]) + BRANCH_BITS'(term[2]);
   end
 
-  always_ff @(posedge clk) begin
+  // Branch clock
+  // Open only for a step that enters. The metrics and the hard bit are read
+  // only in the cycle after a step, so the loads it skips are never used.
+  logic branch_clk;
+
+  clock_gate u_branch_clock_gate (
+    .clk       (clk),
+    .enable    (step_valid),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  always_ff @(posedge branch_clk) begin
     branch_metric_q <= branch_metric;
     hard_bit_q      <= step_soft[3];
   end
@@ -107,6 +119,10 @@ module viterbi_acs (
   logic [METRIC_BITS-1:0] next_path_metric [STATES];
   logic [STATES-1:0]      select_odd;
 
+  // Path metrics, code copies and decision word
+  // Open for a registered step or the block start. The decision word is
+  // written to TB only with decision_valid, one cycle after a step, and the
+  // code copies load only at the start.
   clock_gate u_metric_clock_gate (
     .clk       (clk),
     .enable    (valid_q || start),
@@ -135,7 +151,7 @@ module viterbi_acs (
     if (state < K5_STATES) begin : gen_code
       logic code_k7_copy;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge metric_clk or negedge rst_n) begin
         if (!rst_n) begin
           code_k7_copy <= 1'b0;
         end else if (start) begin
@@ -188,7 +204,7 @@ module viterbi_acs (
   // ==========================================================================
 
   // A hard block carries the sign of its soft value in bit 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     decision <= {select_odd[STATES-1:1], code_hard ? hard_bit_q : select_odd[0]};
   end
 

@@ -71,6 +71,26 @@ module viterbi_traceback (
   phase_t phase;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Open while a code block is offered or in work. In IDLE only the read
+  // line moves, for the payload reads of the output stream, so it stays on
+  // the free clock. The decoded bit and index that IDLE skips are used only
+  // with decoded_valid, which is low there.
+
+  logic unit_active;
+  logic unit_clk;
+
+  assign unit_active = phase != IDLE || block_valid;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (unit_active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  // ==========================================================================
   // Descriptor
   // ==========================================================================
 
@@ -113,7 +133,7 @@ module viterbi_traceback (
 
   assign payload_count = block_length - 10'(tail_bits) - 10'(parity_bits) - 10'(usf_shrink);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_k7      <= 1'b0;
       code_hard    <= 1'b0;
@@ -147,23 +167,30 @@ module viterbi_traceback (
   // ==========================================================================
 
   logic [9:0] steps_accepted;
+  logic       steps_left;
   logic [9:0] address;
   logic       start_q;
 
-  assign step_ready  = phase == FORWARD && steps_accepted != total_steps;
+  // The count is compared one cycle ahead, so that the step handshake, which
+  // enables the branch clock of the array, comes straight from registers.
+  // Every code block has at least one step.
+  assign step_ready  = phase == FORWARD && steps_left;
   assign step_accept = step_valid && step_ready;
   assign acs_start   = start_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q        <= 1'b0;
       steps_accepted <= '0;
+      steps_left     <= 1'b0;
     end else begin
       start_q <= block_start;
       if (block_start) begin
         steps_accepted <= '0;
+        steps_left     <= 1'b1;
       end else if (step_accept) begin
         steps_accepted <= steps_accepted + 10'd1;
+        steps_left     <= steps_accepted + 10'd1 != total_steps;
       end
     end
   end
@@ -187,7 +214,14 @@ module viterbi_traceback (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe      <= '0;
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       trace_state    <= '0;
       trace_index    <= '0;
       reads_finished <= 1'b0;
@@ -195,8 +229,6 @@ module viterbi_traceback (
       decoded_bit    <= 1'b0;
       decoded_index  <= '0;
     end else begin
-      read_pipe <= {read_pipe[1:0], read_issue};
-
       if (phase == FORWARD) begin
         trace_state    <= '0;
         trace_index    <= total_steps - stop_address - 10'd1;
@@ -265,7 +297,7 @@ module viterbi_traceback (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       position      <= '0;
       write_pending <= 1'b0;
@@ -305,7 +337,7 @@ module viterbi_traceback (
   // Phase
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
     end else begin
@@ -357,7 +389,7 @@ module viterbi_traceback (
                    || merge_read
                    || (phase == IDLE && payload_read);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
     end else begin
