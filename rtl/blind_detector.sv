@@ -259,6 +259,7 @@ module blind_detector (
   derotator u_derotator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (sample_valid && state == RUN),
     .in_modulation (hypothesis),
     .in_symbol     (arrival_symbol),

@@ -377,6 +377,7 @@ module burst_reader (
   derotator u_derotator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (equalizer_word_valid),
     .in_modulation (equalizer_modulation),
     .in_symbol     (equalizer_pipe_symbol[3]),

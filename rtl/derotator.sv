@@ -5,6 +5,7 @@
 module derotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_modulation,
   input  logic [3:0]         in_symbol,
@@ -57,10 +58,27 @@ module derotator (
   logic signed [19:0] base_q;
   logic               result_valid;
   logic               result_8psk;
+  logic               active;
+  logic               unit_clk;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [19:0] sum_i;
   logic signed [19:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  // Every register stops between samples. The gate opens with a sample at
+  // the input and stays open until its result has left the output register.
+  assign active = in_valid || sample_valid || stepping || result_valid || out_valid;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -75,7 +93,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
@@ -83,7 +101,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid) begin
       sample_8psk  <= in_modulation;
       sample_phase <= phase;
@@ -99,7 +117,7 @@ module derotator (
   // A GMSK sample takes one step at weight 2^0. An 8PSK sample takes seven,
   // from weight 2^6 down to 2^0, and holds the input register meanwhile.
   // The weight stays at 0 between samples, so the table reads stay in range.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stepping <= 1'b0;
       weight   <= 3'd0;
@@ -236,14 +254,14 @@ module derotator (
   assign base_i = first_step ? 20'sd0 : accumulator_i <<< 1;
   assign base_q = first_step ? 20'sd0 : accumulator_q <<< 1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (sample_valid || stepping) begin
       accumulator_i <= base_i + term_i_from_i + term_i_from_q;
       accumulator_q <= base_q + term_q_from_q + term_q_from_i;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
@@ -251,7 +269,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (last_step) begin
       result_8psk <= sample_8psk;
     end
@@ -264,7 +282,7 @@ module derotator (
   assign sum_i = accumulator_i + 20'sd32;
   assign sum_q = accumulator_q + 20'sd32;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -272,7 +290,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (result_valid) begin
       if (result_8psk) begin
         out_i <= sum_i[18:6];

@@ -10,6 +10,7 @@ module derotator_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               in_valid = 1'b0;
   logic               in_modulation = 1'b0;
   logic [3:0]         in_symbol = '0;
@@ -30,6 +31,7 @@ module derotator_tb;
   derotator dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_modulation (in_modulation),
     .in_symbol     (in_symbol),
@@ -75,11 +77,12 @@ module derotator_tb;
     end
     $readmemh({directory, "/derotator.hex"}, vectors);
 
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
 
-    // GMSK back to back, 8PSK seven cycles apart
+    // Inputs change on the falling edge, clear of the gated clock's rising
+    // edge. GMSK back to back, 8PSK seven cycles apart.
     for (int index = 0; index < VECTORS; index++) begin
       in_valid      <= 1'b1;
       in_modulation <= vectors[index][54];
@@ -87,10 +90,10 @@ module derotator_tb;
       in_i          <= vectors[index][49:38];
       in_q          <= vectors[index][37:26];
       last_input_cycle[index] = cycle;
-      @(posedge clk);
+      @(negedge clk);
       in_valid <= 1'b0;
       if (vectors[index][54]) begin
-        repeat (6) @(posedge clk);
+        repeat (6) @(negedge clk);
       end
     end
 

@@ -37,9 +37,9 @@ run_bench() {
   fi
 }
 
-build_bench derotator_tb rtl/derotator.sv || { echo "FAIL derotator_tb build"; exit 1; }
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 gate="rtl/clock_gate.sv -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v"
+build_bench derotator_tb rtl/derotator.sv $gate || { echo "FAIL derotator_tb build"; exit 1; }
 build_bench blind_detector_tb rtl/blind_detector.sv rtl/derotator.sv $gate || { echo "FAIL blind_detector_tb build"; exit 1; }
 build_bench burst_path_tb rtl/burst_reader.sv rtl/blind_detector.sv rtl/softbit_writer.sv rtl/derotator.sv $gate \
   || { echo "FAIL burst_path_tb build"; exit 1; }
