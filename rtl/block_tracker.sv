@@ -55,6 +55,8 @@ module block_tracker (
   logic [6:0] position;
   logic       rotate;
   logic       ring_clk;
+  logic       active;
+  logic       unit_clk;
 
   assign head = ring[0];
 
@@ -210,7 +212,24 @@ module block_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  // Position, flush, queue, taken blocks and drop flags stop while no record,
+  // search or flush moves the ring and no block is taken or leaves. The drop
+  // flag answer stays on the free clock, because its query channel changes
+  // without any of these.
+  assign active = rotate || flush || close_take || record_left;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 7'd0;
     end else if (rotate) begin
@@ -222,7 +241,7 @@ module block_tracker (
   // Flush control
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active  <= 1'b0;
       flush_started <= 1'b0;
@@ -242,7 +261,7 @@ module block_tracker (
   // Queue head and taken blocks
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue <= 7'd0;
       serve <= 7'd0;
@@ -256,7 +275,7 @@ module block_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
       close_channel  <= 7'd0;
@@ -279,7 +298,7 @@ module block_tracker (
   assign close_valid = head_valid && !taken_valid[1];
 
   // Blocks leave the output in the order they were taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 2; index++) begin
         taken_valid[index]    <= 1'b0;
@@ -307,7 +326,7 @@ module block_tracker (
   // Drop flags
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocked <= '0;
     end else begin
