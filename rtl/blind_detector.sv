@@ -112,6 +112,8 @@ module blind_detector (
   logic               result_load;
   logic               result_clk;
   logic               decision;
+  logic               active;
+  logic               unit_clk;
 
   assign hypothesis = pass[1];
   assign fit_pass   = pass[0];
@@ -141,7 +143,23 @@ module blind_detector (
   assign start_ready  = state == IDLE;
   assign detect_valid = state == DONE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control, requests, steps and the decision stop while the detector is idle
+  // or holds a result. The gate opens for a start, a result taken or an abort,
+  // and stays open until the last error and magnitude flags have cleared.
+  // The request pace, the arrival symbol and the value index are reloaded at
+  // every pass start, so the counts that they skip while stopped are never
+  // read.
+  assign active = state == RUN || state == DECIDE || start_valid || detect_ready || burst_abort
+               || error_done || magnitude_valid;
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       pass       <= 2'd0;
@@ -219,7 +237,7 @@ module blind_detector (
 
   // One request every 5 cycles (GMSK) or 7 cycles (8PSK, the derotator's
   // spacing); each sample then takes five accumulation steps.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       requests_left      <= 5'd0;
       pace               <= 3'd0;
@@ -248,7 +266,7 @@ module blind_detector (
   // Derotation under the pass's hypothesis
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pass_start) begin
       arrival_symbol <= fit_pass ? FIT_FIRST[3:0] : CORRELATION_FIRST[3:0];
     end else if (sample_valid) begin
@@ -275,7 +293,7 @@ module blind_detector (
   // ---------------------------------------------------------------------------
 
   // value_index is m = n - 61, the training position of the sample itself.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_left <= 5'd0;
       stepping     <= 1'b0;
@@ -295,7 +313,7 @@ module blind_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pass_start) begin
       value_index <= fit_pass ? 5'd3 : 5'd4;
     end else if (derotated_valid) begin
@@ -401,7 +419,7 @@ module blind_detector (
     error_q <= error_sum_q[16:1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_done      <= 1'b0;
       error_last      <= 1'b0;
@@ -473,7 +491,7 @@ module blind_detector (
 
   // The fits are final in the decision cycle and hold until the result is
   // taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       decision <= 1'b0;
     end else if (state == DECIDE) begin
