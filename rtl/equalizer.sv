@@ -369,12 +369,31 @@ module equalizer #(
     end
   end
 
-  // Samples are kept divided by eight, rounded half up
-  always_ff @(posedge datapath_clk) begin
-    if (arrival) begin
-      queue_i[write_pointer] <= 10'((14'(signed'(sample_i)) + 14'sd4) >>> 3);
-      queue_q[write_pointer] <= 10'((14'(signed'(sample_q)) + 14'sd4) >>> 3);
+  // Samples are kept divided by eight, rounded half up. Each entry has its
+  // own gate, open only in the cycle of an arrival into it. No sample
+  // arrives while the datapath clock is stopped.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic       load;
+    logic       entry_clk;
+    logic [9:0] entry_i;
+    logic [9:0] entry_q;
+
+    assign load = arrival && (write_pointer == 2'(entry));
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_i <= 10'((14'(signed'(sample_i)) + 14'sd4) >>> 3);
+      entry_q <= 10'((14'(signed'(sample_q)) + 14'sd4) >>> 3);
     end
+
+    assign queue_i[entry] = entry_i;
+    assign queue_q[entry] = entry_q;
   end
 
   // The read pointer counts 0 to 2. Its unused code reads entry 2, so that
@@ -619,7 +638,9 @@ module equalizer #(
 
   equalizer_soft u_soft (
     .clk             (datapath_clk),
+    .root_clk        (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .abort           (abort),
     .modulation      (modulation),
     .begin_burst     (state == ACCEPT),

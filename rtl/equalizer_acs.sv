@@ -161,18 +161,40 @@ module equalizer_acs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int state = 0; state < 8; state++) begin
-      if (group_valid && group_select_a[state]) begin
-        best_valid[state]       <= result_a_valid;
-        best_metric[state]      <= result_a_metric;
-        best_predecessor[state] <= result_a_predecessor;
-      end else if (group_valid && group_select_b[state]) begin
-        best_valid[state]       <= result_b_valid;
-        best_metric[state]      <= result_b_metric;
-        best_predecessor[state] <= result_b_predecessor;
+  // Each state's best candidate has its own gate, open only in the compare
+  // cycles of a group that selects that state, at most two in a step. The
+  // group valid flag is clear whenever the datapath clock is stopped.
+  for (genvar state = 0; state < 8; state++) begin : g_best
+    logic        load;
+    logic        best_clk;
+    logic        valid;
+    logic [12:0] metric;
+    logic [2:0]  predecessor;
+
+    assign load = group_valid && (group_select_a[state] || group_select_b[state]);
+
+    clock_gate u_clock_gate (
+      .clk       (root_clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      if (group_select_a[state]) begin
+        valid       <= result_a_valid;
+        metric      <= result_a_metric;
+        predecessor <= result_a_predecessor;
+      end else begin
+        valid       <= result_b_valid;
+        metric      <= result_b_metric;
+        predecessor <= result_b_predecessor;
       end
     end
+
+    assign best_valid[state]       = valid;
+    assign best_metric[state]      = metric;
+    assign best_predecessor[state] = predecessor;
   end
 
   // ===========================================================================

@@ -4,7 +4,9 @@
 
 module equalizer_soft (
   input  logic                          clk,
+  input  logic                          root_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          abort,
   input  logic                          modulation,
   input  logic                          begin_burst,
@@ -44,6 +46,8 @@ module equalizer_soft (
   logic [2:0][3:0]        queue_value;
   logic [1:0]             queue_count;
   logic [8:0]             next_index;
+  logic                   fetch_clk;
+  logic                   best_clk;
 
   // ---------------------------------------------------------------------------
   // Coded bits of a survivor symbol
@@ -111,11 +115,21 @@ module equalizer_soft (
     end
   end
 
-  // Two states a cycle, registered before the compare
+  // Two states a cycle, registered before the compare. The fetch registers
+  // load only in the four cycles of a pass, because the compare reads them
+  // only in the cycle after. Reading is clear whenever the datapath clock is
+  // stopped.
   assign state_a = {pass_cycle, 1'b0};
   assign state_b = {pass_cycle, 1'b1};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fetch_clock_gate (
+    .clk       (root_clk),
+    .enable    (reading),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     label_a  <= symbol_label(survivor[state_a][OUTPUT_DEPTH]);
     label_b  <= symbol_label(survivor[state_b][OUTPUT_DEPTH]);
     metric_a <= path_metric[state_a];
@@ -127,29 +141,35 @@ module equalizer_soft (
   assign b_wins      = valid_b && (!valid_a || smaller(metric_b, metric_a));
   assign pair_metric = b_wins ? metric_b : metric_a;
 
-  // Best metric among the valid states whose bit k equals v
-  always_ff @(posedge clk) begin
-    if (fetched) begin
-      for (int bit_index = 0; bit_index < 3; bit_index++) begin
-        for (int bit_value = 0; bit_value < 2; bit_value++) begin
-          logic        match_a;
-          logic        match_b;
-          logic        found;
-          logic [12:0] candidate;
+  // Best metric among the valid states whose bit k equals v. These registers
+  // run only in the cycles after a fetch.
+  clock_gate u_best_clock_gate (
+    .clk       (root_clk),
+    .enable    (fetched),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
 
-          match_a   = valid_a && (label_a[bit_index] == 1'(bit_value));
-          match_b   = valid_b && (label_b[bit_index] == 1'(bit_value));
-          found     = match_a || match_b;
-          candidate = (match_a && match_b) ? pair_metric : (match_a ? metric_a : metric_b);
+  always_ff @(posedge best_clk) begin
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      for (int bit_value = 0; bit_value < 2; bit_value++) begin
+        logic        match_a;
+        logic        match_b;
+        logic        found;
+        logic [12:0] candidate;
 
-          if (fetched_first) begin
-            best_found[bit_index][bit_value]  <= found;
-            best_metric[bit_index][bit_value] <= candidate;
-          end else if (found && (!best_found[bit_index][bit_value]
-                       || smaller(candidate, best_metric[bit_index][bit_value]))) begin
-            best_found[bit_index][bit_value]  <= 1'b1;
-            best_metric[bit_index][bit_value] <= candidate;
-          end
+        match_a   = valid_a && (label_a[bit_index] == 1'(bit_value));
+        match_b   = valid_b && (label_b[bit_index] == 1'(bit_value));
+        found     = match_a || match_b;
+        candidate = (match_a && match_b) ? pair_metric : (match_a ? metric_a : metric_b);
+
+        if (fetched_first) begin
+          best_found[bit_index][bit_value]  <= found;
+          best_metric[bit_index][bit_value] <= candidate;
+        end else if (found && (!best_found[bit_index][bit_value]
+                     || smaller(candidate, best_metric[bit_index][bit_value]))) begin
+          best_found[bit_index][bit_value]  <= 1'b1;
+          best_metric[bit_index][bit_value] <= candidate;
         end
       end
     end
