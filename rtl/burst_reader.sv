@@ -95,6 +95,13 @@ module burst_reader (
   logic        decode_clk;
   logic        detector_sample_clk;
   logic        equalizer_word_clk;
+  logic        active;
+  logic        unit_clk;
+  logic        location_clk;
+  logic        equalizer_take;
+  logic        equalizer_clk;
+  logic        pipe_active;
+  logic        pipe_clk;
 
   // Processing order: burst i sits in buffer i mod 4, slot i div 4, so that
   // neighbouring bursts use different buffers.
@@ -118,7 +125,30 @@ module burst_reader (
   assign header_timeslot = header[29:27];
   assign header_channel  = 7'(header_timeslot) * 7'd12 + 7'(header[19:16]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequence and the burst counts stop while the reader waits in idle,
+  // for a free buffer, for bursts in flight or for the absent record to be
+  // taken. The gate opens in every other state, for an offered half, a lost
+  // front end, the end of the wait, the done pulse, and a burst that is
+  // taken, recorded or finished.
+  assign active = (state != IDLE && state != HEADER && state != ABSENT && state != FINISH)
+               || (state == IDLE && half_valid)
+               || (state == HEADER && (buffer_free || slot == 4'd12))
+               || (state == ABSENT && ((absent_valid && absent_ready) || in_flight == 2'd0))
+               || (state == FINISH && in_flight == 2'd0)
+               || half_done
+               || !fe_up
+               || burst_recorded
+               || (detect_valid && detect_ready)
+               || (soft_valid && soft_last);
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       half         <= 1'b0;
@@ -264,7 +294,7 @@ module burst_reader (
   // ---------------------------------------------------------------------------
 
   // A burst counts from its detector start until its record is taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
     end else if (burst_abort) begin
@@ -276,14 +306,20 @@ module burst_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      detector_buffer <= slot_buffer;
-      detector_base   <= slot_base + 10'd1;
-    end
+  // Burst locations load only when a burst starts or is taken
+  clock_gate u_location_clock_gate (
+    .clk       (clk),
+    .enable    (start_valid),
+    .scan_en   (scan_en),
+    .gated_clk (location_clk)
+  );
+
+  always_ff @(posedge location_clk) begin
+    detector_buffer <= slot_buffer;
+    detector_base   <= slot_base + 10'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       equalizer_busy <= 1'b0;
     end else if (burst_abort || (soft_valid && soft_last)) begin
@@ -293,12 +329,19 @@ module burst_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (detect_valid && detect_ready) begin
-      equalizer_buffer     <= detector_buffer;
-      equalizer_base       <= detector_base;
-      equalizer_modulation <= detect_modulation;
-    end
+  assign equalizer_take = detect_valid && detect_ready;
+
+  clock_gate u_equalizer_clock_gate (
+    .clk       (clk),
+    .enable    (equalizer_take),
+    .scan_en   (scan_en),
+    .gated_clk (equalizer_clk)
+  );
+
+  always_ff @(posedge equalizer_clk) begin
+    equalizer_buffer     <= detector_buffer;
+    equalizer_base       <= detector_base;
+    equalizer_modulation <= detect_modulation;
   end
 
   // ---------------------------------------------------------------------------
@@ -330,7 +373,19 @@ module burst_reader (
   // Sample returns, four cycles after the request
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The return pipes stop while no read is requested or in flight. A symbol
+  // is read only at the stage where its valid bit is set.
+  assign pipe_active = detector_read_valid || sample_read_valid
+                    || (detector_pipe_valid != 4'd0) || (equalizer_pipe_valid != 4'd0);
+
+  clock_gate u_pipe_clock_gate (
+    .clk       (clk),
+    .enable    (pipe_active),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       detector_pipe_valid  <= 4'd0;
       equalizer_pipe_valid <= 4'd0;
@@ -340,7 +395,7 @@ module burst_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     equalizer_pipe_symbol[0] <= sample_read_symbol[3:0];
     for (int stage = 1; stage < 4; stage++) begin
       equalizer_pipe_symbol[stage] <= equalizer_pipe_symbol[stage - 1];
