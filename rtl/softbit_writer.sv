@@ -52,6 +52,8 @@ module softbit_writer (
   logic        packing_load;
   logic        packing_clk;
   logic        store_clk;
+  logic        active;
+  logic        unit_clk;
 
   // ---------------------------------------------------------------------------
   // Burst taken by the equalizer
@@ -112,10 +114,27 @@ module softbit_writer (
   end
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  // Write enables and records stop between soft values. The gate opens for a
+  // soft value or an absent slot, and stays open until the write enables,
+  // the record and its recorded pulse have cleared.
+  assign active = soft_valid || absent_valid || record_valid || burst_recorded
+               || (store_write_enable != 9'd0);
+
+  clock_gate u_unit_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Store write
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write_enable <= 9'd0;
     end else begin
@@ -144,7 +163,7 @@ module softbit_writer (
   assign burst_complete = soft_valid && soft_last && !burst_abort;
   assign absent_ready   = !record_valid && !burst_complete;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid   <= 1'b0;
       burst_recorded <= 1'b0;
@@ -171,7 +190,7 @@ module softbit_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (burst_complete) begin
       record_channel    <= burst_channel;
       record_place      <= burst_place;
