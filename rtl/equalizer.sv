@@ -67,6 +67,8 @@ module equalizer #(
   state_t                       next_state;
   logic                         datapath_enable;
   logic                         datapath_clk;
+  logic                         stage_active;
+  logic                         stage_clk;
   logic                         table_load;
   logic                         abort;
   logic                         half;
@@ -546,7 +548,21 @@ module equalizer #(
     issue_known       <= step_known[2];
     issue_output      <= (step_count >= 6'(OUTPUT_DEPTH))
                       && (step_count < 6'(FREE_STEPS + OUTPUT_DEPTH));
+  end
 
+  // The error and compare stages, here and in the lanes, load only behind a
+  // valid group. Both valid flags are clear whenever the datapath clock is
+  // stopped.
+  assign stage_active = issue_valid || error_valid;
+
+  clock_gate u_stage_clock_gate (
+    .clk       (clk),
+    .enable    (stage_active),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     error_last        <= issue_last;
     error_continue    <= issue_continue;
     error_forced      <= issue_forced;
@@ -583,7 +599,7 @@ module equalizer #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     equalizer_lane u_lane (
-      .clk                   (datapath_clk),
+      .clk                   (stage_clk),
       .issue_predecessor     (issue_predecessor[lane]),
       .issue_phase           (issue_phase[lane]),
       .issue_sample_i        (issue_sample_i),

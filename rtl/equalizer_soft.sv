@@ -48,6 +48,8 @@ module equalizer_soft (
   logic [8:0]             next_index;
   logic                   fetch_clk;
   logic                   best_clk;
+  logic                   output_active;
+  logic                   output_clk;
 
   // ---------------------------------------------------------------------------
   // Coded bits of a survivor symbol
@@ -207,7 +209,18 @@ module equalizer_soft (
   // Output, one value per cycle
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The output registers run from a result until its last value has left,
+  // and at a burst start or an abort.
+  assign output_active = result_ready || (queue_count != 2'd0) || soft_valid || begin_burst || abort;
+
+  clock_gate u_output_clock_gate (
+    .clk       (root_clk),
+    .enable    (output_active),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       next_index  <= 9'd0;
@@ -241,7 +254,7 @@ module equalizer_soft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (result_ready) begin
       queue_value <= value;
     end else if (queue_count != 2'd0) begin
