@@ -310,7 +310,8 @@ to the end of R4. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` w
 with the test enable on ``scan_en``.
 
 The sinks are the 8,947 flip-flops of the netlist (8,939 scan flops and 8 synchronizer
-first stages), 65 groups of them behind clock gates, and the clock pins of the 14 macros.
+first stages) of release 2.0, 65 groups of them behind clock gates (112 gates from release
+2.1), and the clock pins of the 14 macros.
 Each gated clock has its own tree below its gate, and the flip-flops that no gate drives
 are cut into four groups on ``clk`` (each band, west and east half) and one on
 ``fe_clk``, each with its own tree. A gate whose flip-flops spread over 1,400 um or more
@@ -324,7 +325,15 @@ eight by place. Each group, gate and macro clock group hangs on the nearest trun
 with a free load through a buffer beside it, so the trunk sees one small load, and a second
 buffer at the sink drives its pins. The buffers of one repeater stand in a column through
 it, one in each row, alternately north and south, so that each Metal1 rail there feeds
-only two or three of them (*bdec Power Grid*, section 6). Macro clock groups are hung first, because they need
+only two or three of them (*bdec Power Grid*, section 6). From release 2.1 a clock gate
+stands in that column too, at the head of its branch: the trunk drives the gate, the gate
+drives the branch buffer, and the pin buffer at the far end drives the gate's own tree, so
+that the branch wire, the delay cells and the pin buffer stop while the gate is closed
+(*bdec Specification*, section 3.4). A gate whose enable comes from a functional input port
+(the output stream's word gate, fed by ``out_ready``) stays at its registers, because the
+port budgets count from the tree's mean arrival and the head of a branch is up to 2.8 ns
+earlier. A macro port clock's own gate heads the macro's branch, and each macro BIST group
+gets a copy of the BIST clock gate at its head. Macro clock groups are hung first, because they need
 the earliest repeaters. Delay cells next to the sink then bring every group's mean arrival
 at the slow corner to one target per clock, the latest that any group (or any macro group
 plus its lead) reaches from its nearest repeater, within 0.05 ns. A group that arrives too

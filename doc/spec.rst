@@ -177,10 +177,13 @@ two-flop synchronizer (``sync_2ff``) on the receiving side.
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper.
 Every memory wrapper and every unit except the handshake and the synchronizers
 has them, one for each group of registers that loads together, and the
-synthesized netlist holds 65. A gate is open in every cycle in which its
-registers load, so a gated register skips only edges at which it would hold its
-value. The test enable of every gate is driven by ``scan_en``. The BIST
-controller and collars run on the core clock gated by ``bist_en``.
+synthesized netlist holds 112 (65 in release 2.0). A gate is open in every
+cycle in which a register behind it takes a value that a later cycle uses, so
+a gated register skips only edges at which it would hold its value or load a
+value that nothing reads. The test enable of every gate is driven by
+``scan_en``. The BIST controller, the collars and the BIST clock pins of the
+macros run on the core clock gated by ``bist_en``. Section 3.4 gives the
+power plan that the gates serve.
 
 3.1 Speed grade
 ---------------
@@ -219,6 +222,162 @@ most 8 sinks, the Liberty fanout limit. ``fe_clk`` enters on the west edge and
 reaches the front end and the four ``A_CLK`` pins of the burst buffers. The
 tree's root, trunks and balance points are placed as described in *bdec Physical
 Design*.
+
+3.4 Power plan
+--------------
+
+A receiver carries its sustained load day and night, so the power of the
+sustained workload, and not the BIST peak, is what the block costs in
+operation. That workload is run ``workload`` of the bench, MCS-9 on four
+carriers, in its window from ``sustained_from_ns`` to ``sustained_to_ns``
+(448,814 core cycles), at the typical corner on the final netlist and
+extraction. Release 2.0 drew 31.18 mW there. Release 2.1 is built to draw at
+most 24.94 mW, 80% of that, and to spend at most 80% of release 2.0's energy
+in the same window, with the function, the cycle counts of section 12 and
+every other target unchanged. Sign-off's figure counts each SRAM enable as an
+independent pin. *bdec Power Grid* gives the SRAM power counted by access
+beside it as an estimate.
+
+The power of release 2.0's window is listed by place in the following table,
+from sign-off's instance table of the sustained workload joined with each
+instance's place in the clock network (``make power-breakdown``). It shows
+that about half the power went to registers and tree branches clocked in
+cycles in which their unit had nothing to do.
+
+============================================================= ========
+Place, release 2.0                                            mW
+============================================================= ========
+registers on the free clock                                   6.58
+tree below the trunks to registers on the free clock          5.83
+registers behind a gate                                       5.36
+tree below the gates                                          3.26
+branch buffers above the gates                                2.74
+balance delay cells above the gates                           1.55
+trunks                                                        0.82
+pin buffers above the gates                                   0.69
+other tree cells and clock gates                              0.39
+logic                                                         3.55
+SRAM macros                                                   0.40
+total                                                         31.18
+============================================================= ========
+
+Release 2.0's registers on the free clock drew 2.50 mW in the block decoder,
+0.74 mW in the block tracker, 0.73 mW in the burst reader, 0.65 mW in the blind
+detector, 0.62 mW in the traceback and 0.55 mW in the Viterbi array. The block
+decoder's stage gate, whose enable was the stall alone, was open in every cycle,
+although blocks are decoded in about 16% of the window's cycles. The 14 macro
+BIST clock pins and the 18 macro port clock pins took the free clock, and their
+32 branches drew 1.94 mW. Every gate stood at its registers, so the branch
+buffer, the branch wire, the balance delay cells and the pin buffer above it
+toggled in every cycle whatever its share.
+
+The plan stops each of these at its cause.
+
+1. Unit gates. Every unit whose registers took the free clock gets one gate
+   for them, open only while the unit has work: a request at its input, an
+   item anywhere in its pipeline, or a sequence away from idle. The state
+   that decides the enable stays on the free clock where it changes while
+   the unit is idle.
+2. Load enables. Register groups that loaded in every cycle but were read
+   only behind a valid flag get gates of their own, opened by that flag.
+3. Macro clocks. Each macro port clock runs behind a gate whose enable is the
+   port's registered access, the same signal as the macro enable, so the
+   macro sees no edge at which it would do nothing. The BIST clock pins take
+   the gated BIST clock.
+4. Gates at the head of their branches. The tree places each gate in the
+   branch column beside its trunk buffer, ahead of the branch buffer, so that
+   the branch wire, the balance delay cells, the pin buffer and the gate's
+   own tree stop with it (*bdec Physical Design*, section 5.1). A gate whose
+   enable comes from a functional input port stays at its registers, since
+   the port budgets of section 9.4 count from the tree's mean arrival.
+
+The gates are listed by unit in the following table, with their enables and
+the share of the window's core cycles in which they are open (or of the
+front-end cycles, for the front end and the burst buffers' write ports), as
+``make gate-activity`` counts them on the RTL. In the no-burst stretch of run
+``workload``, from ``sustained_to_ns`` to 3,948,000 ns, every gate is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 12
+
+   * - Unit
+     - Gates
+     - Enable
+     - Open share
+   * - ``block_decoder``
+     - unit gate (new), stage gate (enable changed)
+     - unit: sequence away from idle, or a queued block offered. Stage: the
+       walk runs, or a request is in either walk stage, the place stage or
+       the issue register, and no read was lost.
+     - 15.8%, 7.6% (100% in release 2.0)
+   * - ``viterbi_acs``
+     - branch gate (new), metric gate
+     - an accepted step; the decision word and code copies moved behind the
+       metric gate
+     - 7.4%, 7.4%
+   * - ``viterbi_traceback``
+     - unit gate (new), word gate
+     - phase away from idle, or a block offered
+     - 15.5%, 6.9%
+   * - ``block_check``, ``out_stream``
+     - unit gates (new), earlier gates
+     - a block start, a decoded bit, a check away from receive, or payload;
+       an output phase away from idle, a record or a word in flight
+     - 6.9%, 0.6%
+   * - ``block_tracker``
+     - unit gate (new), ring gate
+     - ring rotating, flush requested, block taken or leaving
+     - 2.5%, 2.4%
+   * - ``burst_reader``
+     - unit gate, location gates, return-pipe gate (new), earlier gates
+     - a state other than the four waits, or a wait ending; a start; a read
+       requested or a read in the return pipe
+     - 1.6%, under 0.1%, 23.1%
+   * - ``derotator`` (two instances)
+     - unit gate (new)
+     - an input sample, or a sample, step, result or output still valid
+     - 29.0% in the reader, 11.3% in the detector
+   * - ``blind_detector``
+     - unit gate (new), earlier gates
+     - a run or decision state, a start, a result taken, an abort, or a flag
+       still set
+     - 13.4%
+   * - ``softbit_writer``
+     - unit gate (new), earlier gates
+     - a soft value, an absent slot, a record, or a write enable still set
+     - 10.1%
+   * - ``equalizer``
+     - datapath gate, stage gate, best-candidate gates (8), queue gates (3),
+       soft fetch, best and output gates (new), earlier gates
+     - a burst in work; an issued group or an error in flight; a group that
+       selects the state; a sample into the entry; reading, fetched, or a
+       result or soft value in flight
+     - 68.6%, 64.9%, 8.5 to 11.3%, 1.0%, 11.2% to 14.0%
+   * - memory wrappers
+     - port clock gate of each macro port (new), input, capture and write
+       gates, BIST gate copies at the BIST clock pins
+     - the port's registered access; ``bist_en`` for the BIST pins
+     - 0.6 to 14.8% for the port clocks, 0% for BIST
+
+The registers that stay on the free clock are the equalizer's sequence and
+its gate enables, the handshake, the synchronizers and reset synchronizers,
+the tracker's drop query flag, the register that decides each unit gate
+where it must see every edge, and the port registers of the memory wrappers,
+which hold the access that opens the macro's gate. The trunks run in every
+cycle.
+
+Each enable is a few gate levels from registers and input valids. At the
+head of a branch a gate's clock arrives up to 2.8 ns before its registers'
+at the slow corner, so its enable has about 5 ns from the launching register.
+The latch of the gate holds the enable while the clock is high, so a change
+of the enable after the edge acts at the next edge. In scan shift ``scan_en``
+opens every gate, and in memory BIST ``bist_en`` opens the BIST gates while
+the functional gates stay closed, since no functional access takes place.
+A functional gate that is wrongly closed loses data, which the bench sees. A
+gate that is wrongly open costs only power, which the bench does not see, so
+``make gate-activity`` reports the open shares and sign-off's sustained
+workload is the check of this plan.
 
 4 Resets
 ========

@@ -63,6 +63,12 @@ workload=build/signoff/bdec-workload
 side "power and drop, sustained workload" signoff run $config -j $side_threads --only power,ir --out $workload \
     -D power_run=test=workload -D power_mode=func -D power_from=sustained_from_ns -D power_to=sustained_to_ns
 
+# The sustained workload's no-burst stretch, from the end of its window to
+# the last time before the bench's closing reset (scripts/power.mk)
+idle=build/signoff/bdec-idle
+side "power, no-burst stretch" signoff run $config -j $side_threads --only power --out $idle \
+    -D power_run=test=workload -D power_mode=func -D power_from=sustained_to_ns -D power_to=3948000
+
 step "signoff" bash -c "signoff run $config -j $main_threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 
 # Own checks on the final layout and netlist
@@ -78,6 +84,9 @@ step "floorplan and scan targets" env CHECK_DATABASE=$final make --no-print-dire
 step "scan shift" make --no-print-directory scan-sim SCAN_NETLIST=$out/layout/final.v
 step "four-state reset" make --no-print-directory xcheck XCHECK_NETLISTS="build/flow/1_synth.v $out/layout/final.v"
 step "grid drop and current density, memory BIST" python3 scripts/grid_check.py --signoff $out
+# Clock nets that no ECO round edited keep their wires from detailed routing
+# to the final stage.
+step "clock wires of unedited nets" make --no-print-directory clock-wires
 
 # Steps that ran beside the sign-off run
 for index in "${!side_pids[@]}"; do
