@@ -64,10 +64,9 @@ side "power and drop, sustained workload" signoff run $config -j $side_threads -
     -D power_run=test=workload -D power_mode=func -D power_from=sustained_from_ns -D power_to=sustained_to_ns
 
 # The sustained workload's no-burst stretch, from the end of its window to
-# the last time before the bench's closing reset (scripts/power.mk)
+# the last time before the bench's closing reset (signoff/bdec_idle.toml)
 idle=build/signoff/bdec-idle
-side "power, no-burst stretch" signoff run $config -j $side_threads --only power --out $idle \
-    -D power_run=test=workload -D power_mode=func -D power_from=sustained_to_ns -D power_to=3948000
+side "power, no-burst stretch" signoff run signoff/bdec_idle.toml -j $side_threads --only power --out $idle
 
 step "signoff" bash -c "signoff run $config -j $main_threads --out $out $record $release | tee build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log"
 

@@ -81,15 +81,10 @@ reason = "scan flops are swapped in and chained by the flow after synthesis, and
 # Power workload
 # ------------------------------------------------------------------------------
 
-# Memory BIST on all 14 macros draws about eight times the sustained MCS-9
-# workload, so it is the peak that the grid is signed off at. The other peak
-# is run with -D power_run=test=workload -D power_mode=func
-# -D power_from=sustained_from_ns -D power_to=sustained_to_ns.
-[power]
-workload = "$power_run"
-mode     = "$power_mode"
-from_ns  = "$power_from"
-to_ns    = "$power_to"
+# The workload settings stand in each configuration, since an included file
+# cannot be overridden: bdec.toml (memory BIST, or the sustained workload
+# through its variables), bdec_idle.toml (the no-burst stretch) and
+# bdec_extra.toml.
 
 # ------------------------------------------------------------------------------
 # Size

@@ -47,3 +47,13 @@ max    = 0
 # As in bdec.toml, the extra rule sets run only through bdec_extra.toml.
 [decks]
 extra_rules = false
+
+# Memory BIST on all 14 macros draws about eight times the sustained MCS-9
+# workload, so it is the peak that the grid is signed off at. The other peak
+# is run with -D power_run=test=workload -D power_mode=func
+# -D power_from=sustained_from_ns -D power_to=sustained_to_ns.
+[power]
+workload = "$power_run"
+mode     = "$power_mode"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
