@@ -480,3 +480,110 @@ findings are listed in the following table.
      - Section 9.3 states that the read path keeps 0.10 ns without a lead
        and gains the lead as slack.
      - sign-off setup at slow on the macro read-data registers
+
+5 Review of the power plan of release 2.1
+=========================================
+
+The power plan of release 2.1 (*bdec Specification*, section 3.4) was reviewed
+in the same manner, with only the requirements, the specification, *bdec
+Physical Design* and *bdec Interface* at hand, and no RTL. The review worked a
+gate that stops a unit while a request reaches it from the other domain, the
+decoder or the output stream; a reset of each domain alone with a unit's clock
+stopped; scan shift and memory BIST through every new or moved gate; the
+enable's setup and hold at a gate at the head of its branch; the macro clock
+lead through the new gates; and the power window. Its findings are listed in
+the following table. Each was checked against the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 5 38 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The plan moved the Viterbi code copies behind the metric gate and named
+       its enable "an accepted step". The copies load at the block start, in a
+       cycle with no step, so they would keep the previous code, and a CS-1
+       block after an MCS-9 block would be decoded with the 64-state code.
+     - serious, in the plan's text
+     - The RTL's enable is a registered step or the block start, as release
+       2.0's was, so the copies load. The plan's table now says so.
+     - runs ``shared_code`` and ``psk_schemes`` decode GMSK and 8PSK blocks
+       in one run and pass on the RTL of release 2.1; the assertion on the
+       copies is judged in builds with assertions
+   * - P2
+     - A front-end reset while the soft-bit writer's gate is closed in the
+       middle of a burst: no soft value follows, so the partial word, the
+       slot and a pending record keep the dropped burst's values. A reader in
+       a wait would miss the reset unless every exit from a wait opens its
+       gate.
+     - serious, in the plan's text
+     - In the RTL the partial word sits behind the packing gate, which opens
+       on a burst abort, and the writer's unit gate covers only write enables
+       and records, which change only with a soft value, an absent slot or a
+       record. The reader's enable names every exit from a wait and the front
+       end going down. The plan's table now names both.
+     - runs ``fe_reset`` and ``core_reset`` pass. A cycle-by-cycle trace of
+       every port of the changed units, compared with release 2.0 in all nine
+       bench runs, was equal; it was run in a working copy and is not part of
+       the repository. A formal check of each unit against itself with every
+       gate open was not run.
+   * - P3
+     - The plan's 5 ns for an enable at the head of a branch took the mean
+       register arrival. Against the latest derated arrival of 3.73 ns it is
+       about 4.6 ns, and an enable that crosses the die, such as a
+       deinterleave bank's input enable from the decoder, may not fit.
+     - moderate
+     - The budget is corrected. The tree keeps at its registers every gate
+       whose enable has less than 3.5 ns of setup slack with ideal clocks at
+       placement, besides those fed by an input port. In a trial tree on the
+       2.1 placement, the deinterleave input gates came out at +0.14 ns
+       before this rule.
+     - setup at every gate enable in each stage and at sign-off (``slack``);
+       the release run
+   * - P4
+     - The window holds a compressed stream, about four times the four-carrier
+       rate on the air, and its bounds come from the run, so a window that
+       grew into the no-burst stretch would lower the mean power. The
+       no-burst stretch is 33 us with no timeslot-end word.
+     - moderate
+     - The window's bounds are the bench's figures, 78,101 to 3,914,563 ns
+       in both releases, and the plan states them, so power and energy are
+       judged on one interval. The plan names the load a dense sustained
+       load. The no-burst stretch is kept as the bench gives it, which is
+       locked for this release, and its limit is stated.
+     - sign-off's ``workload_ns`` of both releases; open as to an air-paced
+       run, which the locked bench does not hold
+   * - P5
+     - With the port clock gated by the macro enable, sign-off's SRAM figure,
+       which counts enables as independent pins, may fall without any change
+       in energy per access.
+     - minor
+     - The SRAM power counted by access is given for both releases beside
+       sign-off's figure, as an estimate (*bdec Power Grid*). The target is
+       judged on sign-off's figure, as the job states.
+     - the release run's power report
+   * - P6
+     - The plan counted 14 BIST clock pins; the two-port macros have two each,
+       so there are 18, in 14 groups.
+     - minor
+     - The counts are corrected, and each macro's BIST group has one gate
+       copy.
+     - the final stage's lead report of all 36 macro clock pins
+   * - P7
+     - The front end's gates were not in the plan's table, and a copy of a
+       spread gate had two stated places.
+     - minor
+     - The front end's row is added. A copy heads its own branch, and its pin
+       buffer stands at its tile's registers.
+     - ``make gate-activity``; the tree stage's report
+   * - P8
+     - A load-enable gate opened by the valid flag that guards the read opens
+       one cycle late after an idle cycle.
+     - minor, in the plan's text
+     - The plan's wording is the valid that is loaded with the data, which is
+       what the RTL uses.
+     - all nine bench runs pass

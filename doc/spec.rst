@@ -231,12 +231,20 @@ sustained workload, and not the BIST peak, is what the block costs in
 operation. That workload is run ``workload`` of the bench, MCS-9 on four
 carriers, in its window from ``sustained_from_ns`` to ``sustained_to_ns``
 (448,814 core cycles), at the typical corner on the final netlist and
-extraction. Release 2.0 drew 31.18 mW there. Release 2.1 is built to draw at
-most 24.94 mW, 80% of that, and to spend at most 80% of release 2.0's energy
-in the same window, with the function, the cycle counts of section 12 and
-every other target unchanged. Sign-off's figure counts each SRAM enable as an
-independent pin. *bdec Power Grid* gives the SRAM power counted by access
-beside it as an estimate.
+extraction. Release 2.0 drew 31.18 mW there, 119,612 nJ over 3,836,462 ns
+(run 60, release 2.0 built again from its commit). Release 2.1 is built to
+draw at most 24.94 mW, 80% of that, and to spend at most 95,690 nJ, 80% of
+that energy, with the function, the cycle counts of section 12 and every
+other target unchanged. The window's bounds are figures of the bench, which
+the RTL's cycle counts set: they are 78,101 and 3,914,563 ns in both releases,
+so the two figures are taken over the same interval and neither can pass a
+longer window for a saving. The bench sends the stream compressed in time, so
+the window holds about four times the bursts that four carriers send on the
+air in 3.8 ms. It is a dense sustained load rather than an average day.
+Sign-off's figure counts each SRAM enable as an independent pin, and the port
+clock gates of item 3 below lower that count as well as the edges. *bdec
+Power Grid* gives the SRAM power counted by access beside it for both
+releases, as an estimate.
 
 The power of release 2.0's window is listed by place in the following table,
 from sign-off's instance table of the sustained workload joined with each
@@ -267,7 +275,8 @@ detector, 0.62 mW in the traceback and 0.55 mW in the Viterbi array. The block
 decoder's stage gate, whose enable was the stall alone, was open in every cycle,
 although blocks are decoded in about 16% of the window's cycles. The 14 macro
 BIST clock pins and the 18 macro port clock pins took the free clock, and their
-32 branches drew 1.94 mW. Every gate stood at its registers, so the branch
+32 branches drew 1.94 mW (14 branches for the 18 BIST clock pins, one for
+each macro, and 18 for the port clock pins). Every gate stood at its registers, so the branch
 buffer, the branch wire, the balance delay cells and the pin buffer above it
 toggled in every cycle whatever its share.
 
@@ -279,17 +288,24 @@ The plan stops each of these at its cause.
    that decides the enable stays on the free clock where it changes while
    the unit is idle.
 2. Load enables. Register groups that loaded in every cycle but were read
-   only behind a valid flag get gates of their own, opened by that flag.
+   only behind a valid flag get gates of their own, opened by the valid that
+   is loaded together with the data, so the gate is open at the edge that
+   loads the first item after an idle cycle.
 3. Macro clocks. Each macro port clock runs behind a gate whose enable is the
    port's registered access, the same signal as the macro enable, so the
    macro sees no edge at which it would do nothing. The BIST clock pins take
-   the gated BIST clock.
+   the gated BIST clock, and the tree gives each macro's BIST clock group
+   (one pin, or two for a two-port macro) a copy of the BIST clock gate.
 4. Gates at the head of their branches. The tree places each gate in the
    branch column beside its trunk buffer, ahead of the branch buffer, so that
    the branch wire, the balance delay cells, the pin buffer and the gate's
-   own tree stop with it (*bdec Physical Design*, section 5.1). A gate whose
-   enable comes from a functional input port stays at its registers, since
-   the port budgets of section 9.4 count from the tree's mean arrival.
+   own tree stop with it (*bdec Physical Design*, section 5.1). A copy of a
+   gate whose registers spread over the die heads its own branch too, and its
+   pin buffer stands at its tile's registers. A gate stays at its registers
+   where its enable has no room for the earlier clock: one fed by a
+   functional input port, since the port budgets of section 9.4 count from
+   the tree's mean arrival, and one whose enable has less than 3.5 ns of
+   setup slack with ideal clocks at placement.
 
 The gates are listed by unit in the following table, with their enables and
 the share of the window's core cycles in which they are open (or of the
@@ -313,8 +329,9 @@ front-end cycles, for the front end and the burst buffers' write ports), as
      - 15.8%, 7.6% (100% in release 2.0)
    * - ``viterbi_acs``
      - branch gate (new), metric gate
-     - an accepted step; the decision word and code copies moved behind the
-       metric gate
+     - an accepted step; a registered step or the block start, with the
+       decision word and the code copies, which load at the block start,
+       moved behind the metric gate
      - 7.4%, 7.4%
    * - ``viterbi_traceback``
      - unit gate (new), word gate
@@ -331,8 +348,11 @@ front-end cycles, for the front end and the burst buffers' write ports), as
      - 2.5%, 2.4%
    * - ``burst_reader``
      - unit gate, location gates, return-pipe gate (new), earlier gates
-     - a state other than the four waits, or a wait ending; a start; a read
-       requested or a read in the return pipe
+     - a state other than the four waits, any exit from a wait (a half
+       offered, a buffer free, the last slot, no read in flight, an absent
+       record taken), the done pulse, the front end going down, or a burst
+       recorded, taken or finished; a start; a read requested or a read in
+       the return pipe
      - 1.6%, under 0.1%, 23.1%
    * - ``derotator`` (two instances)
      - unit gate (new)
@@ -345,7 +365,9 @@ front-end cycles, for the front end and the burst buffers' write ports), as
      - 13.4%
    * - ``softbit_writer``
      - unit gate (new), earlier gates
-     - a soft value, an absent slot, a record, or a write enable still set
+     - a soft value, an absent slot, a record, or a write enable still set.
+       The partial word stays behind the packing gate, which opens on a soft
+       value or a burst abort, so an abort clears it as in release 2.0.
      - 10.1%
    * - ``equalizer``
      - datapath gate, stage gate, best-candidate gates (8), queue gates (3),
@@ -354,6 +376,10 @@ front-end cycles, for the front end and the burst buffers' write ports), as
        selects the state; a sample into the entry; reading, fetched, or a
        result or soft value in flight
      - 68.6%, 64.9%, 8.5 to 11.3%, 1.0%, 11.2% to 14.0%
+   * - ``fe_ingest``
+     - carrier, table and capture gates (unchanged, on ``fe_clk``)
+     - a stream word for the carrier tables, a configuration word, a capture
+     - 15.1%, 0%, under 0.1% of front-end cycles
    * - memory wrappers
      - port clock gate of each macro port (new), input, capture and write
        gates, BIST gate copies at the BIST clock pins
@@ -369,7 +395,12 @@ cycle.
 
 Each enable is a few gate levels from registers and input valids. At the
 head of a branch a gate's clock arrives up to 2.8 ns before its registers'
-at the slow corner, so its enable has about 5 ns from the launching register.
+at the slow corner. Against the latest derated register arrival of 3.73 ns,
+that leaves about 4.6 ns from the launching edge, about 4.2 ns after the
+clock-to-output. The tree therefore keeps a gate at its registers where its
+enable has less than 3.5 ns of setup slack with ideal clocks, and the
+clock-gating setup of every gate is timed in each stage and at sign-off like
+any other endpoint.
 The latch of the gate holds the enable while the clock is high, so a change
 of the enable after the edge acts at the next edge. In scan shift ``scan_en``
 opens every gate, and in memory BIST ``bist_en`` opens the BIST gates while

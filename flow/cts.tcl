@@ -7,6 +7,16 @@ read_stage 5_place
 
 set_dont_use $repair_dont_use
 
+# Setup slack of each clock gate's enable with ideal clocks, before the tree.
+# At the head of its branch a gate's clock comes up to 2.8 ns before its
+# registers', so only a gate with room for that moves there (see Trunk sinks).
+estimate_parasitics -placement
+set ideal_gate_slack [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {
+  set pin [get_pins -of_objects $cell -filter "name == GATE"]
+  dict set ideal_gate_slack [string map {\\ {}} [get_full_name $cell]] [get_property $pin slack_max]
+}
+
 # Clock wires are estimated as Metal5, where the router laid half of the
 # branch wire in run 18. With the platform's clock figure (2.5 ohm and
 # 0.145 fF a micron) a 3.9 mm branch to u_bb0 read 2.75 ns later than
@@ -667,20 +677,31 @@ foreach entry $register_nets {
   lappend sinks [dict create name "registers $key" clock $clock pins [list $pin] \
     registers [lindex [tree_sinks $net] 0] lead 0.0]
 }
-# A gate whose enable comes from a functional input port stays at its
-# registers. Port budgets count from the tree's mean arrival, and at the
-# head of a branch the gate's clock comes up to 2.8 ns earlier, which left
-# the enable of the output stream's word gate, fed by out_ready, 0.41 ns
-# short of setup after repair.
+# A gate moves to the head of its branch only where its enable has room for
+# the earlier clock there. One whose enable comes from a functional input
+# port stays at its registers, since port budgets count from the tree's mean
+# arrival: the output stream's word gate, fed by out_ready, missed setup by
+# 0.41 ns after repair at the head in a trial on release 2.0's placement.
+# So does one whose enable had less than 3.5 ns of setup slack with ideal
+# clocks: in a trial of release 2.1 the deinterleave banks' input gates,
+# with 2.6 to 3.4 ns ideal, came out at +0.14 ns after the tree. A copy of a
+# gate takes its original's slack.
 set test_ports {scan_en test_mode bist_en}
-proc enable_from_port {gate} {
-  global test_ports
+set head_slack 3.5
+proc stays_at_registers {gate} {
+  global test_ports ideal_gate_slack head_slack
   foreach start [get_fanin -to [get_pins "[$gate getName]/GATE"] -startpoints_only] {
     if {[get_property $start is_port] && [get_full_name $start] ni $test_ports} {
       return 1
     }
   }
-  return 0
+  regsub {_copy_[0-9a-z_]+$} [string map {\\ {}} [$gate getName]] {} original
+  foreach key [list [string map {\\ {}} [$gate getName]] $original] {
+    if {[dict exists $ideal_gate_slack $key]} {
+      return [expr {[dict get $ideal_gate_slack $key] < $head_slack}]
+    }
+  }
+  return 1
 }
 set at_registers 0
 foreach net $gated_nets {
@@ -689,7 +710,7 @@ foreach net $gated_nets {
   set clock [expr {[$clock_pin getNet] eq $fe_port_net ? "fe_clk" : "clk"}]
   set sink [dict create name [$gate getName] clock $clock pins [list $clock_pin] \
     registers [lindex [tree_sinks $net] 0] lead 0.0]
-  if {[enable_from_port $gate]} {
+  if {[stays_at_registers $gate]} {
     incr at_registers
   } else {
     dict set sink gate $gate

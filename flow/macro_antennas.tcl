@@ -359,6 +359,60 @@ proc insert_macro_diodes {rows limit congestion_report} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers at inputs that a diode did not protect
+# ----------------------------------------------------------------------------
+
+# The incremental route after the diodes can take a net up a layer before it
+# reaches its diode, so that the diode counts only from there. In a trial of
+# release 2.1 u_di8 A_ADDR[0] estimated 274.6 before its diode and 260.3
+# after it, joined on Metal5. Such an input gets a buffer beside its pin
+# that drives it alone: the long wire then ends at the buffer's input, which
+# the router's own antenna check covers, and the pin's net is a few microns.
+proc insert_macro_pin_buffers {rows limit congestion_report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster sg13g2_buf_2]
+
+  global_route -start_incremental
+  set buffers {}
+  foreach row $rows {
+    lassign $row ratio inst_name pin_name net_name
+    if {$ratio < $limit} {
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$block findNet $net_name]
+    set box [$iterm getBBox]
+    set name macro_antenna_buffer_[llength $buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm X] connect $pin_net
+    [$buffer findITerm A] connect $net
+    lappend buffers $buffer
+    puts [format "macro antenna: %s on %s/%s (%s), estimate %.1f after its diode" $name $inst_name $pin_name $net_name $ratio]
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match macro_antenna_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $congestion_report
+  return [llength $buffers]
+}
+
+# ----------------------------------------------------------------------------
 # Selection, diodes and the estimate after
 # ----------------------------------------------------------------------------
 
@@ -382,6 +436,15 @@ proc protect_macro_inputs {lef_files limit join_slack deck_limit report} {
   lassign [lindex $rows 0] ratio inst pin
   puts [format "macro antenna: after the diodes, worst estimate %.1f at %s/%s, %d at %g or more" \
     $ratio $inst $pin $over $deck_limit]
+  if {$over > 0} {
+    incr placed [insert_macro_pin_buffers $rows $deck_limit [file rootname $report]_buffer_congestion.rpt]
+    set rows [macro_input_ratios $models 0]
+    write_macro_input_ratios $rows [file rootname $report]_buffered.tsv
+    set over [llength [lmap row $rows {expr {[lindex $row 0] >= $deck_limit ? 1 : [continue]}}]]
+    lassign [lindex $rows 0] ratio inst pin
+    puts [format "macro antenna: after the pin buffers, worst estimate %.1f at %s/%s, %d at %g or more" \
+      $ratio $inst $pin $over $deck_limit]
+  }
   if {$over > 0} {
     error "$over macro inputs reach the strict antenna limit of $deck_limit after the diodes"
   }
