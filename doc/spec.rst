@@ -942,6 +942,16 @@ is commit cf34ba4. Its sign-off (run 58) gives SIGNOFF PASS, with a setup slack 
 +0.099 ns at slow and a hold slack of +0.050 ns at fast, and the release bars pass on the
 same build (run 59).
 
+Release 2.1 cuts the power of the sustained workload by the plan of section 3.4,
+with the function, the ports, the cycle counts of section 12 and the timing of
+this grade unchanged. Its RTL changes are the unit gates, load enables and
+macro clock gates of that plan. The RTL freeze moves to commit c65c671, which
+holds all of them, and synthesis gives 43,176 logic cells and 48,316 cells with
+buffers and ties, against 43,317 and 48,558 for release 2.0, with 112 clock
+gates against 65. The tree places the gates at the head of their branches
+(*bdec Physical Design*, section 5.1). The run record of the release gives its
+sign-off and power figures.
+
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
 registers on every datapath edge, also in the build and accept cycles before a
