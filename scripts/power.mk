@@ -5,6 +5,7 @@
 #                   in the no-burst stretch after it (RTL, locked bench)
 # power-breakdown   sign-off's sustained-workload power by place and unit
 #                   (needs make signoff, or its sustained-workload run)
+# sram-access       SRAM power of the sustained workload counted by access
 # power-estimate    estimate of a stage database before routing, for the
 #                   flow's own decisions; never a sign-off figure
 
@@ -40,3 +41,9 @@ power-estimate: gate-activity
 	    openroad -no_init -no_splash -exit scripts/power/classify.tcl
 	python3 scripts/power/power_breakdown.py $(POWER_OUT)/estimate_clock_network.tsv $(POWER_OUT)/estimate_instances.tsv \
 	    | tee -a $(POWER_OUT)/estimate.txt
+
+# SRAM power of the sustained workload counted by access, an estimate beside
+# sign-off's figure
+.PHONY: sram-access
+sram-access:
+	python3 scripts/power/sram_access.py $(POWER_SIGNOFF) | tee $(POWER_OUT)/sram_access.txt
