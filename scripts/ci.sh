@@ -41,7 +41,8 @@ function_checks() {
 }
 
 unit_benches() {
-    step unit "unit benches" make --no-print-directory unit
+    step unit "unit benches" make --no-print-directory unit || return 1
+    step unit "clock gate open shares on the bench" make --no-print-directory gate-activity
 }
 
 flow_to_placement() {
