@@ -265,8 +265,26 @@ figure for the column.
 |    | run 58's build   |          | (--release):   |          |          | (fast)    |          |     |          |                                        |
 |    |                  |          | SIGNOFF PASS   |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 60 | release 2.0      | cf34ba4  | final stage,   | --       | --       | --        | --       | --  | 1.236    | 2026-12-23-release-2.1.rst             |
+|    | built again,     |          | power runs     |          |          |           |          |     |          |                                        |
+|    | power runs       |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 61 | trial: gates at  | 757b322+ | tree stage     | -0.454   | --       | clean     | --       | --  | --       | 2026-12-23-release-2.1.rst             |
+|    | branch heads     |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 62 | trial, BIST pins | 648650e  | tree stage     | -0.412   | --       | clean     | --       | --  | --       | 2026-12-23-release-2.1.rst             |
+|    | gated            |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 63 | trial, RTL of    | c65c671+ | global route   | -0.254   | --       | clean     | none     | --  | --       | 2026-12-23-release-2.1.rst             |
+|    | release 2.1      |          | (first stopped |          |          |           |          |     |          |                                        |
+|    |                  |          | on an antenna) |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 64 | release 2.1      | 1d50979  | sign-off:      | +0.0868  | 0        | +0.0287   | none     | 0   | 1.254    | 2026-12-23-release-2.1.rst             |
+|    | candidate, empty |          | SIGNOFF FAIL   |          |          | (fast)    |          |     |          |                                        |
+|    | build folder     |          | (rtl)          |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 58. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49 and 56 to 59 the DRC column counts the
+routed block of run 64. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59 and 64 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

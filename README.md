@@ -8,10 +8,12 @@ MCS-9 with a 64-state Viterbi decoder and sends each checked block on a 32-bit
 valid/ready stream. It is one flat block in IHP SG13G2 with a 117 MHz core clock, a
 26 MHz front-end clock and 14 SRAM macros. Release 2.0 is the 117 MHz grade, and
 releases 1.0 and 1.1 are the 104 MHz grade of the same block in the same outline.
+Release 2.1, the same grade with its sustained power cut by clock gating, is a candidate
+that is not yet signed off (see below).
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 2.0 (run 58 in `runs/`) without its supply:
+The picture shows the routed block of the release 2.1 candidate (run 64 in `runs/`) without its supply:
 deinterleave macros along the north edge and back to back in the middle, burst buffers
 along the south edge, the logic in the two bands between them, and fill cells in grey.
 
@@ -68,35 +70,115 @@ What changed since release 1.1, and why:
 Release 1.1 (522d0b4) is still built from its commit with `make signoff`, which builds
 the release 1.0 layout and its antenna ECO. Release 1.0 is built from 67e18f8.
 
+## Release 2.1 candidate: power recovery
+
+Commit 1d50979 (RTL freeze c65c671) cuts the power of the sustained MCS-9 workload on four
+carriers, the load that a receiver carries day and night, with the function, the ports,
+the cycle counts and the timing of release 2.0 unchanged. Run 64, `make signoff RECORD=1
+NUM_CORES=14` at that commit in a clean clone with an empty build folder, an empty `HOME`
+and the locked limits beside it, gives the figures below. It is **not signed off**:
+sign-off gives SIGNOFF FAIL with 28 checks passed and `rtl` failed (64 of 9,294 registers
+whose next states the proof does not match against the RTL), and review R6's hold margin
+at the macro inputs is missed at six write-port pins of `u_bb1`. Release 2.0 stays the
+signed-off release until a new run at a corrected commit passes (*Run record: release 2.1
+candidate*, sections 4 and 5).
+
+The power of run 64 against release 2.0, built again from cf34ba4 (run 60), is listed
+below. Sign-off's figures are at the typical corner on the final netlist and extraction,
+over the bench's sustained window (78,101 to 3,914,563 ns in both runs) and over the
+no-burst stretch after it (to 3,948,000 ns).
+
+| Figure | Release 2.0, run 60 | Release 2.1 candidate, run 64 | Target |
+|---|---|---|---|
+| Sustained workload, sign-off's `power_mw` | 31.18 mW | 13.68 mW (43.9%) | at most 24.94 mW, met |
+| Energy in the window, `workload_energy_nj` | 119,612 nJ | 52,487 nJ (43.9%) | at most 95,690 nJ, met |
+| Clock group | 15.26 mW | 5.20 mW | |
+| Sequential group | 11.94 mW | 4.67 mW | |
+| Combinational group | 3.58 mW | 3.66 mW | |
+| Macro group | 0.40 mW | 0.15 mW | |
+| Internal, switching, leakage | 21.47, 9.68, 0.028 mW | 8.95, 4.71, 0.029 mW | |
+| No-burst stretch | 21.44 mW | 2.97 mW | |
+| SRAM counted by access (estimate) | 3.34 mW | 3.34 mW | |
+| Memory BIST on all 14 macros | 134.76 mW (run 58) | 118.24 mW | |
+
+What changed, and why (*bdec Specification*, section 3.4, which also gives the breakdown
+of release 2.0's power by place):
+
+- Half of release 2.0's sustained power went to registers and tree branches clocked while
+  their unit had nothing to do: 6.58 mW of registers on the free clock and 5.83 mW of their
+  trees. Every unit now has a unit gate, open only while it has work, and register groups
+  that loaded in every cycle load only with the valid that goes with them. The block
+  decoder's stage gate, open in every cycle in release 2.0, is open in 7.6%. Synthesis has
+  112 clock gates against 65, and 43,176 logic cells against 43,317.
+- Every gate stood at its registers, so its branch buffer, branch wire, balance delay cells
+  and pin buffer toggled in every cycle (4.98 mW). The tree now puts each gate at the head
+  of its branch, beside its trunk buffer, except a gate fed by an input port or with under
+  3.5 ns of ideal setup slack on its enable (9 of 116); those parts fall to 0.40 mW.
+- The macro port clocks run behind gates enabled by the port's registered access, and the
+  macro BIST clock pins take the gated BIST clock, so their 32 branches stop when idle.
+- The plan was reviewed by one reviewer with only the requirements and the plan (*bdec
+  Design Review*, section 5, findings P1 to P8); the RTL held in the two serious cases, and
+  the plan's text and the tree's rule for tight enables were corrected.
+- `make signoff` also runs the no-burst stretch (`signoff/bdec_idle.toml`) and `make
+  clock-wires`; `make gate-activity`, `power-breakdown`, `sram-access` and `power-estimate`
+  report the gates' open shares and the power by place and unit.
+
 ## Targets and measured figures
 
-The targets of the specification are listed below against the figures of release 2.0
-(run 58 at cf34ba4) and of release 1.1 (run 48 at 522d0b4). Each figure names its run in
-`runs/`.
+The targets of the specification are listed below against the figures of the release 2.1
+candidate (run 64 at 1d50979, not signed off), release 2.0 (run 58 at cf34ba4) and release
+1.1 (run 48 at 522d0b4). Each figure names its run in `runs/`; the state column is that of
+the release 2.1 candidate.
 
-| Target | Specification | Release 2.0, run 58 | Release 1.1, run 48 | State |
-|---|---|---|---|---|
-| Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.0989 ns in `bist`, +0.0992 ns in `func` at slow (`out_ready` to `u_out_stream/out_data[3]`); `shift` +3.70 ns | +0.237 ns at 9.615 ns | met |
-| Hold | at slow and fast, 50 ps uncertainty | +0.0503 ns at fast in every mode (`u_block_decoder/walk_index[0][1]`), +0.0964 ns at slow | +0.0498 ns at fast | met |
-| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0517 ns worst at fast (`u_di3` `A_DIN[20]`); 0.0286 ns in run 56 before the fix | +0.0498 ns | met |
-| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 36 of 36 macro clock pins in the window at slow, none lagging at slow or fast | 35 of 36 | met |
-| Burst interval | `burst_cycles` at most 5,000 | 2,938 cycles | 2,938 | met |
-| Block interval | `block_cycles` at most 5,000 | 2,945 cycles | 2,945 | met |
-| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,040 cycles | 39,032 | met |
-| Size | about 32,000 cells; at most 48,000 logic cells | 43,304 logic cells (sign-off's count), 48,558 cells from synthesis, 64,645 placed | 44,641 logic, 50,251 in all | size goal met, 1.35 times the estimate |
-| Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 55.9% utilization (1.236 mm2 of cells) | 56.0% | met |
-| Pins, layers, scan | as specified; 8 chains | as specified; shift through every chain passes on the final netlist | same | met |
-| Clock slew | 150 ps at typical | 107.6 ps worst, every mode | 108.7 ps | met |
-| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 134.76 mW: 5.36 mV VDD and 6.04 mV VSS, 6.70 and 7.55 mV at 1.25 times; sustained 31.18 mW: 3.65 and 4.54 mV at 1.25 times | 8.37 and 9.73 mV at 1.25 times | met |
-| Current density | 70% of the LEF DC limit | worst wire 39.3% of the target (VSS Metal1), vias 10.1%; taps 21.7 to 33.6 mA, 140.4 mA in all, at 1.25 times BIST | 88.9%, vias 18.8% | met |
-| Antenna, strict deck | cumulative ratio at most 200 with a diode counted only where the metal reaches it | 0 markers, with no antenna ECO (32 markers on 8 gates in run 56) | 0 after the ECO | met |
-| Clock wires in the ECO rounds | untouched unless edited | 255, 218 and 135 clock nets rewired without an edit in rounds 1 to 3 | 284, 244, 126 | open |
-| Coverage | 90% of lines and branches | 99.19% and 98.75% | 99.18% and 98.73% | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | 28 of 30 and 16 of 20 | met, 7 survivors listed |
-| DRC and LVS | no marker; LVS clean | 0 markers (590 rules); LVS passes | same | met |
-| Sign-off | SIGNOFF PASS | run 58: 29 checks pass, own steps 9 of 9; run 59 release bars: 30 checks pass | run 48 and 49: pass | met |
+| Target | Specification | 2.1 candidate, run 64 | Release 2.0, run 58 | Release 1.1, run 48 | State |
+|---|---|---|---|---|---|
+| Sustained power | at most 80% of release 2.0's 31.18 mW and 119,612 nJ | 13.68 mW, 52,487 nJ | 31.18 mW | 28.53 mW at 104 MHz | met |
+| Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.0868 ns in `bist` and `func` at slow | +0.0989 ns | +0.237 ns at 9.615 ns | met |
+| Hold | at slow and fast, 50 ps uncertainty | +0.0287 ns at fast (`u_bb1` `A_DIN[14]`) | +0.0503 ns | +0.0498 ns | met |
+| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0287 ns at fast; 6 pins under the margin at fast, 4 at slow, all on `u_bb1`'s write port | +0.0517 ns | +0.0498 ns | open |
+| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 36 of 36 in the window | 36 of 36 | 35 of 36 | met |
+| Burst interval | `burst_cycles` at most 5,000 | 2,938 | 2,938 | 2,938 | met |
+| Block interval | `block_cycles` at most 5,000 | 2,945 | 2,945 | 2,945 | met |
+| Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,040 | 39,040 | 39,032 | met |
+| Size | about 32,000 cells; at most 48,000 logic cells | 43,173 logic cells (sign-off's count), 48,316 from synthesis, 65,459 placed | 43,304, 48,558, 64,645 | 44,641 logic | size goal met |
+| Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 56.1% (1.254 mm2 of cells) | 55.9% | 56.0% | met |
+| Pins, layers, scan | as specified; 8 chains | as specified; shift through every chain passes | same | same | met |
+| Clock slew | 150 ps at typical | 123.9 ps | 107.6 ps | 108.7 ps | met |
+| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 118.24 mW: 6.68 mV VDD, 8.62 mV VSS at 1.25 times; sustained 13.68 mW: 2.17 and 2.68 mV | 6.70 and 7.55 mV | 8.37 and 9.73 mV | met |
+| Current density | 70% of the LEF DC limit | worst wire 36.3% of the target (VDD Metal1), vias 7.7%; taps up to 29.5 mA at 1.25 times BIST | 39.3%, 10.1% | 88.9%, 18.8% | met |
+| Antenna, strict deck | cumulative ratio at most 200 | 0 markers | 0 | 0 | met |
+| Clock wires in the ECO rounds | untouched unless edited | 314, 222 and 140 clock nets rewired without an edit | 255, 218, 135 | 284, 244, 126 | open |
+| Coverage | 90% of lines and branches | 99.20% and 98.24% | 99.19% and 98.75% | 99.18% and 98.73% | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | 27 and 16 | 28 and 16 | met, 7 survivors listed |
+| RTL proof (`rtl`) | every register proved against the RTL | 64 of 9,294 registers not matched | pass | pass | open |
+| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: run 65 | same | same | met for the main rules |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, `rtl` fails; own steps 9 of 11 | PASS (runs 58, 59) | PASS | open |
 
 ## Status
+
+The release 2.1 candidate meets its power target but is not signed off. What stays open
+for it, with its figure:
+
+- `rtl` fails on 64 of 9,294 registers. Two RTL registers, `u_burst_reader.detector_base[0]`
+  and `equalizer_base[0]`, load a constant 1 behind a clock gate with no reset, and
+  synthesis made them constants, which the proof, starting the RTL register at either
+  value, does not match; the 40 read-address registers of the burst buffers are formed
+  from them. The cause of the other 24 points, bits of
+  `u_block_decoder.u_read.place_position`, was not found. An RTL change and a new run from
+  an empty build folder are needed.
+- Hold at six macro inputs of `u_bb1`'s write port is +0.0287 to +0.05 ns at fast, under
+  review R6's +0.050 ns. The last ECO round reads hold on its own extraction and found only
+  three inputs under the margin.
+- The ECO rounds still give new wire to clock nets that they did not edit (314, 222 and 140),
+  and `make clock-wires`, now a step of `make signoff`, fails on them.
+- The kit's extra DRC rules run on run 64's GDS as run 65 (`signoff/bdec_extra.toml`); see
+  its run record for the result.
+- The SRAM diode threshold (estimate 90) and the last round's 95% antenna limit were not
+  derived again. On run 64 the worst estimate after the diodes is 174.3 and the strict deck
+  finds 0 markers, so both held on this layout, but no new figure sets them.
+- The no-burst stretch is the 33 us after the sustained window in run `workload`, the only
+  stretch without bursts that the locked bench holds; it has no timeslot-end word (review
+  finding P4).
 
 Release 2.0 signs off at its commit. The flow's final extraction gives sign-off's worst
 slack in every mode and corner to 0.1 ps (`make path-report` on run 58's build).
