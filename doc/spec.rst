@@ -949,8 +949,12 @@ macro clock gates of that plan. The RTL freeze moves to commit c65c671, which
 holds all of them, and synthesis gives 43,176 logic cells and 48,316 cells with
 buffers and ties, against 43,317 and 48,558 for release 2.0, with 112 clock
 gates against 65. The tree places the gates at the head of their branches
-(*bdec Physical Design*, section 5.1). The run record of the release gives its
-sign-off and power figures.
+(*bdec Physical Design*, section 5.1). The candidate at commit 1d50979 (run
+64) draws 13.68 mW on the sustained workload, 43.9% of release 2.0's figure,
+and 2.97 mW in the no-burst stretch against 21.44 mW. It is not signed off:
+the register-by-register proof against the RTL fails on 64 registers, and
+hold at six macro inputs is under the margin of review R6 (*Run record:
+release 2.1 candidate*, sections 4 and 5).
 
 The change before it resets the equalizer's path state
 (survivors, path metrics and path flags). The lanes load their carry-save
