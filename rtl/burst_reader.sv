@@ -75,9 +75,11 @@ module burst_reader (
   logic [6:0]  header_channel;
   logic [1:0]  detector_buffer;
   logic [9:0]  detector_base;
+  logic [9:1]  detector_base_high;
   logic        equalizer_busy;
   logic [1:0]  equalizer_buffer;
   logic [9:0]  equalizer_base;
+  logic [9:1]  equalizer_base_high;
   logic        equalizer_modulation;
   logic        buffer_free;
   logic [9:0]  detector_address;
@@ -316,7 +318,7 @@ module burst_reader (
 
   always_ff @(posedge location_clk) begin
     detector_buffer <= slot_buffer;
-    detector_base   <= slot_base + 10'd1;
+    detector_base_high <= slot_base[9:1];
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -340,7 +342,7 @@ module burst_reader (
 
   always_ff @(posedge equalizer_clk) begin
     equalizer_buffer     <= detector_buffer;
-    equalizer_base       <= detector_base;
+    equalizer_base_high  <= detector_base_high;
     equalizer_modulation <= detect_modulation;
   end
 
@@ -350,6 +352,14 @@ module burst_reader (
 
   // The header reader, the detector and the equalizer never address one
   // buffer in the same cycle (see buffer_free).
+  // A slot starts at an even address (a multiple of 160 words in its half),
+  // so the burst's first sample, one word after the header, is always at an
+  // odd address. Bit 0 of the two bases is that constant and is not stored:
+  // a register that loads only a constant behind a clock gate is a constant
+  // in the netlist, and the register-by-register proof cannot match it.
+  assign detector_base  = {detector_base_high, 1'b1};
+  assign equalizer_base = {equalizer_base_high, 1'b1};
+
   assign detector_address  = detector_base + 10'(detector_read_symbol);
   assign equalizer_address = equalizer_base + 10'(sample_read_symbol);
 
