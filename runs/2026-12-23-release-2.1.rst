@@ -177,6 +177,14 @@ found in this session. ``equiv`` (synthesis against the final netlist) passes,
 so the layout is its synthesis' netlist. The candidate therefore needs an RTL
 change and a new run before it can be released.
 
+Commit 93f8615 writes bit 0 of both bases as the constant 1 that it always
+is, since a slot starts at an even address. With that RTL, ``signoff run
+--only lock,design,bench,rtl`` against run 64's final database passes the
+locked bench and leaves 24 points, all 24 in ``place_position`` (bits 0 to 7
+of each slot), with the burst buffers' 40 points gone. Bits 0 to 7 are those
+that ``exchange`` changes under ``psk8``, so the cause lies in that select or
+in the positions that feed it; it was not found before the session ended.
+
 5 Own steps and open points
 ===========================
 

@@ -163,9 +163,10 @@ for it, with its figure:
   and `equalizer_base[0]`, load a constant 1 behind a clock gate with no reset, and
   synthesis made them constants, which the proof, starting the RTL register at either
   value, does not match; the 40 read-address registers of the burst buffers are formed
-  from them. The cause of the other 24 points, bits of
-  `u_block_decoder.u_read.place_position`, was not found. An RTL change and a new run from
-  an empty build folder are needed.
+  from them. Commit 93f8615 writes bit 0 of both bases as the constant it is; the proof of
+  that RTL against run 64's final netlist leaves 24 points, all bits of
+  `u_block_decoder.u_read.place_position`, whose cause was not found. A further RTL change
+  and a new run from an empty build folder are needed.
 - Hold at six macro inputs of `u_bb1`'s write port is +0.0287 to +0.05 ns at fast, under
   review R6's +0.050 ns. The last ECO round reads hold on its own extraction and found only
   three inputs under the margin.
