@@ -291,7 +291,15 @@ and it stays at 36% of the 24 mV limit. Sign-off's SRAM figure counts each
 enable as an independent pin; counted by access (``make sram-access``) the
 SRAM power of the sustained workload is 3.34 mW in both runs, an estimate.
 
-7 Layout picture
+7 Extra DRC rules
+=================
+
+Run 65, ``signoff run signoff/bdec_extra.toml -j 2 --only drc`` on run 64's
+GDS, streamed and ran the main and back-end decks and was still in the extra
+rule sets after 105 minutes, when the session ended. It gave no result, and
+the extra rules stay unchecked.
+
+8 Layout picture
 ================
 
 ``runs/routed.png`` is run 64's routed block, from ``make routed-picture``.

@@ -151,7 +151,7 @@ the release 2.1 candidate.
 | Coverage | 90% of lines and branches | 99.20% and 98.24% | 99.19% and 98.75% | 99.18% and 98.73% | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | 27 and 16 | 28 and 16 | met, 7 survivors listed |
 | RTL proof (`rtl`) | every register proved against the RTL | 64 of 9,294 registers not matched | pass | pass | open |
-| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: run 65 | same | same | met for the main rules |
+| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no result (run 65 unfinished) | same | same | met for the main rules |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, `rtl` fails; own steps 9 of 11 | PASS (runs 58, 59) | PASS | open |
 
 ## Status
@@ -172,8 +172,8 @@ for it, with its figure:
   three inputs under the margin.
 - The ECO rounds still give new wire to clock nets that they did not edit (314, 222 and 140),
   and `make clock-wires`, now a step of `make signoff`, fails on them.
-- The kit's extra DRC rules run on run 64's GDS as run 65 (`signoff/bdec_extra.toml`); see
-  its run record for the result.
+- The kit's extra DRC rules (`signoff/bdec_extra.toml`, run 65 on run 64's GDS) had not
+  finished after 105 minutes, when the session that ran them ended, and gave no result.
 - The SRAM diode threshold (estimate 90) and the last round's 95% antenna limit were not
   derived again. On run 64 the worst estimate after the diodes is 174.3 and the strict deck
   finds 0 markers, so both held on this layout, but no new figure sets them.
