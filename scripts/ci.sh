@@ -76,7 +76,9 @@ for group in function unit flow; do
     cat "$logs/$group.log"
 done
 
-expected=6
+# Every step call of this script is expected once, so a group whose shell
+# died before a step wrote its verdict still shows that step as not run.
+mapfile -t expected < <(sed -n 's/^ *step [a-z]* "\([^"]*\)".*/\1/p' "$0")
 passed=0
 failed=0
 for group in function unit flow; do
@@ -91,8 +93,13 @@ for group in function unit flow; do
     done <"$logs/$group.result"
 done
 
-# A step that never ran, after an earlier one failed, counts as failed
-missing=$((expected - passed - failed))
-[ "$missing" -gt 0 ] && echo "not run: $missing steps" && failed=$((failed + missing))
+# A step that never ran counts as failed
+[ "${#expected[@]}" -gt 0 ] || { echo "no steps found in $0"; failed=$((failed + 1)); }
+for name in "${expected[@]}"; do
+    if ! cut -f2 "$logs"/*.result 2>/dev/null | grep -qxF "$name"; then
+        echo "not run: $name"
+        failed=$((failed + 1))
+    fi
+done
 echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
