@@ -68,14 +68,20 @@ module block_decoder_gmsk_address (
   // --------------------------------------------------------------------------
   // Positions 57 and 58 of a burst hold the stealing bits.
 
+  // A position is at most 129, so bit 8 is the constant 0 and is not
+  // registered.
+
   logic [6:0] slot;
   logic [1:0] slot_burst;
+  logic [7:0] position_low;
 
   always_ff @(posedge stage_clk) begin
-    slot       <= {residue, index[2]};
-    slot_burst <= index[1:0];
-    position   <= (slot < 7'd57) ? 9'(slot) : 9'(slot) + 9'd2;
-    burst      <= slot_burst;
+    slot         <= {residue, index[2]};
+    slot_burst   <= index[1:0];
+    position_low <= (slot < 7'd57) ? 8'(slot) : 8'(slot) + 8'd2;
+    burst        <= slot_burst;
   end
+
+  assign position = {1'b0, position_low};
 
 endmodule

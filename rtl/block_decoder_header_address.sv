@@ -89,22 +89,37 @@ module block_decoder_header_address (
   // The header field runs from j = 153 (type 1) or 156 (type 2) and skips
   // the two stealing bits at 174 and 175.
 
+  // Every header position lies between 153 and 221, so bits 8 and 7 are
+  // the constants 0 and 1 and only the low seven bits are registered.
+
   logic [5:0] field       [3];
   logic [1:0] field_burst [3];
   logic       field_type1;
+  logic [8:0] field_position [3];
+  logic [6:0] position_low   [3];
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (field_type1) begin
+        field_position[slot] = (field[slot] < 6'd21) ? 9'd153 + 9'(field[slot]) : 9'd155 + 9'(field[slot]);
+      end else begin
+        field_position[slot] = (field[slot] < 6'd18) ? 9'd156 + 9'(field[slot]) : 9'd158 + 9'(field[slot]);
+      end
+    end
+  end
 
   always_ff @(posedge stage_clk) begin
     field_type1 <= type1_mode;
     for (int slot = 0; slot < 3; slot++) begin
-      field[slot]       <= {slot_residue[slot], slot_index[slot][2]};
-      field_burst[slot] <= slot_index[slot][1:0];
-      burst[slot]       <= field_burst[slot];
-      if (field_type1) begin
-        position[slot] <= (field[slot] < 6'd21) ? 9'd153 + 9'(field[slot]) : 9'd155 + 9'(field[slot]);
-      end else begin
-        position[slot] <= (field[slot] < 6'd18) ? 9'd156 + 9'(field[slot]) : 9'd158 + 9'(field[slot]);
-      end
+      field[slot]        <= {slot_residue[slot], slot_index[slot][2]};
+      field_burst[slot]  <= slot_index[slot][1:0];
+      burst[slot]        <= field_burst[slot];
+      position_low[slot] <= field_position[slot][6:0];
     end
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : gen_position
+    assign position[slot] = {2'b01, position_low[slot]};
   end
 
 endmodule
