@@ -92,6 +92,10 @@ proc insert_pin_buffer {iterm name location {master sg13g2_buf_4}} {
 # hold at the macro inputs on the extraction, before any edit, and puts a
 # delay cell in front of each input under the margin. Macro inputs keep
 # 7 ns of setup or more, and the round stops on one with less than 1 ns.
+# In run 64 this round found three inputs of u_bb1's write port under the
+# margin and sign-off found six (worst +0.029 ns at fast), so the flow's
+# extraction reads them high. The round picks every input under 0.08 ns.
+set hold_pick 0.08
 set hold_pins {}
 if {$eco_round == 3} {
   foreach inst [$block getInsts] {
@@ -104,7 +108,7 @@ if {$eco_round == 3} {
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set hold [get_property $pin slack_min]
-      if {$hold >= 0.05} {
+      if {$hold >= $hold_pick} {
         continue
       }
       set setup [get_property $pin slack_max]
