@@ -472,6 +472,9 @@ current bit two cycles later. The MCS-5 and MCS-6 generator alone needs a table
 A read request holds up to three soft bits. The 8PSK exchange, the bank
 ((first bank + burst) mod 9, one row further when it wraps) and the word
 address are registered in one stage, and the request to each bank in the next.
+Only the valid bit of the first stage is reset, so the request register takes
+a slot's read flag only together with that bit. No value from power-up or from a
+reset in mid-walk then reaches a bank enable or the read latency line.
 A bank returns its word three cycles after the request. Each bank then selects
 the nibble of the slot that read it, and each slot takes the nibble of its
 bank. Punctured bits, steps without a sent bit and bursts read as erasures give

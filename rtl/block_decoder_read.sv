@@ -115,7 +115,7 @@ module block_decoder_read (
     assign bank_wrap = bank_sum >= 4'd9;
 
     always_ff @(posedge stage_clk) begin
-      place_read[slot]     <= request_valid && request_read[slot] && !erased[request_burst[slot]];
+      place_read[slot]     <= request_read[slot] && !erased[request_burst[slot]];
       place_position[slot] <= psk8 ? exchange(request_position[slot]) : request_position[slot];
       place_bank[slot]     <= bank_wrap ? bank_sum - 4'd9 : bank_sum;
       place_base[slot]     <= bank_wrap ? first_base + 10'd22 : first_base;
@@ -152,10 +152,13 @@ module block_decoder_read (
   assign stage_busy = place_valid || issue[HEAD-1];
   assign sent   = lost ? retry : issue;
 
+  // The place registers have no reset and keep their power-up or
+  // mid-walk values through a reset, so a read flag is taken only with the
+  // valid bit. Every read flag after this point then belongs to a request.
   always_comb begin
     placed[HEAD-1:0] = {place_valid, place_lane, place_step_end, place_stealing};
     for (int slot = 0; slot < SLOTS; slot++) begin
-      placed[HEAD + SLOT_FIELDS*slot +: SLOT_FIELDS] = {place_read[slot],
+      placed[HEAD + SLOT_FIELDS*slot +: SLOT_FIELDS] = {place_valid && place_read[slot],
                                                         place_bank[slot],
                                                         place_position[slot][3:0],
                                                         place_base[slot] + 10'(place_position[slot][8:4])};
@@ -334,6 +337,7 @@ module block_decoder_read (
 
   always @(posedge clk) begin
     if (rst_n) begin
+      read_enable_request: assert (di_read_enable == '0 || sent[HEAD-1]);
       if (answer_read[0]) begin
         read_answer_bank0: assert (answer_bank[0] < 9);
       end
