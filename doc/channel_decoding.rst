@@ -631,6 +631,13 @@ in reset, and queues the whole batch again from the first cycle after the
 reset ends. It had five resets and its records matched. The first four runs
 pass. In run ``bad`` one expected word is changed, and the bench fails.
 
+A second build of the same bench (Verilator ``--x-initial unique``) starts
+every register without reset at a random value. It runs the whole case file
+from each of 24 fixed seeds (``+verilator+rand+reset+2``), and every run must
+end in a pass with no assertion failed. In ``block_decoder_read`` the range
+checks of the answer banks and a check that every bank read belongs to a valid
+request cover the read path.
+
 ``gmsk_address_tb.sv`` compares the GMSK generator with the model for CS-1 to
 CS-4, the type 3 header and the MCS-1 to MCS-4 data, and ``stealing_tb.sv``
 compares the stealing class with the model for 400 sets of soft values, many of

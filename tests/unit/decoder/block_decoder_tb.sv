@@ -11,9 +11,16 @@ module block_decoder_tb;
   // ==========================================================================
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #4.8075 clk = !clk;
+
+  // Reset falls after time 0, so the asynchronous resets act on power-up
+  // values before the first clock edge.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   // ==========================================================================
   // Design

@@ -49,8 +49,15 @@ run() {
 
 build gmsk_address rtl/block_decoder_gmsk_address.sv
 build stealing rtl/block_decoder_stealing.sv
-build block_decoder rtl/block_decoder*.sv rtl/viterbi_acs.sv rtl/viterbi_traceback.sv rtl/block_check.sv \
-  rtl/out_stream.sv rtl/clock_gate.sv -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v"
+decoder=(rtl/block_decoder*.sv rtl/viterbi_acs.sv rtl/viterbi_traceback.sv rtl/block_check.sv
+  rtl/out_stream.sv rtl/clock_gate.sv -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v")
+build block_decoder "${decoder[@]}"
+
+# Power-up build: registers without reset start at a value drawn from the
+# run's seed
+verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --Mdir "$work/block_decoder_power_up" \
+  --top-module block_decoder_tb "${decoder[@]}" tests/unit/decoder/block_decoder_tb.sv -o bench \
+  > "$work/block_decoder_power_up.build.log" 2>&1
 
 run gmsk_address PASS good "+vectors=$work/gmsk_address.hex"
 run gmsk_address FAIL bad "+vectors=$work/gmsk_address_bad.hex"
@@ -64,5 +71,20 @@ run block_decoder PASS conflicts "+cases=$work/block_cases.txt" +busy=20 +stall=
 run block_decoder PASS heavy "+cases=$work/block_cases.txt" +busy=60 +stall=60
 run block_decoder PASS resets "+cases=$work/block_cases.txt" +reset=3 +busy=5 +stall=10
 run block_decoder FAIL bad "+cases=$work/block_cases_bad.txt"
+
+# Whole case file from 24 fixed power-up states
+power_up_failed=0
+for seed in $(seq 1 24); do
+  log="$work/block_decoder_power_up.$seed.log"
+  "$work/block_decoder_power_up/bench" "+cases=$work/block_cases.txt" +verilator+rand+reset+2 \
+    "+verilator+seed+$seed" > "$log" 2>&1 || true
+  if ! grep -q "^BENCH PASS" "$log"; then
+    echo "run.sh: block_decoder power-up seed $seed did not end in BENCH PASS"
+    grep -m 2 -E "Assertion failed|^BENCH" "$log" || true
+    power_up_failed=$((power_up_failed + 1))
+    status=1
+  fi
+done
+echo "block decoder power-up: 24 seeds, $power_up_failed failed"
 
 exit $status
