@@ -443,11 +443,11 @@ BIST enable changes, so the following sequence must be kept exactly.
    asserted.
 5. Assert ``rst_n``, lower ``bist_en``, and release both resets.
 
-A test takes 10,249 ``clk`` cycles (98.5 us) from ``bist_start`` to
-``bist_done``, and it draws the peak power of section 3.2. Each bit of
-``bist_fail`` is the sticky fail flag of one macro's collar, as the following
-table lists. A bit at 1 means that at least one read of that macro returned a
-value other than expected.
+``bist_done`` rises at the 10,248th rising edge of ``clk`` after the edge that
+first reads ``bist_start`` high, 87.6 us at 117 MHz, and the test draws the
+peak power of section 3.2. Each bit of ``bist_fail`` is the sticky fail flag
+of one macro's collar, as the following table lists. A bit at 1 means that at
+least one read of that macro returned a value other than expected.
 
 ====== ========== ==================================== ==========================
 Bits   Macros     Instances                            Memory

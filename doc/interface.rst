@@ -135,9 +135,10 @@ data and 3 tail symbols and 8 guard samples, one sample per symbol.
 ------------------------
 
 A timeslot on the stream is the run of words up to and including its
-timeslot-end word. A burst is a header followed by 156 samples of the same
-carrier. Samples and headers of different carriers may interleave freely, and
-configuration words may appear anywhere. A burst is present only when all of
+timeslot-end word. The timeslot fields of successive timeslot-end words may
+come in any order and may repeat. A burst is a header followed by 156 samples
+of the same carrier. Samples and headers of different carriers may interleave
+freely, and configuration words may appear anywhere. A burst is present only when all of
 the following hold:
 
 - its header and then exactly 156 samples of its carrier arrived before the
@@ -311,6 +312,20 @@ port A and port B never meet on one address. The core reads the slots of a half
 from four buffers in turn (*bdec Specification*, section 7.2), and no two of
 its units read one buffer in the same cycle (*Burst path: reading, derotation,
 detection, soft bits*, section 4.2).
+
+The core raises ``ack[h]`` at most
+
+    T_1 + ... + T_n + 653 g + 105 a + 665
+
+``clk`` cycles after the first rising edge of ``clk`` at which ``req[h]`` is
+high at its synchronizer. T_1 to T_n are the equalizer times (*bdec
+Specification*, section 2.2) of the half's n present bursts that are not
+dropped, a is the number of its absent and dropped bursts, and g is the number
+of its equalized bursts that follow an absent or dropped burst after an earlier
+equalized burst, in the order of section 3.3. An idle frame counts in neither.
+The bound holds for any ``out_ready``, with both domains out of reset and the
+core holding no other half when ``req[h]`` rises. For twelve present 8PSK
+bursts at three lanes it is 34,901 cycles.
 
 5.2 Deinterleave banks
 ----------------------

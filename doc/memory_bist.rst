@@ -163,8 +163,9 @@ macro at the end of n+1, is captured in the wrapper's read-data register at the
 end of n+2 and is compared in n+3. The fail flags are registered once more in
 the controller before they reach ``bist_fail``. After the last operation the
 controller waits seven cycles, so the last access is followed by idle cycles,
-and then raises ``bist_done``. From ``bist_start`` seen high to ``bist_done``
-the test takes 10,249 cycles, 87.6 us at 117 MHz (98.5 us at 104 MHz).
+and then raises ``bist_done``. It rises at the 10,248th rising edge of ``clk``
+after the edge that first reads ``bist_start`` high, 87.6 us at 117 MHz
+(98.5 us at 104 MHz).
 
 2.4 Sequence at the ports
 -------------------------
@@ -176,7 +177,9 @@ The test is run in the following steps.
 3. Raise ``bist_start``. The controller starts at the first edge at which it
    sees ``bist_start`` and ``bist_en`` high after the reset synchronizer
    has released, so the first access comes at least three cycles after the
-   release.
+   release. With ``test_mode`` at 1 the synchronizer is bypassed, and
+   ``bist_start`` is read from the first rising edge of ``clk`` after ``rst_n``
+   rises.
 4. Wait for ``bist_done``, then read ``bist_fail``. Both hold until ``rst_n``
    is asserted.
 5. Assert ``rst_n``, lower ``bist_en``, and release both resets.
@@ -219,7 +222,7 @@ kit's macro models. The runs are listed in the following table.
    * - Run
      - Result
    * - no fault
-     - ``bist_done`` after 10,249 cycles, no fail bit
+     - ``bist_done`` at the 10,248th edge after the start, no fail bit
    * - stuck-at-0 read bit in BB0, BB2, DI0, DI5 and TB, one at a time
      - only the fail bit of that macro set
    * - second pass with ``test_mode`` at 1

@@ -98,8 +98,18 @@ The requirement of at most 2,400 cycles for an 8PSK burst and 800 for a GMSK
 burst is stated for four lanes, and the equalizer meets it there. At three
 lanes both take longer and stay well inside the share of 4,992 cycles.
 Detection of the next burst (554 cycles, section 6.3) runs while the current one is
-equalized, so the interval between bursts is the equalizer's time alone, and
-all-8PSK traffic is the worst case.
+equalized when no absent slot lies between them, so the interval between such
+bursts is the equalizer's time alone. An absent or dropped slot is recorded
+only after every earlier burst of the half (section 8), and the next header is
+read after that record. A burst that follows absent slots is therefore detected
+only after the previous burst has been recorded. This adds 558 cycles
+(detection and four cycles of control) and the recording of the slots. A slot
+is recorded in 8 cycles, or 10 for a dropped burst, and every record, that of
+the previous burst included, can wait up to 95 cycles more until the block
+tracker's channel ring reaches its channel. A run of absent slots between two
+bursts therefore adds at most 653 cycles and 105 for each of its slots. That is
+less than the 8PSK bursts that the slots replace (at least 1,229 cycles each),
+so all-8PSK traffic with every slot present stays the worst case.
 
 2.3 Decoder
 -----------
@@ -651,7 +661,7 @@ not by a cycle count.
        register.
      - One cycle more from the last fit to the detector's result, once a
        burst, which makes a detection 554 cycles by the state sequence. It
-       runs while the previous burst is equalized.
+       runs while the previous burst is equalized (section 2.2).
    * - Puncturing pattern to the exception counter (33 levels): the pattern
        tables were decoded in the cycle of each trellis step.
      - The pattern's period, its MCS-6 rule and its three exception segments

@@ -93,7 +93,8 @@ A tail-biting header of N steps is received three times in a row (3N steps)
 with all start metrics equal. The traceback starts in state 0 after the third
 pass and runs through it without output, so the survivors have merged over N
 steps (39 to 54, at least 6.5 constraint lengths). The bits of the second pass
-are the decoded header. The first pass is not traced.
+are the decoded header. The first pass is not traced. The traceback of a
+terminated block starts in state 0, where its tail bits end.
 
 5 Timing
 ========
