@@ -582,6 +582,57 @@ which also failed the rise and fall check, a ``reset_sync`` that releases at
 the first edge, and a copy of each wrapper whose reset acts only at clock
 edges.
 
+``tests/unit/top/run.sh`` runs a further bench of the ``bdec`` top,
+``bdec_port_tb``, beside the locked one. It drives the ports as the locked
+bench does, prints every record with the core cycle of its header word, and
+``check_records.py`` judges the records of each part of a run against the
+expected ones in order. A record may be required once or allowed at most once.
+Headers of blocks without a present burst on channels that a part does not
+use are not judged. The bench is built with ``--assert`` in two-state
+simulation with random initial values, and any assertion ends the run as a
+failure. The stimulus comes from ``make_port_cases.py``, and the expected
+payloads are the bits given to the model's encoder. The tests are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - Expected behaviour and stimulus
+   * - ``fe_reset_record``
+     - At 3, 4 and 8 lanes. A lone clean 8PSK burst of channel 0 at place 3
+       with tag 1, then the same burst with tag 2 and ``fe_rst_n`` asserted
+       ahead of the departure of its incomplete header, which a part of the
+       same run without a reset measures. The offsets run from 250 to 15
+       core cycles in steps of 5 with the reset held for 100 cycles, and from
+       250 to 20 in steps of 15 with a pulse of 3 cycles. A third series sends
+       place 0 of an MCS-9 block ahead of the reset (250 to 20 in steps of 10)
+       and places 1 to 3 after it. The tag-1 header must leave, a tag-2
+       header may leave once before the restart, and after the restart only
+       an incomplete tag-2 header and then the decoded MCS-9 block of tag 3
+       are allowed (*bdec Interface*, section 6.2).
+   * - ``false_cs4``
+     - One MCS-4, MCS-3, MCS-2 and MCS-1 block on carriers 0, 3, 6 and 9 of
+       timeslot 0, each of whose coded bits pass the CS-4 check when read in
+       the CS-4 interleaver order, sent clean in one block period. Each must
+       leave with its own scheme, its header and data checks passed and its
+       payload. A second period of ordinary blocks of the same schemes follows.
+       ``find_false_cs4.py`` found the blocks with a fixed seed and wrote
+       ``false_cs4_blocks.txt``.
+   * - ``power_up``
+     - 48 fixed seeds of random initial values. The clocks run for 200 ns
+       before both resets fall, because an asynchronous reset acts on an edge
+       in simulation and would miss the registers behind a closed clock gate.
+       Assertions count from the first release. Channels 0 and 3 of timeslot
+       0 are enabled, and an MCS-5 block on carrier 0 and a CS-1 block on
+       carrier 3 must leave decoded in that order.
+
+The script prints ``PASS`` or ``FAIL`` for each test with the reasons of
+every failing part, and exits with 1 on any failure, a failed build or a run
+that does not finish included. The three tests take about 90 seconds on three
+threads from an empty build folder.
+
 8 Netlist simulations
 =====================
 
