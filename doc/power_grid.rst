@@ -20,51 +20,67 @@ cause and fix of the rail at the clock root for the 117 MHz grade and their resu
 1 Grid
 ======
 
-The grid of the measured database is listed in the following table for each rail.
+The grid that ``flow/pdn.tcl`` builds on the present outline, a die of
+3,765.60 x 2,362.50 um, is listed in the following table for each rail. Every figure is
+measured on the database of the flow's power grid stage with OpenROAD queries of the
+special wires, vias and supply pins of VDD and VSS.
 
-+------------------+-----------+-----------------------------+------------------------------+
-| Element          | Layer     | Size                        | Cuts                         |
-+==================+===========+=============================+==============================+
-| Tap pin          | TopMetal2 | 30 um wide, die edge to its | none                         |
-|                  |           | own edge strap              |                              |
-+------------------+-----------+-----------------------------+------------------------------+
-| Edge strap       | TopMetal2 | 40 um, one on each edge,    | 100 TopVia2 at each          |
-|                  |           | 6 um from the other rail's  | TopMetal1 strap              |
-+------------------+-----------+-----------------------------+------------------------------+
-| Mesh             | TopMetal2 | 19 straps of 20 um at       | 50 TopVia2 at each           |
-|                  |           | 100 um pitch                | TopMetal1 strap              |
-+------------------+-----------+-----------------------------+------------------------------+
-| Transport        | TopMetal1 | 10 um at 150 um pitch, VDD  | see the macro grids and rows |
-|                  |           | 105 um from the core edge   |                              |
-+------------------+-----------+-----------------------------+------------------------------+
-| Macro grid, 1P   | Metal5    | 6 um straps, pitch 59.53 um | 29,376 (VDD) and 24,480      |
-|                  |           |                             | (VSS) Via4, 1,980 and 1,650  |
-|                  |           |                             | TopVia1 per macro            |
-+------------------+-----------+-----------------------------+------------------------------+
-| Macro grid, 2P   | Metal5    | 6 um straps, pitch 56.39 um | 28,224 and 24,192 Via4,      |
-|                  |           |                             | 1,848 and 1,584 TopVia1 per  |
-|                  |           |                             | macro                        |
-+------------------+-----------+-----------------------------+------------------------------+
-| Row rails        | Metal1    | 0.44 um                     | 4 cuts per via layer from    |
-|                  |           |                             | Metal1 to TopMetal1 at each  |
-|                  |           |                             | crossing                     |
-+------------------+-----------+-----------------------------+------------------------------+
++------------------+-----------+-------------------------------+------------------------------+
+| Element          | Layer     | Size                          | Cuts                         |
++==================+===========+===============================+==============================+
+| Tap pin          | TopMetal2 | 30 um wide, five per rail,    | none                         |
+|                  |           | from the die edge across its  |                              |
+|                  |           | own edge strap (47.56 to      |                              |
+|                  |           | 113.56 um long)               |                              |
++------------------+-----------+-------------------------------+------------------------------+
+| Edge strap       | TopMetal2 | 40 um, one on each edge,      | 100 TopVia2 at each          |
+|                  |           | 6 um from the other rail's    | TopMetal1 strap              |
++------------------+-----------+-------------------------------+------------------------------+
+| Mesh             | TopMetal2 | 21 straps of 20 um at         | 50 TopVia2 at each           |
+|                  |           | 100 um pitch, VDD and VSS     | TopMetal1 strap              |
+|                  |           | alternating 50 um apart       |                              |
++------------------+-----------+-------------------------------+------------------------------+
+| Transport        | TopMetal1 | 24 (VDD) and 23 (VSS) straps  | see the macro grids and rows |
+|                  |           | of 10 um at 156.90 um pitch,  |                              |
+|                  |           | VDD 112.88 um and VSS         |                              |
+|                  |           | 191.33 um from the west core  |                              |
+|                  |           | edge                          |                              |
++------------------+-----------+-------------------------------+------------------------------+
+| Macro grid, 1P   | Metal5    | 6 (VDD) and 5 (VSS) straps of | 29,376 (VDD) and 24,480      |
+|                  |           | 6 um, pitch 59.53 um          | (VSS) Via4, 1,980 to 2,376   |
+|                  |           |                               | and 1,650 to 1,980 TopVia1   |
+|                  |           |                               | per macro                    |
++------------------+-----------+-------------------------------+------------------------------+
+| Macro grid, 2P   | Metal5    | 7 and 6 straps of 6 um, pitch | 28,224 and 24,192 Via4,      |
+|                  |           | 56.39 um                      | 1,848 to 2,310 and 1,584 to  |
+|                  |           |                               | 1,980 TopVia1 per macro      |
++------------------+-----------+-------------------------------+------------------------------+
+| Row rails        | Metal1    | 0.44 um, 7.56 um pitch        | 4 cuts per via layer from    |
+|                  |           |                               | Metal1 to TopMetal1 at each  |
+|                  |           |                               | crossing with a strap of its |
+|                  |           |                               | own rail (3,806 on VDD and   |
+|                  |           |                               | 3,477 on VSS)                |
++------------------+-----------+-------------------------------+------------------------------+
 
-The measured database has a die of 3,594.72 x 2,256.66 um. ``flow/pdn.tcl`` now takes
-the TopMetal1 pitch as a 24th of the die width (149.78 um on this die), so that every tap
-pair is centred on its nominal place, which moves each tap by less than 2 um. The grid on
-the present outline is given in *bdec Physical Design*, sections 1 and 4.1, and section 5.4
-lists it as built. None of the figures of sections 2 to 4 has been measured on it.
+Each tap pair stands on two neighbouring TopMetal1 straps, and its centre lies on its
+nominal place (*bdec Physical Design*, section 4.1). Every TopMetal2 strap of a rail runs
+from the outer side of the rail's first TopMetal1 strap to the outer side of its last, from
+x 112.68 to 3,731.38 um on VDD and from 191.13 to 3,652.93 um on VSS. The strap and via
+counts equal those of the databases of sign-off runs 45 and 58 (sections 5.4 and 5.0).
+None of the figures of sections 2 to 4 has been measured on this grid.
 
-The macro grids hold far more cuts than the drop requires (171 Via4 and 52 TopVia1 per
-rail and 1P macro for 1.5 mV at 12.8 mA), because ``pdngen`` fills every crossing of a
-Metal5 strap with a Metal4 supply stripe.
+The outer edge strap of each edge (VDD on the north edge, VSS on the south edge) is cut
+where a tap of the other rail passes. ``pdngen`` ends each piece flush with the last
+TopMetal1 strap of its own rail before the tap, so each gap is 146.9 um long, not the tap
+width and two gaps (42 um). The north VDD strap is therefore split into four pieces and
+the south VSS strap into three, which join only through the TopMetal1 straps and the mesh.
+Each of their taps lands on the end of one piece over 20 um of its 30 um width.
 
-As built, each outer edge strap is cut for 140 um where a tap of the other rail passes,
-not for the tap width and two gaps (42 um). The outer straps (VDD on the north edge, VSS
-on the south edge) are therefore split into pieces that join only through the mesh, and
-each of their taps lands on the end of one piece over 20 um of its 30 um width. The
-figures below are for the grid as built.
+The macro grids hold far more cuts than the drop requires (171 Via4 for 1.5 mV and 52
+TopVia1 for 1 mV at the 12.8 mA of a 1P macro), because ``pdngen`` fills every crossing
+of a Metal5 strap with a Metal4 supply stripe. The TopVia1 count of a macro depends on how
+many TopMetal1 straps of the rail cross its Metal5 straps, five or six over a 1P macro and
+four or five over a 2P macro.
 
 2 Load
 ======
@@ -159,9 +175,9 @@ The macro pins in the middle rows see 5.2 mV (DI5, DI7 and TB) at 1.25 times in 
 BIST. That is the drop of the TopMetal2 spreading and the TopMetal1 transport together,
 against the 14 mV that the drop budget of *bdec Physical Design*, section 4.3, gives these
 two parts. The worst VSS drop lies 94 um along a Metal1 rail from the last VSS TopMetal1
-strap (x 3,484.8 um), which ends 105 um short of the east core edge. Before the clock tree
-a single clock gate drives the whole BIST clock there, so this figure will move once the
-tree is built.
+strap of the first outline (x 3,484.8 um), which ended 105 um short of its east core edge.
+Before the clock tree a single clock gate drives the whole BIST clock there, so this figure
+will move once the tree is built.
 
 4 Current density
 =================
