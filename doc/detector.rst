@@ -263,8 +263,10 @@ the request. The equalizer's 8PSK requests must be at least 7 cycles apart.
 When ``fe_up`` falls while a half is held or offered, the reader pulses ``burst_abort``,
 and the detector, the equalizer and the soft-bit writer drop the burst in work and write no
 record for it. The reader then stops, waits 20 cycles for its pipelines to drain, pulses
-``half_done`` if a half was offered, and waits for ``fe_up``. A record already completed
-before the fall is kept.
+``half_done`` if a half was offered, and waits for ``fe_up``. A record that waits for the
+tracker is dropped too. It is not offered in the abort cycle, in which the reader clears
+its count of bursts in flight, so every burst counted before the abort ends without a
+``burst_recorded`` pulse.
 
 4.5 Ports
 ---------
@@ -323,7 +325,8 @@ j. A word is written when its sixteenth value or the burst's last value arrives.
 port is registered and takes priority over the block decoder in the same bank. After the
 last word the writer offers a present record (channel, place, tag, modulation) to the block
 tracker and holds it until ``record_ready``. Absent records from the reader use the same
-register and are taken only while it is free. The tracker takes a record within 95 cycles
+register and are taken only while it is free. ``burst_abort`` clears the register and
+masks ``record_valid`` in its own cycle. The tracker takes a record within 95 cycles
 (*Front End and Block Tracking*, section 3.3), far less than a burst, and an assertion
 checks that a completed burst always finds the register free.
 
@@ -371,7 +374,11 @@ blind_detector_tb    51 bursts (all codes, both modulations, three noise levels,
                      saturated, a silent and a noise-only burst), an abort, held results
 burst_path_tb        reader, detector and writer on one half with present, idle,
                      absent and dropped slots, an equalizer stand-in, slow record
-                     acceptance, the shared-buffer wait, then a front-end loss
+                     acceptance, the shared-buffer wait, then a front-end loss.
+                     Two more losses come while a finished burst's record waits,
+                     with the record offered to takes in the abort cycle and in
+                     every cycle after it. No record may be taken, and each time
+                     the half then runs again complete from a burst count of 0
 ===================  ==================================================================
 
 The cell counts from a Yosys synthesis of each unit alone with the typical IHP SG13G2

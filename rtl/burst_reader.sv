@@ -295,7 +295,9 @@ module burst_reader (
   // Bursts in the detector and the equalizer
   // ---------------------------------------------------------------------------
 
-  // A burst counts from its detector start until its record is taken.
+  // A burst counts from its detector start until its record is taken. The
+  // abort ends every such burst, and the writer drops a record that still
+  // waits, so no recorded pulse follows the abort cycle.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
@@ -305,6 +307,13 @@ module burst_reader (
       in_flight <= in_flight + 2'd1;
     end else if (burst_recorded && !start_valid) begin
       in_flight <= in_flight - 2'd1;
+    end
+  end
+
+  // Simulation only: synthesis removes assertions.
+  always @(posedge clk) begin
+    if (rst_n && burst_recorded && !burst_abort && !start_valid) begin
+      reader_recorded_in_flight: assert (in_flight != 2'd0);
     end
   end
 

@@ -54,6 +54,7 @@ module softbit_writer (
   logic        store_clk;
   logic        active;
   logic        unit_clk;
+  logic        record_waiting;
 
   // ---------------------------------------------------------------------------
   // Burst taken by the equalizer
@@ -120,7 +121,7 @@ module softbit_writer (
   // Write enables and records stop between soft values. The gate opens for a
   // soft value or an absent slot, and stays open until the write enables,
   // the record and its recorded pulse have cleared.
-  assign active = soft_valid || absent_valid || record_valid || burst_recorded
+  assign active = soft_valid || absent_valid || record_waiting || burst_recorded
                || (store_write_enable != 9'd0);
 
   clock_gate u_unit_clock_gate (
@@ -161,18 +162,25 @@ module softbit_writer (
   // ---------------------------------------------------------------------------
 
   assign burst_complete = soft_valid && soft_last && !burst_abort;
-  assign absent_ready   = !record_valid && !burst_complete;
+  assign absent_ready   = !record_waiting && !burst_complete;
+
+  // An abort drops the record that waits for the tracker, and the tracker
+  // cannot take it in the abort cycle. The reader clears its burst count in
+  // that cycle, so a later recorded pulse would take the count below zero.
+  assign record_valid = record_waiting && !burst_abort;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid   <= 1'b0;
+      record_waiting <= 1'b0;
       burst_recorded <= 1'b0;
     end else begin
       burst_recorded <= record_valid && record_ready && record_present;
-      if (burst_complete || (absent_valid && absent_ready)) begin
-        record_valid <= 1'b1;
+      if (burst_abort) begin
+        record_waiting <= 1'b0;
+      end else if (burst_complete || (absent_valid && absent_ready)) begin
+        record_waiting <= 1'b1;
       end else if (record_ready) begin
-        record_valid <= 1'b0;
+        record_waiting <= 1'b0;
       end
     end
   end
@@ -180,7 +188,7 @@ module softbit_writer (
   // The tracker takes a record within about 100 cycles and a burst lasts
   // several hundred, so a completed burst always finds the record free.
   always @(posedge clk) begin
-    assert (!(burst_complete && record_valid));
+    assert (!(burst_complete && record_waiting));
   end
 
   // Simulation only: synthesis removes assertions.

@@ -6,6 +6,8 @@
 
 module burst_path_tb;
 
+  localparam int HALF_LIMIT = 100000;
+
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
   logic               scan_en = 1'b0;
@@ -62,7 +64,7 @@ module burst_path_tb;
   logic [9:0]         store_address;
   logic [63:0]        store_data;
   logic               record_valid;
-  logic               record_ready = 1'b0;
+  logic               record_ready;
   logic [6:0]         record_channel;
   logic [1:0]         record_place;
   logic [1:0]         record_tag;
@@ -84,8 +86,15 @@ module burst_path_tb;
   int                 read_count;
   int                 eq_bursts = 0;
   int                 buffer_overlaps = 0;
-  logic               first_half = 1'b1;
+  logic               checking = 1'b1;
   int                 buffer_waits = 0;
+  logic               delayed_ready = 1'b0;
+  logic               hold_present = 1'b0;
+  logic               take_at_abort = 1'b0;
+  logic               take_after_abort = 1'b0;
+  logic               aborted = 1'b0;
+  logic               abandoned = 1'b0;
+  int                 late_records = 0;
 
   burst_reader u_reader (.*);
 
@@ -145,34 +154,54 @@ module burst_path_tb;
     end
   end
 
-  // Tracker: one channel has a complete block pending; records taken late
+  // Tracker: one channel has a complete block pending; records taken late.
+  // Around an abort the stand-in can hold present records back and take
+  // records in the abort cycle or in every cycle after it.
+  assign record_ready = delayed_ready || (take_at_abort && burst_abort) || (take_after_abort && aborted);
+
   always @(posedge clk) begin
     drop_query_busy <= drop_query_channel == 7'(counts[3]);
-    record_ready    <= 1'b0;
-    if (record_valid && !record_ready) begin
+    delayed_ready   <= 1'b0;
+    if (record_valid && !delayed_ready && !(hold_present && record_present)) begin
       record_delay <= record_delay + 1;
       if (record_delay == 37) begin
-        record_ready <= 1'b1;
-        record_delay <= 0;
-        if (first_half && record_count >= int'(counts[1])) begin
+        delayed_ready <= 1'b1;
+        record_delay  <= 0;
+        if (checking && record_count >= int'(counts[1])) begin
           $display("extra record");
           errors++;
-        end else if (first_half && {3'd0, record_present, record_present && record_modulation, record_channel, record_place, record_tag} !== expected_records[record_count]) begin
+        end else if (checking && {3'd0, record_present, record_present && record_modulation, record_channel, record_place, record_tag} !== expected_records[record_count]) begin
           $display("record %0d: %h expected %h", record_count,
                    {3'd0, record_present, record_present && record_modulation, record_channel, record_place, record_tag},
                    expected_records[record_count]);
           errors++;
         end
-        if (first_half) begin
+        if (checking) begin
           record_count++;
         end
       end
     end
   end
 
+  // No record may be taken from the abort cycle until the front end is back
+  always @(posedge clk) begin
+    if (burst_abort) begin
+      aborted <= 1'b1;
+    end
+    if (record_valid && record_ready && (burst_abort || aborted)) begin
+      if (burst_abort) begin
+        $display("record of channel %0d place %0d taken in the abort cycle", record_channel, record_place);
+      end else begin
+        $display("record of channel %0d place %0d taken after the abort", record_channel, record_place);
+      end
+      late_records++;
+      errors++;
+    end
+  end
+
   // Store writes
   always @(posedge clk) begin
-    if (store_write_enable != 9'd0 && first_half) begin
+    if (store_write_enable != 9'd0 && checking) begin
       if (write_count >= int'(counts[2])) begin
         $display("extra store write");
         errors++;
@@ -190,7 +219,7 @@ module burst_path_tb;
 
   // Derotated samples seen by the equalizer
   always @(posedge clk) begin
-    if (sample_valid && first_half) begin
+    if (sample_valid && checking) begin
       if (sample_count >= int'(counts[0]) || {sample_i, sample_q} !== expected_samples[sample_count]) begin
         $display("equalizer sample %0d: %0d %0d", sample_count, sample_i, sample_q);
         errors++;
@@ -199,26 +228,37 @@ module burst_path_tb;
     end
   end
 
-  // Equalizer stand-in: reads every sample, then sends the burst's soft values
+  // Equalizer stand-in: reads every sample, then sends the burst's soft
+  // values. Like the equalizer, it drops its burst at an abort.
+  always @(posedge clk) begin
+    if (burst_abort) begin
+      abandoned = 1'b1;
+    end
+  end
+
   initial begin
     forever begin
       @(negedge clk);
       if (detect_valid && rst_n) begin
+        abandoned = 1'b0;
         repeat (6) @(negedge clk);
-        detect_ready <= 1'b1;
-        @(negedge clk);
-        detect_ready <= 1'b0;
-        eq_bursts++;
-        for (int symbol = 0; symbol < 156; symbol++) begin
+        if (!abandoned) begin
+          detect_ready <= 1'b1;
+          @(negedge clk);
+          detect_ready <= 1'b0;
+          eq_bursts++;
+        end
+        for (int symbol = 0; symbol < 156 && !abandoned; symbol++) begin
           sample_read_valid  <= 1'b1;
           sample_read_symbol <= 8'(symbol);
           @(negedge clk);
           sample_read_valid <= 1'b0;
           repeat (u_reader.equalizer_modulation ? 6 : 1) @(negedge clk);
         end
+        sample_read_valid <= 1'b0;
         repeat (20) @(negedge clk);
         read_count = u_writer.burst_modulation ? 348 : 116;
-        for (int index = 0; index < read_count; index++) begin
+        for (int index = 0; index < read_count && !abandoned; index++) begin
           soft_valid <= 1'b1;
           soft_index <= 9'(index);
           soft_value <= 4'((index * 5 + int'(u_writer.burst_channel)) % 15 - 7);
@@ -235,6 +275,75 @@ module burst_path_tb;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Halves
+  // ---------------------------------------------------------------------------
+
+  // One half, processed completely and checked
+  task automatic checked_half(input string name);
+    int cycles;
+    sample_count = 0;
+    record_count = 0;
+    write_count  = 0;
+    record_delay = 0;
+    checking     = 1'b1;
+    if (u_reader.in_flight != 2'd0) begin
+      $display("%s: in-flight count %0d before the half", name, u_reader.in_flight);
+      errors++;
+    end
+    half_valid <= 1'b1;
+    cycles = 0;
+    while (!half_done && cycles < HALF_LIMIT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    half_valid <= 1'b0;
+    if (!half_done) begin
+      $display("%s: half not done after %0d cycles", name, cycles);
+      errors++;
+    end
+    repeat (5) @(negedge clk);
+    if (sample_count != int'(counts[0]) || record_count != int'(counts[1]) || write_count != int'(counts[2])) begin
+      $display("%s: half incomplete, %0d samples, %0d records, %0d writes", name, sample_count, record_count, write_count);
+      errors++;
+    end
+    checking = 1'b0;
+  endtask
+
+  // The front end goes down a few cycles after the first burst's record is
+  // ready, while the stand-in holds it back.
+  task automatic lost_with_waiting_record(input logic at_abort);
+    int cycles;
+    hold_present     = 1'b1;
+    take_at_abort    = at_abort;
+    take_after_abort = !at_abort;
+    half_valid <= 1'b1;
+    cycles = 0;
+    while (!(record_valid && record_present) && cycles < HALF_LIMIT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!record_valid) begin
+      $display("no record before the front end was lost");
+      errors++;
+    end
+    repeat (3) @(negedge clk);
+    fe_up <= 1'b0;
+    while (!half_done) @(negedge clk);
+    half_valid <= 1'b0;
+    repeat (100) @(negedge clk);
+    if (!start_ready || detect_valid || record_valid || store_write_enable != 9'd0) begin
+      $display("burst path not idle after the front end was lost with a record waiting");
+      errors++;
+    end
+    hold_present     = 1'b0;
+    take_at_abort    = 1'b0;
+    take_after_abort = 1'b0;
+    fe_up   <= 1'b1;
+    aborted <= 1'b0;
+    repeat (5) @(negedge clk);
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
       directory = "build/burst/vectors";
@@ -249,18 +358,9 @@ module burst_path_tb;
     rst_n <= 1'b1;
     repeat (3) @(negedge clk);
 
-    // One half, processed completely
-    half_valid <= 1'b1;
-    while (!half_done) @(negedge clk);
-    half_valid <= 1'b0;
-    repeat (5) @(negedge clk);
-    if (sample_count != int'(counts[0]) || record_count != int'(counts[1]) || write_count != int'(counts[2])) begin
-      $display("half incomplete: %0d samples, %0d records, %0d writes", sample_count, record_count, write_count);
-      errors++;
-    end
+    checked_half("first half");
 
     // The same half again, lost when the front end goes down in mid-burst
-    first_half <= 1'b0;
     half_valid <= 1'b1;
     repeat (900) @(negedge clk);
     fe_up <= 1'b0;
@@ -271,8 +371,16 @@ module burst_path_tb;
       $display("burst path not idle after the front end was lost");
       errors++;
     end
-    fe_up <= 1'b1;
+    fe_up   <= 1'b1;
+    aborted <= 1'b0;
     repeat (5) @(negedge clk);
+
+    // A waiting record, offered in the abort cycle, then after it; each time
+    // the next half must run complete from a zero burst count.
+    lost_with_waiting_record(1'b1);
+    checked_half("half after a take in the abort cycle");
+    lost_with_waiting_record(1'b0);
+    checked_half("half after takes following the abort");
 
     if (buffer_overlaps != 0) begin
       $display("%0d cycles with more than two buffer reads", buffer_overlaps);
@@ -282,8 +390,8 @@ module burst_path_tb;
       $display("the shared-buffer wait was never exercised");
       errors++;
     end
-    $display("%0d equalizer samples, %0d records, %0d store writes checked, %0d cycles of shared-buffer wait",
-             sample_count, record_count, write_count, buffer_waits);
+    $display("%0d equalizer samples, %0d records, %0d store writes checked, %0d cycles of shared-buffer wait, %0d records taken late",
+             sample_count, record_count, write_count, buffer_waits, late_records);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -293,7 +401,7 @@ module burst_path_tb;
   end
 
   initial begin
-    #3000000;
+    #12000000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
