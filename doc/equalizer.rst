@@ -301,7 +301,8 @@ netlist, and the reset makes the RTL agree with them before the first start.
 
 burst_abort in any cycle of a burst returns the equalizer to idle in the next cycle. No
 further soft value follows, and answers to requests made before the abort are ignored.
-The next detector result may come in the cycle after the abort.
+A detector result offered in the abort cycle starts no burst, because the detector drops
+it at the same edge. The next detector result may come in the cycle after the abort.
 
 6 Verification
 ==============
@@ -331,6 +332,9 @@ Bursts  Content
 2       one of each modulation with random taps and samples over their full
         ranges, so that every limit is reached
 ======  ===================================================================
+
+After the last burst the bench offers a result in the cycle of an abort and requires
+that no request, transfer or soft value follows in 200 cycles.
 
 ``make -C tests/unit/equalizer`` runs the bench for 3, 4, 5, 6, 7 and 8 lanes, and
 ``make unit`` runs it through ``tests/unit/equalizer/run.sh``, which also runs it on vectors

@@ -184,7 +184,9 @@ module equalizer #(
     next_state = state;
     case (state)
       IDLE: begin
-        if (detect_valid) begin
+        // The detector drops its result at an abort, so a result offered in
+        // the abort cycle must not start a burst.
+        if (detect_valid && !burst_abort) begin
           next_state = BUILD;
         end
       end

@@ -289,6 +289,23 @@ module equalizer_tb;
       run_burst(number);
     end
 
+    // A result offered in the cycle of an abort belongs to the aborted half,
+    // because the detector drops it at that edge.
+    repeat (5) @(negedge clk);
+    detect_valid = 1'b1;
+    burst_abort  = 1'b1;
+    @(negedge clk);
+    detect_valid = 1'b0;
+    burst_abort  = 1'b0;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(negedge clk);
+      if (detect_ready || sample_read_valid || soft_valid) begin
+        $display("BENCH FAIL result offered in the abort cycle started a burst");
+        errors++;
+        break;
+      end
+    end
+
     $display("lanes %0d worst GMSK %0d cycles (limit %0d), worst 8PSK %0d cycles (limit %0d)",
              EQ_LANES, worst_gmsk, GMSK_LIMIT, worst_psk, PSK_LIMIT);
     if (EQ_LANES == 4 && (worst_gmsk > GMSK_LIMIT || worst_psk > PSK_LIMIT)) begin
