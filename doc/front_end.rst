@@ -267,7 +267,10 @@ flagged and records it absent.
 A flush pulse turns the ring to channel 0 and then once round. Every channel
 that holds a block closes it as incomplete, in channel order 0 to 95, after
 every block that was already queued, and its records are cleared.
-``flush_busy`` is high from the pulse to the end, at most 192 cycles.
+``flush_busy`` is high from the pulse to the end, at most 192 cycles. A record
+that is offered while the flush runs was made before the front end went down.
+It is taken at once and changes no channel, so it cannot join a block that
+starts after the restart.
 
 4 Ports
 =======
@@ -394,7 +397,9 @@ Bench                       Check
                             carrying MCS-9 blocks, against hand-written outcomes
 ``block_tracker_tb``        3,000 random records on 12 channels with early closes, lost
                             places, long output stalls and flushes, every close and every
-                            drop flag against a reference written from section 3
+                            drop flag against a reference written from section 3. Half
+                            of the flushes meet a record offered during the flush, which
+                            must be taken before ``flush_busy`` falls and change nothing
 ``fe_ingest_tb``            ``fe_ingest``, both synchronizers, ``burst_handshake`` and four
                             burst-buffer wrappers. Two runs of 22 timeslots carry short,
                             long, restarted and early bursts, disabled channels, an idle

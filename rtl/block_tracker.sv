@@ -115,9 +115,12 @@ module block_tracker (
   logic       closed_8psk;
   logic       closed_complete;
 
+  // A record that is offered while the flush runs was made before the front
+  // end went down. The flush takes it without effect, so that it cannot join
+  // the blocks that start after the restart.
   assign rotate       = record_valid || search || flush_active;
   assign record_hit   = rotate && record_valid && !flush_active && position == record_channel;
-  assign record_ready = record_hit;
+  assign record_ready = record_hit || (record_valid && flush_active);
 
   assign pending = head.queued
                    || (head_valid && close_channel == position)

@@ -82,6 +82,8 @@ module block_tracker_tb;
   int     wholes;
   int     erased;
   int     corrupt;
+  int     stale_records;
+  bit     stale;
 
   function automatic bit is_pending(int channel);
     return waiting[channel] > 0;
@@ -210,7 +212,7 @@ module block_tracker_tb;
         end
       end
 
-      if (record_valid && record_ready) begin
+      if (record_valid && record_ready && !stale) begin
         apply_record(record_channel, record_place, record_tag, record_present, record_modulation);
       end
     end
@@ -272,12 +274,37 @@ module block_tracker_tb;
     next_tag[channel]   = place == 3 ? (tag + 1) % 4 : tag;
   endtask
 
+  // A record made before the front end went down and still offered while
+  // the flush runs must be taken during the flush, without effect.
+  task automatic send_stale_record();
+    record_channel    = 7'(channels[$urandom_range(0, 11)]);
+    record_place      = 2'($urandom_range(0, 3));
+    record_tag        = 2'($urandom_range(0, 3));
+    record_present    = 1'b1;
+    record_modulation = 1'b0;
+    stale             = 1'b1;
+    record_valid      = 1'b1;
+    @(negedge clk);
+    while (!record_ready) @(negedge clk);
+    if (!flush_busy) begin
+      $display("ERROR record offered during the flush taken after it");
+      errors++;
+    end
+    stale_records++;
+    @(posedge clk);
+    #1;
+    record_valid = 1'b0;
+    stale        = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
     void'($urandom(seed));
-    rst_n        = 1'b0;
-    record_valid = 1'b0;
+    rst_n         = 1'b0;
+    record_valid  = 1'b0;
+    stale         = 1'b0;
+    stale_records = 0;
     flush        = 1'b0;
     leave_timer  = 0;
     record_left  = 1'b0;
@@ -303,6 +330,9 @@ module block_tracker_tb;
         @(posedge clk);
         #1;
         flush = 1'b0;
+        if ($urandom_range(0, 1) == 0) begin
+          send_stale_record();
+        end
         @(posedge clk);
         while (flush_busy) @(posedge clk);
         #1;
@@ -319,8 +349,8 @@ module block_tracker_tb;
       $display("ERROR %0d blocks left over", queue.size());
       errors++;
     end
-    $display("records %0d, closes %0d (complete %0d, with erasures %0d), lost %0d, errors %0d",
-             records, closes, wholes, erased, lost, errors);
+    $display("records %0d, closes %0d (complete %0d, with erasures %0d), lost %0d, dropped in a flush %0d, errors %0d",
+             records, closes, wholes, erased, lost, stale_records, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
