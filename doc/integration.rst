@@ -381,7 +381,7 @@ Reset                  Effect
                        reports itself up no earlier than 31 ``clk`` cycles later.
 ``fe_rst_n`` alone     The configuration table is cleared, and every channel must be
                        configured again. The stream is ignored in reset. The core drops
-                       the burst in flight and closes every partly received block as
+                       every burst in flight and closes every partly received block as
                        incomplete, in channel order after the blocks that had already
                        closed. Those are decoded and sent as usual.
 both                   The outcome of both. The start-up above then applies.

@@ -399,12 +399,18 @@ Configuration words are taken at every edge from edge 3.
 --------------------
 
 A reset of the front end alone clears the configuration table and every burst
-the front end holds. When the core sees the front end in reset, it drops the
+the front end holds. When the core sees the front end in reset, it drops every
 burst in flight without a record, returns the half it owns, and closes every
 block of which it holds at least one record as incomplete. These blocks close
 in ascending channel order, after every block that had closed before, and each
 sends its header unless its channel already has a block pending (section 7.4).
 Blocks that had closed before are decoded and sent as usual.
+
+A burst is in flight from the start of its detection until the block tracker
+has taken its record, so a burst whose soft bits are written but whose record
+still waits is dropped as well. The record of an absent slot that the tracker
+has not taken is dropped in the same way. No slot read before the reset
+therefore adds a record after it.
 
 A reset of the core alone loses the timeslot in progress on the stream. It
 clears every record, pending flag and queued block,

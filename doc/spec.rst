@@ -448,8 +448,9 @@ Reset                        Effect
                              throughout.
 ``fe_rst_n`` alone           Clears the configuration table and the front end's
                              state. The core sees the front end in reset. It
-                             abandons the burst in flight without writing soft
-                             bits or a record for it, releases any half it owns,
+                             abandons every burst slot whose record the block
+                             tracker has not taken and writes no further soft
+                             bits or record for it, releases any half it owns,
                              closes every partly received block as incomplete
                              in channel order, clears all records and waits for
                              the front end. Blocks already closed are decoded

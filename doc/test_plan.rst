@@ -536,7 +536,11 @@ each unit, in about three minutes. Each bench with vectors must pass on them
 and fail on altered ones. The equalizer's bench had no ``run.sh`` before the
 RTL freeze and so was left out of ``make unit`` and CI. It now runs every lane
 count, and its bursts aborted during the table build found the fault that the
-last RTL change fixed (*Equalizer*, section 6).
+last RTL change fixed (*Equalizer*, section 6). The burst-path, tracker and
+equalizer benches also cover a front-end loss while a finished burst's record
+waits, a record offered during the tracker flush, and a detector result offered
+in the abort cycle (*Burst path*, section 6, *Front End and Block Tracking*,
+section 6, and *Equalizer*, section 6).
 
 ``tests/unit/sync/run.sh`` runs two benches without vectors, one for each
 synchronizer wrapper, built alone in Verilator. They judge the wrapper at its
