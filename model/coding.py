@@ -474,15 +474,21 @@ def decode_block(soft_bursts, modulation_8psk, erased=(False,) * 4):
               "payload": [], "puncturing": ()}
     found = stealing_class(bursts, modulation_8psk)
 
+    # A passed CS-4 check is kept unless the type 3 header and its data
+    # block pass as well.
+    cs4_result = None
     if found in (CS1, CS2, CS3, CS4):
         check = viterbi.CHECK_FIRE if found == CS1 else viterbi.CHECK_CRC16
         usf = {CS1: viterbi.USF_NONE, CS4: viterbi.USF_TWELVE}.get(found, viterbi.USF_SIX)
         code = viterbi.CODE_HARD if found == CS4 else viterbi.CODE_K5
         block = viterbi.decode_block(read_steps(bursts, gprs_layout(found)), code, check=check, usf=usf)
-        if found != CS4 or block["ok"]:
-            result.update(scheme=found, header_ok=True, data_ok=[block["ok"], False],
-                          payload=block["payload"])
+        gprs = {"scheme": found, "header_ok": True, "data_ok": [block["ok"], False],
+                "payload": block["payload"], "puncturing": ()}
+        if found != CS4:
+            result.update(gprs)
             return result
+        if block["ok"]:
+            cs4_result = gprs
         header_type = 3
     else:
         header_type = 2 if found == MCS5 else 1
@@ -490,12 +496,12 @@ def decode_block(soft_bursts, modulation_8psk, erased=(False,) * 4):
     header = viterbi.decode_block(read_steps(bursts, header_layout(header_type)), viterbi.CODE_K7,
                                   tail_biting=True, check=viterbi.CHECK_CRC8)
     result["header_ok"] = header["ok"]
-    if not header["ok"]:
-        return result
     first, width = CPS_FIELD[header_type]
     value = sum(header["payload"][first + index] << index for index in range(width))
-    entry = cps_table(header_type).get(value)
+    entry = cps_table(header_type).get(value) if header["ok"] else None
     if entry is None:
+        if cs4_result is not None:
+            result.update(cs4_result)
         return result
     scheme, puncturing = entry
     payload = list(header["payload"])
@@ -505,6 +511,9 @@ def decode_block(soft_bursts, modulation_8psk, erased=(False,) * 4):
                                        viterbi.CODE_K7, check=viterbi.CHECK_CRC12)
         flags[block] = decoded["ok"]
         payload += decoded["payload"]
+    if cs4_result is not None and not flags[0]:
+        result.update(cs4_result)
+        return result
     result.update(scheme=scheme, data_ok=flags, payload=payload, puncturing=puncturing)
     return result
 

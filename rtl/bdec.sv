@@ -390,6 +390,7 @@ module bdec #(
   logic [1:0]  block_usf;
   logic [1:0]  block_slot;
   logic        block_first;
+  logic        block_area;
   logic        block_start;
   logic        block_done;
   logic        block_pass;
@@ -409,7 +410,7 @@ module bdec #(
   logic        payload_valid;
   logic        payload_bit;
   logic        check_done;
-  logic [2:0]  check_flags;
+  logic [2:0]  check_flags [2];
   logic        record_valid;
   logic        record_ready;
   logic [6:0]  record_channel;
@@ -418,9 +419,10 @@ module bdec #(
   logic        record_8psk;
   logic [1:0]  record_tag;
   logic        record_payload;
+  logic        record_area;
   logic        record_busy;
   logic        decoder_idle;
-  logic [10:0] payload_bits;
+  logic [10:0] payload_bits [2];
   logic        payload_read;
   logic [4:0]  payload_address;
   logic        payload_word_valid;
@@ -454,6 +456,7 @@ module bdec #(
     .block_usf         (block_usf),
     .block_slot        (block_slot),
     .block_first       (block_first),
+    .block_area        (block_area),
     .block_done        (block_done),
     .block_pass        (block_pass),
     .step_valid        (step_valid),
@@ -469,7 +472,8 @@ module bdec #(
     .record_incomplete (record_incomplete),
     .record_8psk       (record_8psk),
     .record_tag        (record_tag),
-    .record_payload    (record_payload)
+    .record_payload    (record_payload),
+    .record_area       (record_area)
   );
 
   viterbi_acs u_viterbi_acs (
@@ -498,6 +502,7 @@ module bdec #(
     .block_parity       (block_parity),
     .block_usf          (block_usf),
     .block_first        (block_first),
+    .block_area         (block_area),
     .block_start        (block_start),
     .block_done         (block_done),
     .acs_start          (acs_start),
@@ -538,6 +543,7 @@ module bdec #(
     .block_usf     (block_usf),
     .block_slot    (block_slot),
     .block_first   (block_first),
+    .block_area    (block_area),
     .decoded_valid (decoded_valid),
     .decoded_bit   (decoded_bit),
     .decoded_index (decoded_index),
@@ -564,6 +570,7 @@ module bdec #(
     .record_8psk        (record_8psk),
     .record_tag         (record_tag),
     .record_payload     (record_payload),
+    .record_area        (record_area),
     .record_busy        (record_busy),
     .decoder_idle       (decoder_idle),
     .check_flags        (check_flags),

@@ -12,6 +12,7 @@ module block_check (
   input  logic [1:0] block_usf,
   input  logic [1:0] block_slot,
   input  logic       block_first,
+  input  logic       block_area,
 
   input  logic       decoded_valid,
   input  logic       decoded_bit,
@@ -21,7 +22,7 @@ module block_check (
   output logic       payload_bit,
   output logic       check_done,
   output logic       block_pass,
-  output logic [2:0] check_flags
+  output logic [2:0] check_flags [2]
 );
 
   // ==========================================================================
@@ -94,6 +95,7 @@ module block_check (
   logic [2:0]               check_q;
   logic [1:0]               usf_q;
   logic [1:0]               slot_q;
+  logic                     area_q;
   logic [REGISTER_BITS-1:0] taps;
   logic [5:0]               parity_bits;
   logic [3:0]               precoded_bits;
@@ -103,10 +105,12 @@ module block_check (
       check_q <= '0;
       usf_q   <= '0;
       slot_q  <= '0;
+      area_q  <= 1'b0;
     end else if (block_start) begin
       check_q <= block_parity;
       usf_q   <= block_usf;
       slot_q  <= block_slot;
+      area_q  <= block_area;
     end
   end
 
@@ -316,7 +320,7 @@ module block_check (
     end
   end
 
-  // The flags of a record clear with its first code block.
+  // The flags of a payload area clear with its first code block.
   logic pass_now;
 
   assign pass_now = ({remainder[REGISTER_BITS-2:0], 1'b0} ^ (feedback ? taps : '0)) == '0;
@@ -324,14 +328,14 @@ module block_check (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_pass  <= 1'b0;
-      check_flags <= '0;
+      check_flags <= '{default: '0};
     end else begin
       if (block_start && block_first) begin
-        check_flags <= '0;
+        check_flags[block_area] <= '0;
       end
       if (finish) begin
-        block_pass           <= pass_now;
-        check_flags[slot_q]  <= pass_now;
+        block_pass                   <= pass_now;
+        check_flags[area_q][slot_q]  <= pass_now;
       end
     end
   end

@@ -29,6 +29,7 @@ module block_decoder (
   output logic [1:0]  block_usf,
   output logic [1:0]  block_slot,
   output logic        block_first,
+  output logic        block_area,
   input  logic        block_done,
   input  logic        block_pass,
 
@@ -47,7 +48,8 @@ module block_decoder (
   output logic        record_incomplete,
   output logic        record_8psk,
   output logic [1:0]  record_tag,
-  output logic        record_payload
+  output logic        record_payload,
+  output logic        record_area
 );
 
   // ==========================================================================
@@ -207,6 +209,7 @@ module block_decoder (
   logic [8:0] cps_found;
   logic       stealing_done;
   logic [1:0] stealing_class;
+  logic       cs4_passed;
   logic       running;
 
   // No block is taken while the unit is in reset.
@@ -258,6 +261,8 @@ module block_decoder (
       record_scheme     <= SCHEME_NONE;
       record_incomplete <= 1'b0;
       record_payload    <= 1'b0;
+      record_area       <= 1'b0;
+      cs4_passed        <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -269,6 +274,8 @@ module block_decoder (
             record_scheme     <= SCHEME_NONE;
             record_incomplete <= !queue_complete;
             record_payload    <= 1'b0;
+            record_area       <= 1'b0;
+            cs4_passed        <= 1'b0;
             state             <= queue_complete ? SETUP_ROW : RECORD;
           end
         end
@@ -301,7 +308,10 @@ module block_decoder (
           end
         end
 
-        // The CS-4 check comes first for the code shared with MCS-1 to MCS-4.
+        // The CS-4 check comes first for the code shared with MCS-1 to
+        // MCS-4, and the type 3 header follows it in either case. A passed
+        // CS-4 block waits in payload area 0 while the header and its data
+        // block are decoded into area 1, and it leaves unless both pass.
         BLOCK_RUN: begin
           if (block_done) begin
             if (header_type != 2'd0) begin
@@ -310,17 +320,27 @@ module block_decoder (
                 header_type <= 2'd0;
                 state       <= BLOCK_LOAD;
               end else begin
+                if (cs4_passed) begin
+                  record_scheme  <= SCHEME_CS4;
+                  record_payload <= 1'b1;
+                end
                 state <= RECORD;
               end
-            end else if (scheme == SCHEME_CS4 && !block_pass) begin
+            end else if (scheme == SCHEME_CS4) begin
+              cs4_passed  <= block_pass;
               header_type <= 2'd3;
               state       <= BLOCK_LOAD;
             end else if (scheme >= SCHEME_MCS7 && !second) begin
               second <= 1'b1;
               state  <= BLOCK_LOAD;
+            end else if (cs4_passed && !block_pass) begin
+              record_scheme  <= SCHEME_CS4;
+              record_payload <= 1'b1;
+              state          <= RECORD;
             end else begin
               record_scheme  <= scheme;
               record_payload <= 1'b1;
+              record_area    <= cs4_passed;
               state          <= RECORD;
             end
           end
@@ -355,11 +375,13 @@ module block_decoder (
       {block_code, block_tail_biting, block_length, block_parity, block_usf} <= '0;
       block_slot  <= '0;
       block_first <= 1'b0;
+      block_area  <= 1'b0;
       source      <= SOURCE_STEALING;
     end else if (state == BLOCK_LOAD) begin
       {block_code, block_tail_biting, block_length, block_parity, block_usf} <= code_block;
       block_slot  <= (header_type != 2'd0) ? 2'd0 : second ? 2'd2 : 2'd1;
       block_first <= header_type != 2'd0 || scheme <= SCHEME_CS4;
+      block_area  <= cs4_passed;
       if (header_type == 2'd1 || header_type == 2'd2) begin
         source <= SOURCE_HEADER;
       end else if (header_type == 2'd3 || scheme <= SCHEME_MCS4) begin

@@ -15,11 +15,12 @@ module out_stream (
   input  logic        record_8psk,
   input  logic [1:0]  record_tag,
   input  logic        record_payload,
+  input  logic        record_area,
   output logic        record_busy,
 
   input  logic        decoder_idle,
-  input  logic [2:0]  check_flags,
-  input  logic [10:0] payload_bits,
+  input  logic [2:0]  check_flags [2],
+  input  logic [10:0] payload_bits [2],
   output logic        payload_read,
   output logic [4:0]  payload_address,
   input  logic        payload_word_valid,
@@ -68,6 +69,7 @@ module out_stream (
   logic       is_8psk_q;
   logic [1:0] tag_q;
   logic       send_payload_q;
+  logic       area_q;
   logic       record_take;
   logic       record_clk;
 
@@ -89,6 +91,7 @@ module out_stream (
     is_8psk_q      <= record_8psk;
     tag_q          <= record_tag;
     send_payload_q <= record_payload && !record_incomplete;
+    area_q         <= record_area;
   end
 
   // ==========================================================================
@@ -100,11 +103,11 @@ module out_stream (
   logic [2:0]  flags;
   logic [31:0] header;
 
-  assign word_count = send_payload_q ? 6'((payload_bits + 11'd31) >> 5) : 6'd0;
+  assign word_count = send_payload_q ? 6'((payload_bits[area_q] + 11'd31) >> 5) : 6'd0;
 
   // GPRS blocks carry no header check, so the header flag reads 1.
-  assign header_ok = scheme_q <= 4'd3 || check_flags[0];
-  assign flags     = incomplete_q ? 3'b000 : {check_flags[2:1], header_ok};
+  assign header_ok = scheme_q <= 4'd3 || check_flags[area_q][0];
+  assign flags     = incomplete_q ? 3'b000 : {check_flags[area_q][2:1], header_ok};
 
   assign header = {2'b00, word_count, 5'd0, flags, tag_q, is_8psk_q, incomplete_q, scheme_q, 1'b0, channel_q};
 
@@ -185,7 +188,7 @@ module out_stream (
             low_half        <= 1'b0;
             word_present    <= 1'b0;
             payload_read    <= word_count != '0;
-            payload_address <= '0;
+            payload_address <= {area_q, 4'b0000};
             phase           <= word_count == '0 ? IDLE : STREAM;
           end
         end

@@ -15,6 +15,7 @@ module viterbi_traceback (
   input  logic [2:0]  block_parity,
   input  logic [1:0]  block_usf,
   input  logic        block_first,
+  input  logic        block_area,
   output logic        block_start,
   output logic        block_done,
 
@@ -38,7 +39,7 @@ module viterbi_traceback (
   input  logic        record_valid,
   input  logic        record_busy,
   output logic        decoder_idle,
-  output logic [10:0] payload_bits,
+  output logic [10:0] payload_bits [2],
   input  logic        payload_read,
   input  logic [4:0]  payload_address,
   output logic        payload_word_valid,
@@ -54,10 +55,16 @@ module viterbi_traceback (
   // Store layout
   // ==========================================================================
 
-  // Step t of a code block keeps its decision word at address t. The payload
-  // of a record is packed from address 992 on, payload bit p in bit 63 - p mod 64
-  // of word 992 + p div 64.
+  // Step t of a code block keeps its decision word at address t. Payload
+  // area 0 is packed from address 992 on, payload bit p in bit 63 - p mod 64
+  // of word 992 + p div 64, and area 1 in the same way from address 1008.
+  // Area 1 holds at most 16 words, and area 0 ends below it whenever
+  // area 1 is in use.
   localparam logic [9:0] PAYLOAD_BASE = 10'd992;
+
+  function automatic logic [9:0] payload_word_address(input logic area, input logic [4:0] word);
+    return {PAYLOAD_BASE[9:5], area | word[4], word[3:0]};
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE,
@@ -102,6 +109,9 @@ module viterbi_traceback (
   logic [5:0]  parity_bits;
   logic [3:0]  usf_shrink;
   logic [9:0]  payload_count;
+  logic        area;
+  logic [10:0] area_bits;
+  logic [10:0] start_bits;
 
   assign block_ready = phase == IDLE && !record_busy && !record_valid;
   assign block_start = block_valid && block_ready;
@@ -132,6 +142,8 @@ module viterbi_traceback (
   end
 
   assign payload_count = block_length - 10'(tail_bits) - 10'(parity_bits) - 10'(usf_shrink);
+  assign area_bits     = payload_bits[area];
+  assign start_bits    = block_first ? 11'd0 : payload_bits[block_area];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +154,8 @@ module viterbi_traceback (
       kept_bits    <= '0;
       stop_address <= '0;
       block_end    <= '0;
-      payload_bits <= '0;
+      area         <= 1'b0;
+      payload_bits <= '{default: '0};
     end else begin
       if (block_start) begin
         code_k7      <= block_code == 2'd1;
@@ -151,13 +164,14 @@ module viterbi_traceback (
         total_steps  <= block_tail_biting ? 10'(3 * block_length) : block_length;
         kept_bits    <= block_length - 10'(tail_bits);
         stop_address <= block_tail_biting ? block_length : 10'd0;
-        block_end    <= (block_first ? 11'd0 : payload_bits) + 11'(payload_count);
+        block_end    <= start_bits + 11'(payload_count);
+        area         <= block_area;
         if (block_first) begin
-          payload_bits <= '0;
+          payload_bits[block_area] <= '0;
         end
       end
       if (phase == DONE) begin
-        payload_bits <= block_end;
+        payload_bits[area] <= block_end;
       end
     end
   end
@@ -271,7 +285,7 @@ module viterbi_traceback (
   // A block that starts inside a word shares its lowest word with the
   // previous block. That word is read back, and the bits below the block's
   // first payload bit are kept.
-  assign base_low = payload_bits[5:0];
+  assign base_low = area_bits[5:0];
 
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : gen_keep
     assign keep_old[bit_index] = phase == MERGE && 7'(bit_index) + 7'(base_low) >= 7'd64;
@@ -306,7 +320,7 @@ module viterbi_traceback (
       merge_data    <= 1'b0;
     end else begin
       if (block_start) begin
-        position <= (block_first ? 11'd0 : payload_bits) + 11'(payload_count) - 11'd1;
+        position <= start_bits + 11'(payload_count) - 11'd1;
       end else if (payload_valid) begin
         position <= position - 11'd1;
       end
@@ -414,13 +428,13 @@ module viterbi_traceback (
       tb_write_enable = decision_valid;
     end else if (write_pending) begin
       tb_write_enable = 1'b1;
-      tb_address      = PAYLOAD_BASE + 10'(write_word);
+      tb_address      = payload_word_address(area, write_word);
     end else if (merge_write) begin
       tb_write_enable = 1'b1;
-      tb_address      = PAYLOAD_BASE + 10'(payload_bits[10:6]);
+      tb_address      = payload_word_address(area, area_bits[10:6]);
     end else if (merge_read) begin
       tb_read_enable = 1'b1;
-      tb_address     = PAYLOAD_BASE + 10'(payload_bits[10:6]);
+      tb_address     = payload_word_address(area, area_bits[10:6]);
     end else if (phase == IDLE) begin
       tb_read_enable = payload_read;
       tb_address     = PAYLOAD_BASE + 10'(payload_address);

@@ -46,6 +46,7 @@ module block_decoder_tb;
   logic [1:0]  block_usf;
   logic [1:0]  block_slot;
   logic        block_first;
+  logic        block_area;
   logic        block_start;
   logic        block_done;
   logic        block_pass;
@@ -65,7 +66,7 @@ module block_decoder_tb;
   logic        payload_valid;
   logic        payload_bit;
   logic        check_done;
-  logic [2:0]  check_flags;
+  logic [2:0]  check_flags [2];
   logic        record_valid;
   logic        record_ready;
   logic [6:0]  record_channel;
@@ -74,9 +75,10 @@ module block_decoder_tb;
   logic        record_8psk;
   logic [1:0]  record_tag;
   logic        record_payload;
+  logic        record_area;
   logic        record_busy;
   logic        decoder_idle;
-  logic [10:0] payload_bits;
+  logic [10:0] payload_bits [2];
   logic        payload_read;
   logic [4:0]  payload_address;
   logic        payload_word_valid;
@@ -113,6 +115,7 @@ module block_decoder_tb;
     .block_usf         (block_usf),
     .block_slot        (block_slot),
     .block_first       (block_first),
+    .block_area        (block_area),
     .block_done        (block_done),
     .block_pass        (block_pass),
     .step_valid        (step_valid),
@@ -128,7 +131,8 @@ module block_decoder_tb;
     .record_incomplete (record_incomplete),
     .record_8psk       (record_8psk),
     .record_tag        (record_tag),
-    .record_payload    (record_payload)
+    .record_payload    (record_payload),
+    .record_area       (record_area)
   );
 
   viterbi_acs u_acs (
@@ -157,6 +161,7 @@ module block_decoder_tb;
     .block_parity       (block_parity),
     .block_usf          (block_usf),
     .block_first        (block_first),
+    .block_area         (block_area),
     .block_start        (block_start),
     .block_done         (block_done),
     .acs_start          (acs_start),
@@ -197,6 +202,7 @@ module block_decoder_tb;
     .block_usf     (block_usf),
     .block_slot    (block_slot),
     .block_first   (block_first),
+    .block_area    (block_area),
     .decoded_valid (decoded_valid),
     .decoded_bit   (decoded_bit),
     .decoded_index (decoded_index),
@@ -219,6 +225,7 @@ module block_decoder_tb;
     .record_8psk        (record_8psk),
     .record_tag         (record_tag),
     .record_payload     (record_payload),
+    .record_area        (record_area),
     .record_busy        (record_busy),
     .decoder_idle       (decoder_idle),
     .check_flags        (check_flags),

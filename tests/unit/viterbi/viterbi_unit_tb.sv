@@ -53,7 +53,7 @@ module viterbi_unit_tb;
   logic        payload_valid;
   logic        payload_bit;
   logic        check_done;
-  logic [2:0]  check_flags;
+  logic [2:0]  check_flags [2];
   logic        record_valid;
   logic        record_ready;
   logic [6:0]  record_channel;
@@ -64,10 +64,17 @@ module viterbi_unit_tb;
   logic        record_payload;
   logic        record_busy;
   logic        decoder_idle;
-  logic [10:0] payload_bits;
+  logic [10:0] payload_bits [2];
   logic        payload_read;
   logic [4:0]  payload_address;
   logic        payload_word_valid;
+
+  // Payload area 1 is driven by the block decoder bench.
+  logic block_area;
+  logic record_area;
+
+  assign block_area  = 1'b0;
+  assign record_area = 1'b0;
   logic        tb_read_enable;
   logic        tb_write_enable;
   logic [9:0]  tb_address;
@@ -105,6 +112,7 @@ module viterbi_unit_tb;
     .block_parity       (block_parity),
     .block_usf          (block_usf),
     .block_first        (block_first),
+    .block_area         (block_area),
     .block_start        (block_start),
     .block_done         (block_done),
     .acs_start          (acs_start),
@@ -145,6 +153,7 @@ module viterbi_unit_tb;
     .block_usf     (block_usf),
     .block_slot    (block_slot),
     .block_first   (block_first),
+    .block_area    (block_area),
     .decoded_valid (decoded_valid),
     .decoded_bit   (decoded_bit),
     .decoded_index (decoded_index),
@@ -167,6 +176,7 @@ module viterbi_unit_tb;
     .record_8psk        (record_8psk),
     .record_tag         (record_tag),
     .record_payload     (record_payload),
+    .record_area        (record_area),
     .record_busy        (record_busy),
     .decoder_idle       (decoder_idle),
     .check_flags        (check_flags),
