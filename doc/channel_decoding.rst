@@ -298,11 +298,29 @@ lower scheme code. The codes are listed in the following table.
 | 8PSK        | 1110 0111  | MCS-7 to MCS-9 (type 1)      |
 +-------------+------------+------------------------------+
 
-CS-4 and the GMSK EGPRS schemes share one code. The decoder first checks CS-4,
-which needs no trellis. The 456 hard decisions (a soft value below zero is 1)
-pass through the CRC-16 check, and only when that check fails is the type 3
-header decoded. When the header fails as well the record reports scheme 15 and carries
-no payload.
+CS-4 and the GMSK EGPRS schemes share one code, and the header takes part in
+the choice between them. The decoder first checks CS-4, which needs no trellis.
+The 456 hard decisions (a soft value below zero is 1) pass through the CRC-16
+check, and the type 3 header is decoded after it whatever its result. The
+following table gives the outcome.
+
++----------------+------------------------------+----------------+-------------------+
+| CS-4 check     | Type 3 header                | Data check     | Record            |
++================+==============================+================+===================+
+| failed         | failed, or CPS reserved      | not decoded    | scheme 15         |
++----------------+------------------------------+----------------+-------------------+
+| failed         | passed with a valid CPS      | either         | MCS-1 to MCS-4    |
++----------------+------------------------------+----------------+-------------------+
+| passed         | failed, or CPS reserved      | not decoded    | CS-4              |
++----------------+------------------------------+----------------+-------------------+
+| passed         | passed with a valid CPS      | failed         | CS-4              |
++----------------+------------------------------+----------------+-------------------+
+| passed         | passed with a valid CPS      | passed         | MCS-1 to MCS-4    |
++----------------+------------------------------+----------------+-------------------+
+
+A block that passes the CS-4 check therefore leaves as MCS-1 to MCS-4 only
+when its header and data checks pass as well, and a CS-4 record always has its
+check passed. The false decisions that remain are given in section 3.5.
 
 3.2 Header decoding
 -------------------
@@ -359,6 +377,20 @@ without check and tail bits, with the three precoded bits restored by the
 nearest codeword. For EGPRS they are the header bits followed by the data bits
 of block 1 and block 2.
 
+The rule of section 3.1 leaves two false decisions on the shared stealing code,
+both marked as passed. The rates below treat each check on a block of another
+scheme as a random pass, with probability 2^-n for an n-bit check.
+
+- A CS-4 block leaves as MCS-1 to MCS-4 when its bits also pass the type 3
+  header check with a valid CPS (2^-8 x 15/16) and then the CRC-12 of that
+  scheme's data block (2^-12). This is about one CS-4 block in 1.1 million,
+  or one every 4 minutes at full load of CS-4 on 96 channels (4,800 blocks
+  a second).
+- An MCS-1 to MCS-4 block leaves as CS-4 when its hard decisions pass the CS-4
+  check (2^-16) and its header or data check fails. On a clean channel this
+  does not happen. With a share E of failed MCS-1 to MCS-4 blocks it is about
+  1.5 x 10^-5 x E of them, one in 660,000 at E = 10%.
+
 4 Timing
 ========
 
@@ -375,17 +407,26 @@ Scheme      Cycles    Parts
 CS-1        768       228 steps of 2 bits, read one bit per cycle
 CS-2        856       294 steps
 CS-3        901       338 steps
-CS-4        1,335     456 hard steps, precoded USF
-MCS-1       1,977     failed CS-4 check, header 3 x 39, 196 steps
-MCS-2       2,031     failed CS-4 check, header, 244 steps
-MCS-3       2,109     failed CS-4 check, header, 316 steps
-MCS-4       2,171     failed CS-4 check, header, 372 steps
+CS-4        1,370     456 hard steps, precoded USF, header 3 x 39
+MCS-1       1,977     CS-4 check, header 3 x 39, 196 steps
+MCS-2       2,031     CS-4 check, header, 244 steps
+MCS-3       2,109     CS-4 check, header, 316 steps
+MCS-4       2,171     CS-4 check, header, 372 steps
 MCS-5       2,097     header 3 x 45, 1,248 bits in 468 steps
 MCS-6       2,253     header 3 x 45, 1,248 bits in 612 steps
 MCS-7       2,706     header 3 x 54, two blocks of 468 steps
 MCS-8       2,884     header 3 x 54, two blocks of 564 steps
 MCS-9       2,974     header 3 x 54, two blocks of 612 steps
 ==========  ========  ===============================================
+
+A CS-4 block whose coded bits also pass as a type 3 header of MCS-4 is the
+longest case of the shared stealing code. Its CS-4 check, header and MCS-4
+data block are decoded before the data check fails and the CS-4 record leaves,
+and it took 2,172 cycles. An MCS-1 to MCS-4 block whose hard decisions pass the
+CS-4 check decodes the same three code blocks as one that fails it, and took
+the cycles of its row. MCS-9 therefore stays the longest scheme, and every
+block takes at most 2,974 of the 4,992 cycles of its share (*bdec
+Specification*, section 2.1).
 
 The MCS-9 record divides as follows: 29 cycles from the queue transfer to the
 header descriptor (bank setup and 16 stealing reads), 291 for the header with
@@ -399,10 +440,10 @@ its three bits of a step in one cycle.
 A lost read (section 5.5) costs one cycle. In run ``conflicts`` the soft-bit
 writer takes each bank in 20% of the cycles and ``out_ready`` is low in 30%,
 with up to eight blocks queued back to back. The longest MCS-9 block then took
-3,559 cycles from its queue transfer, which includes the wait for the record
+3,546 cycles from its queue transfer, which includes the wait for the record
 ahead of it. Run ``heavy`` takes the banks in 60% of the cycles and holds
 ``out_ready`` low in 60%, far beyond the soft-bit writer's share of a bank, and
-its longest MCS-9 block took 7,507 cycles. Neither run is a throughput figure.
+its longest MCS-9 block took 7,619 cycles. Neither run is a throughput figure.
 
 5 Block decoder
 ===============
@@ -441,14 +482,21 @@ from the channel number, since slot 4 x channel lies in bank (4 x channel) mod
 
 The eight stealing soft bits are then read once for every class of the block
 modulation, four times for GMSK and twice for 8PSK, and one sum is formed at a
-time. The class selects the first code block: CS-1 to CS-4, or header type 2 or
-1. After each code block, ``block_done`` and ``block_pass`` select the next
-step. A failed CS-4 check is followed by the type 3 header. A header that passes
+time. The class selects the first code block: CS-1 to CS-4, or header type 2
+or 1. After each code block, ``block_done`` and ``block_pass`` select the next
+step. The CS-4 check is followed by the type 3 header. A header that passes
 with a valid CPS value is followed by its data blocks, one for MCS-1 to MCS-6
 and two for MCS-7 to MCS-9. The record descriptor is presented after the last
-code block, or directly after a failed header. The next block is taken as soon
-as ``out_stream`` has accepted the record, so its setup and stealing reads
-overlap the output of the record ahead of it.
+code block, or directly after a failed header. The choice of section 3.1 is
+made from registered results, the CS-4 outcome being held in ``cs4_passed``.
+The next block is taken as soon as ``out_stream`` has accepted the record, so
+its setup and stealing reads overlap the output of the record ahead of it.
+
+The traceback store has two payload areas (*Viterbi decoder, block check and
+output stream*, section 6). A block that passes the CS-4 check keeps its
+payload and flags in area 0, and the type 3 header and its data block after it
+are decoded into area 1. The record descriptor names the area that is sent, so
+a CS-4 record needs no second decode. Every other code block uses area 0.
 
 5.3 Walk and address generators
 -------------------------------
@@ -576,9 +624,10 @@ is that of section 5.5.
 The code-block descriptor, trellis steps, decoded bits and record descriptor
 follow *Viterbi decoder, block check and output stream*, section 9. The decoder
 drives ``block_valid`` with the code, tail-biting flag, length, check, USF
-precoding, flag slot and first-block flag, then ``step_valid`` with three 4-bit
-soft values per step, and finally ``record_valid`` with channel, scheme,
-incomplete flag, modulation, tag and payload flag. It reads ``decoded_valid``,
+precoding, flag slot, first-block flag and payload area, then ``step_valid``
+with three 4-bit soft values per step, and finally ``record_valid`` with
+channel, scheme, incomplete flag, modulation, tag, payload flag and payload
+area. It reads ``decoded_valid``,
 ``decoded_index`` and ``decoded_bit`` of the header block to find the CPS
 field, and ``block_done`` with ``block_pass`` to sequence the code blocks. The
 Viterbi array accepts every step of a forward pass without a pause, which an
@@ -600,7 +649,8 @@ MCS-n data block b  K7      no           see     CRC-12  none   1 + b   no
 ==================  ======  ===========  ======  ======  =====  ======  ======
 
 The data blocks have 196, 244, 316, 372, 468, 612, 468, 564 and 612 steps for
-MCS-1 to MCS-9.
+MCS-1 to MCS-9. The type 3 header and the data block that follow a passed CS-4
+check use payload area 1, and every other code block area 0.
 
 7 Verification
 ==============
@@ -621,14 +671,21 @@ read that the decoder did not repeat gives a wrong record. The cases come from
 ``make_block_cases.py`` and the model: every scheme and puncturing scheme
 noiseless and with 4% of the soft bits wrong or erased, every scheme with 15%,
 blocks with one burst of the other modulation, headers that pass with reserved
-CPS values of types 1 and 3, and incomplete blocks, 126 in all. Each is stored
-at a random channel (channel 95 among them) with noise in the unused nibbles,
+CPS values of types 1 and 3, and incomplete blocks. Six further blocks of the
+shared stealing code reach the second decision of section 3.1. One each of
+MCS-1 to MCS-4 passes the CS-4 check on its hard decisions, and the generator
+finds it by encoding random blocks from a fixed seed and checking them, about
+one block in 65,536 passing. Two CS-4 blocks also hold a type 3 header that
+passes its check, one with a CPS value of MCS-4 and one with the reserved value
+15. The first four must leave as their MCS scheme and the other two as CS-4,
+each with its payload. There are 133 cases in all. Each is stored at a random
+channel (channel 95 among them) with noise in the unused nibbles,
 and every output word is compared with the model's record. The runs are
 ``single``, ``conflicts`` and ``heavy`` of section 4, run ``resets`` and run
 ``bad``. Run ``resets`` asserts the core reset at a random point after every
 third batch has started, checks that ``queue_ready`` and ``out_valid`` stay low
 in reset, and queues the whole batch again from the first cycle after the
-reset ends. It had five resets and its records matched. The first four runs
+reset ends. It had six resets and its records matched. The first four runs
 pass. In run ``bad`` one expected word is changed, and the bench fails.
 
 A second build of the same bench (Verilator ``--x-initial unique``) starts

@@ -53,11 +53,13 @@ section 8. A check that has not run yet is marked so.
        always decoded wrongly. Trying the EGPRS header first still passes a
        CS-4 block as EGPRS about once in 300.
      - serious
-     - The CS-4 CRC-16 on hard decisions is checked first, and the EGPRS header
-       is decoded only when it fails. The longest case stays inside a block's
-       share (*bdec Specification*, section 2.3).
+     - The CS-4 CRC-16 on hard decisions is checked first, and the type 3
+       header always follows it. After a passed CS-4 check the EGPRS block is
+       taken only when its header and data checks pass as well. The longest
+       case stays inside a block's share (*bdec Specification*, section 2.3).
      - run ``shared_code``, with a CS-4 block whose coded bits also pass as an
-       EGPRS header
+       EGPRS header, and the block decoder bench, with MCS-1 to MCS-4 blocks
+       that pass the CS-4 check (*Channel decoding*, section 7)
    * - R4
      - ``bist_en`` can change during a port-A write, and scan shift toggles
        every macro's ``MEN``, both against the macros' rule of no access next

@@ -119,10 +119,14 @@ steps, two data blocks of 612 steps with their tracebacks, and 40 output words.
 The block decoder's unit bench (run ``single``, one block at a time with
 ``out_ready`` high and no soft-bit writes) measured D = 2,974 cycles for it,
 from the queue transfer to the last output word. For the stealing code shared
-by CS-4 and MCS-1 to MCS-4, the CS-4 check on hard decisions comes first, and
-the longest case of that code, MCS-4 after a failed CS-4 check, took 2,171
-cycles. The figures of every scheme are given in *Channel decoding*, section 4.
-A block therefore takes at most 2,974 of the 4,992 cycles of its share.
+by CS-4 and MCS-1 to MCS-4, the CS-4 check on hard decisions comes first and
+the type 3 header is decoded after it in every case (*Channel decoding*,
+section 3.1). A CS-4 block took 1,370 cycles and an MCS-4 block 2,171. The
+longest case of that code is a CS-4 block whose bits also pass as a type 3
+header of MCS-4, so that the MCS-4 data block is decoded before the CS-4
+record leaves, and it took 2,172 cycles. The figures of every scheme are given
+in *Channel decoding*, section 4. MCS-9 is still the longest scheme, and a
+block takes at most 2,974 of the 4,992 cycles of its share.
 
 A decoder read that meets a soft-bit write in its bank is presented again in
 the next cycle (section 7.3). The writer writes at most 22 words a burst, so

@@ -332,8 +332,8 @@ bursts of further periods in the same way.
 
 The twelve carriers of timeslot 0 carry CS-4 twice and MCS-1 to MCS-4 with each
 puncturing choice. The coded bits of one CS-4 block also pass as a type-3 EGPRS
-header with a valid check and coding field, so that block decodes as CS-4 only
-when the CS-4 check comes first.
+header with a valid check and coding field. That block must leave as CS-4,
+because the data block of the header's scheme fails its check.
 
 A second block period sends the precoded USF field of every block with bits
 inverted, as the following table lists. The CS-4 field is sent uncoded, and

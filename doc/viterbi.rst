@@ -142,9 +142,19 @@ Address             Words        Content
 ==================  ===========  ==============================================
 0 to T - 1          up to 612    decision word of step t at address t, bit j is
                                  the decision of state j
-992 to 1011         up to 20     payload of the record, payload bit p in bit
+992 to 1011         up to 20     payload area 0, payload bit p in bit
                                  63 - (p mod 64) of word 992 + p div 64
+1008 to 1023        up to 16     payload area 1, payload bit p in bit
+                                 63 - (p mod 64) of word 1008 + p div 64
 ==================  ===========  ==============================================
+
+Each payload area has its own payload bit count and check flags. A code-block
+descriptor names the area of its payload, and its first-block flag clears the
+count and flags of that area alone. A record descriptor names the area that
+is sent. The block decoder uses area 1 only for the type 3 header and data
+block that follow a passed CS-4 check, while area 0 holds the CS-4 payload in
+words 992 to 998, so the two areas never overlap in use. Words 1008 to 1011
+serve area 0 in every other record.
 
 A code block may have at most 992 steps. A tail-biting block may have at most
 330 distinct steps. The traceback reads one word each cycle from the last step
@@ -249,8 +259,10 @@ Signal                 Bits   Dir  Meaning
 ``block_usf``          2      in   0 none, 1 six precoded bits, 2 twelve
 ``block_slot``         2      in   check flag written (0 header, 1 data 1,
                                    2 data 2)
-``block_first``        1      in   first code block of a record, clears the
-                                   payload count and the check flags
+``block_first``        1      in   first code block of its payload area,
+                                   clears the area's payload count and check
+                                   flags
+``block_area``         1      in   payload area of the code block
 ``block_start``        1      out  descriptor taken
 ``block_done``         1      out  code block finished, one cycle
 ``block_pass``         1      out  check result, valid with ``block_done``
@@ -290,7 +302,9 @@ Signal                   Bits   Dir  Meaning
 ``record_8psk``          1      in   header [13]
 ``record_tag``           2      in   header [15:14]
 ``record_payload``       1      in   send the payload decoded since the
-                                     first code block
+                                     first code block of the area
+``record_area``          1      in   payload area sent, with its count and
+                                     check flags
 ``out_valid``            1      out  output word valid
 ``out_ready``            1      in   output back-pressure
 ``out_data``             32     out  output word
@@ -350,7 +364,9 @@ record, an incomplete record and a header-only record. Every decoded bit, check
 result and output word is compared. In three runs steps are withheld in 20% of
 the cycles and ``out_ready`` is low in 25%, and one run has no stalls. All four
 runs pass. With one expected word changed (``+corrupt``) the bench fails.
-Resets in mid-traffic are not covered by this bench.
+Resets in mid-traffic are not covered by this bench, and it uses payload area
+0 alone. Area 1 is covered by the block decoder bench (*Channel decoding*,
+section 7).
 
 11 Size and timing
 ==================
