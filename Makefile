@@ -26,8 +26,10 @@ include scripts/antenna.mk
 cases:
 	python3 tests/gen_cases.py
 
+# Every folder's benches run, so that one failing folder hides none of the rest
 unit:
-	@for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
+	@failed=; for script in tests/unit/*/run.sh; do bash $$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "unit benches failed:$$failed"; exit 1; fi
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
