@@ -344,7 +344,8 @@ expected value altered, the run reported the mismatch and failed, and with the 8
 spacing cut to 6 cycles in a copy of the RTL, the spacing check failed. With the build
 index not cleared on an abort, every burst after an abort in the table build took the
 result 2 to 5 cycles after detect_valid and failed on its soft values at every lane count.
-``verilator --lint-only -Wall`` reports no warning for any lane count.
+``verilator --lint-only -Wall`` reports one warning, SYNCASYNCNET on ``rst_n``, because
+the simulation-only checks read the asynchronous reset as a condition.
 
 No gate-level simulation or timing sign-off of the equalizer alone was run. The equalizer
 is covered at the top by the runs of *bdec Test Plan*, section 4.
