@@ -85,42 +85,6 @@ proc insert_pin_buffer {iterm name location {master sg13g2_buf_4}} {
   }
 }
 
-# Hold at every macro input keeps the 0.05 ns margin after the last round.
-# In runs 56 and 57 the third round's hold repair, which times the round's
-# own estimates, let u_di0/u_macro/A_ADDR[1] stand at +0.029 ns at fast on
-# the extraction that sign-off agreed with. The last round therefore reads
-# hold at the macro inputs on the extraction, before any edit, and puts a
-# delay cell in front of each input under the margin. Macro inputs keep
-# 7 ns of setup or more, and the round stops on one with less than 1 ns.
-# In run 64 this round found three inputs of u_bb1's write port under the
-# margin and sign-off found six (worst +0.029 ns at fast), so the flow's
-# extraction reads them high. The round picks every input under 0.08 ns.
-set hold_pick 0.08
-set hold_pins {}
-if {$eco_round == 3} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set hold [get_property $pin slack_min]
-      if {$hold >= $hold_pick} {
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if {$setup < 1.0} {
-        error "ECO: [get_full_name $pin] holds by $hold ns with only $setup ns of setup"
-      }
-      puts [format "ECO: %s hold %.4f ns, setup %.3f ns on the extraction" [get_full_name $pin] $hold $setup]
-      lappend hold_pins $iterm
-    }
-  }
-}
-
 set before [cell_states]
 
 remove_fillers
@@ -230,25 +194,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $macro_buffers macro outputs over 75% of their capacitance limit buffered at the pin"
 global_connect
-
-# Delay cells for the macro inputs under the hold margin, on the nearest row
-set hold_cells 0
-foreach iterm $hold_pins {
-  lassign [$iterm getAvgXY] - x y
-  set best ""
-  foreach row $rows {
-    lassign $row x0 y0 x1
-    if {$x >= $x0 && $x < $x1 && ($best eq "" || abs($y0 - $y) < abs([lindex $best 1] - $y))} {
-      set best [list $x $y0]
-    }
-  }
-  incr hold_cells
-  insert_pin_buffer $iterm macro_hold_delay_$hold_cells $best sg13g2_dlygate4sd1_1
-}
-if {$eco_round == 3} {
-  puts "ECO: $hold_cells macro inputs under the hold margin given a delay cell"
-  global_connect
-}
 
 # Macro clock pins outside the lead window of review finding R6 are trimmed
 # on sign-off's extraction: delay cells go behind the pin buffer of a pin
@@ -382,6 +327,64 @@ foreach row [macro_leads] {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead [llength $added] [llength $removed] $error]
 }
 global_connect
+
+# Hold at every macro input keeps the 0.05 ns margin after the last round.
+# In runs 56 and 57 the third round's hold repair, which times the round's
+# own estimates, let u_di0/u_macro/A_ADDR[1] stand at +0.029 ns at fast on
+# the extraction that sign-off agreed with. The last round therefore reads
+# hold at the macro inputs on the extraction and puts a delay cell in front
+# of each input under the margin. Macro inputs keep
+# 7 ns of setup or more, and the round stops on one with less than 1 ns.
+# In run 64 this round found three inputs of u_bb1's write port under the
+# margin and sign-off found six (worst +0.029 ns at fast), so the flow's
+# extraction reads them high. The round picks every input under 0.08 ns.
+# The pick follows the lead trim, since a trim cell at a macro clock pin
+# makes that macro's clock later: in run 66 a cell behind u_bb3 A_CLK left
+# A_DIN[3], read at over 0.08 ns before the trim, at +0.032 ns at sign-off.
+set hold_pick 0.08
+set hold_pins {}
+if {$eco_round == 3} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set hold [get_property $pin slack_min]
+      if {$hold >= $hold_pick} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < 1.0} {
+        error "ECO: [get_full_name $pin] holds by $hold ns with only $setup ns of setup"
+      }
+      puts [format "ECO: %s hold %.4f ns, setup %.3f ns on the extraction" [get_full_name $pin] $hold $setup]
+      lappend hold_pins $iterm
+    }
+  }
+}
+
+# Delay cells for the macro inputs under the hold margin, on the nearest row
+set hold_cells 0
+foreach iterm $hold_pins {
+  lassign [$iterm getAvgXY] - x y
+  set best ""
+  foreach row $rows {
+    lassign $row x0 y0 x1
+    if {$x >= $x0 && $x < $x1 && ($best eq "" || abs($y0 - $y) < abs([lindex $best 1] - $y))} {
+      set best [list $x $y0]
+    }
+  }
+  incr hold_cells
+  insert_pin_buffer $iterm macro_hold_delay_$hold_cells $best sg13g2_dlygate4sd1_1
+}
+if {$eco_round == 3} {
+  puts "ECO: $hold_cells macro inputs under the hold margin given a delay cell"
+  global_connect
+}
 
 # Nets that repair creates have no wire until they are routed, so setup
 # keeps 0.1 ns in hand; with 0.05 ns one endpoint ended 0.010 ns short.
