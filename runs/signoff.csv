@@ -6,19 +6,19 @@ bdec,bench_burst_cycles,2938
 bdec,bench_sustained_from_ns,78101
 bdec,bench_sustained_to_ns,3.91456e+06
 bdec,bench_timeslot_cycles,39040
-bdec,cell_area_um2,1.26069e+06
+bdec,cell_area_um2,1.26075e+06
 bdec,core_area_um2,8.81676e+06
 bdec,die_area_um2,8.89623e+06
 bdec,excepted_endpoints,8904
 bdec,exceptions,11
-bdec,hold_slack_ns,0.032432
+bdec,hold_slack_ns,0.044636
 bdec,max_delays_ns,8.5
 bdec,period_ns,8.547
 bdec,power_mw,118.268
 bdec,setup_slack_ns,0.121284
 bdec,synth_cells,48703
 bdec,timed_endpoints,79424
-bdec,wire_length_um,4.78828e+06
+bdec,wire_length_um,4.78837e+06
 bdec-eco,bench_bist_from_ns,473257
 bdec-eco,bench_bist_to_ns,571812
 bdec-eco,bench_block_cycles,2945
