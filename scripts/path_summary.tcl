@@ -211,8 +211,14 @@ foreach mode $modes {
     foreach clock $clocks {
       foreach class $classes {
         set found [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 [dict get $record arrival] $clock] $class]
-        if {[llength $found] != 1} {
-          lappend faults "$run: [llength $found] arrival lines of $clock at $class clock pins, not 1"
+        # In shift, test_mode holds every macro enable low, so the gates of
+        # the fe_clk macro ports stay shut and no fe_clk edge reaches a macro.
+        set expected [expr {$mode eq "shift" && $clock eq "fe_clk" && $class eq "macro" ? 0 : 1}]
+        if {[llength $found] != $expected} {
+          lappend faults "$run: [llength $found] arrival lines of $clock at $class clock pins, not $expected"
+          continue
+        }
+        if {!$expected} {
           continue
         }
         set row [lindex $found 0]
