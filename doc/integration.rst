@@ -10,13 +10,14 @@ rail on TopMetal2. These notes give what the chip needs to place, supply, clock,
 reset and test the block. The ports and their behaviour are specified in
 *bdec Interface*.
 
-The figures below come from run 48, the sign-off of release 1.1 (``make
-signoff`` from a clean clone of commit 522d0b4 with an empty build folder, RTL
-of e1c7627, verdict SIGNOFF PASS), unless they name another run. Release 1.1
-is the layout of release 1.0 (run 45) with 81 antenna diodes added by ECO.
-Sign-off's frozen check holds the ports, pins, pin order, outline, placement,
-clock tree and logic of release 1.0, so the outline, pins, taps and TopMetal2
-shapes of release 1.0 stand.
+The figures below come from run 66, the sign-off of release 2.1 (``make
+signoff RECORD=1 NUM_CORES=14`` from a clean clone of commit 6bd646f with an
+empty build folder and an empty ``HOME``, verdict SIGNOFF PASS with 29
+checks), unless they name another run. Release 2.1 is the 117 MHz grade of
+release 2.0 with clock gates that stop idle units, built again from its RTL in
+the same outline. The outline, pin places and taps are those of release 1.0,
+and the tables of sections 2 to 4 were read again from the final database of
+run 66.
 
 1 Outline
 =========
@@ -30,7 +31,7 @@ Item           Value
 ============== ====================================================
 Die            3,765.60 x 2,362.50 um (8,896,230 um2)
 Core           3,756.00 x 2,347.38 um, lower left corner at (4.80, 7.56) um
-Utilization    56.0% of the core, cells and macros (run 48)
+Utilization    56.2% of the core, cells and macros
 Layers         Metal1 to TopMetal1 for signals and grid, over the whole outline
 TopMetal2      supply only (section 4)
 ============== ====================================================
@@ -49,12 +50,12 @@ between the two logic bands, where the clock root stands, and the output
 stream and the test pins leave on the east edge at the height of the decoder.
 The north and south edges carry only the supply taps of section 3.
 
-The pins of the final database of run 48 are listed in the following table.
+The pins of the final database of run 66 are listed in the following table.
 Each pin is a box that reaches 0.80 um into the die from its edge and is
 0.20 um wide, and the centre is given in die coordinates. A bus is given as one
 row, with the centres of its lowest and highest pins. The table is printed by
 ``scripts/pin_table.tcl`` (``openroad -threads 2 -exit scripts/pin_table.tcl``
-on ``build/eco/6_final.odb``, run 48).
+on ``build/flow/6_final.odb``, run 66).
 
 =================== === ==== ====== =========== ================================================
 Pin                 Dir Edge Layer  Size        Centre, um
@@ -95,7 +96,7 @@ at five tap pins on TopMetal2, three on the north edge at 1/6, 1/2 and 5/6 of
 the die width and two on the south edge at 1/3 and 2/3. The taps stand in
 pairs with ``VDD`` on the west side. Each pin is 30 um wide and runs from the
 die edge into the block's own edge strap, where the chip's core ring drops in.
-The taps of the final database of run 48 are listed in the following table,
+The taps of the final database of run 66 are listed in the following table,
 which ``scripts/pin_table.tcl`` prints with the pin table.
 
 ======= ===== ===== ========= ======== ==============================================
@@ -120,67 +121,79 @@ at these ten pins only, and a tap left open puts its current on its neighbours.
 ----------------
 
 Peak load is the larger of two workloads: memory BIST on all 14 macros at
-once, and a sustained run of back-to-back MCS-9 blocks on four carriers. In run
-58 (release 2.0, 117 MHz) the sign-off power is 134.76 mW for memory BIST and
-31.18 mW for the sustained workload, at the typical corner. The current of each
-tap at 1.25 times that power is listed in the following table, for sizing the
-drops of the chip's ring. Each figure is the current through the part of the
-pin between the die edge and the block's edge strap, from ``python3
-scripts/grid_check.py --signoff build/signoff/bdec`` (memory BIST) and
-``--signoff build/signoff/bdec-workload`` (sustained MCS-9) on the sign-off IR
-tables of run 58.
+once, and a sustained run of back-to-back MCS-9 blocks on four carriers. The
+sign-off power of run 66 at the typical corner is 118.27 mW for memory BIST
+(472,829 to 560,466 ns of the bench run ``bist``) and 13.78 mW for the
+sustained workload (78,101 to 3,914,563 ns of the run ``workload``). The
+current of each tap at 1.25 times that power is listed in the following table,
+for sizing the drops of the chip's ring. Each figure is the current through
+the part of the pin between the die edge and the block's edge strap, from
+``make grid-report`` on the sign-off IR tables of run 66
+(``build/signoff/bdec`` for memory BIST and ``build/signoff/bdec-workload``
+for the sustained workload).
 
 ===== ======== ==== ========== ================ ====================
 Edge  Position Rail Centre x   Memory BIST, mA  Sustained MCS-9, mA
 ===== ======== ==== ========== ================ ====================
-north 1/6      VDD  588.38     21.97            3.76
-north 1/6      VSS  666.83     29.15            4.98
-north 1/2      VDD  1,843.58   25.96            4.93
-north 1/2      VSS  1,922.03   33.59            6.75
-north 5/6      VDD  3,098.78   32.41            7.05
-north 5/6      VSS  3,177.23   29.56            6.77
-south 1/3      VDD  1,215.98   31.15            8.20
-south 1/3      VSS  1,294.43   26.39            7.35
-south 2/3      VDD  2,471.18   28.89            8.55
-south 2/3      VSS  2,549.63   21.70            6.61
-all   five     VDD             140.38           32.48
-all   five     VSS             140.38           32.48
+north 1/6      VDD  588.38     19.80            1.52
+north 1/6      VSS  666.83     26.37            2.07
+north 1/2      VDD  1,843.58   22.95            1.89
+north 1/2      VSS  1,922.03   29.50            2.63
+north 5/6      VDD  3,098.78   28.02            2.70
+north 5/6      VSS  3,177.23   25.39            2.64
+south 1/3      VDD  1,215.98   27.36            4.03
+south 1/3      VSS  1,294.43   23.12            3.70
+south 2/3      VDD  2,471.18   25.05            4.22
+south 2/3      VSS  2,549.63   18.81            3.31
+all   five     VDD             123.19           14.36
+all   five     VSS             123.19           14.35
 ===== ======== ==== ========== ================ ====================
 
-The taps together carry the power divided by 1.2 V in both workloads. Memory
-BIST is the peak by four times. The largest tap current is 33.59 mA, and the
-tap pins and edge straps were sized for 45 mA a tap (*bdec Physical Design*,
-section 4.2).
+The taps together carry the power divided by 1.2 V in both workloads to within
+0.01 mA. Memory BIST is the peak by 8.6 times. The largest tap current is
+29.50 mA, and the tap pins and edge straps were sized for 45 mA a tap (*bdec
+Physical Design*, section 4.2).
+
+The macros draw 106.34 mW of the memory BIST power, and sign-off takes that
+figure from the typical view of the SRAM Liberty, whose enable pins it weights
+as independent. Counted by access instead (*bdec Power Grid*, section 5.7),
+memory BIST is about 155 mW, which scales the largest tap to about 38.8 mA at
+1.25 times. All figures of sections 3.2 and 3.3 that include the macros'
+current are therefore estimates.
 
 3.3 Drop
 --------
 
 The specification's limit is a static drop of 2% of 1.2 V (24 mV) per rail at
 1.25 times peak power. The worst drop inside the block, measured from the taps,
-is listed in the following table for run 58. Both places lie beside the clock
-root in the east connector.
+is listed in the following table for run 66. Three of the four worst places
+lie at the west end of a Metal1 row rail, which runs about 108 um (VDD) and
+186 um (VSS) from the core edge to the first TopMetal1 strap of its rail. The
+table names the cell of sign-off's IR check at each place, and ``make
+grid-report`` names the filler cell at the rail end (x 6.7 um).
 
-================ ==== ============= ===================================
+================ ==== ============= ===================================================
 Workload         Rail Drop at 1.25  Place (um)
-================ ==== ============= ===================================
-Memory BIST      VDD  6.70 mV       ``clock_trunk_A_0`` (3,438.5, 1,205.3)
-Memory BIST      VSS  7.55 mV       fill cell (3,428.2, 1,209.6)
-Sustained MCS-9  VDD  3.65 mV       ``clock_trunk_A_0`` (3,438.5, 1,205.3)
-Sustained MCS-9  VSS  4.54 mV       fill cell (3,428.2, 1,209.6)
-================ ==== ============= ===================================
+================ ==== ============= ===================================================
+Memory BIST      VDD  5.47 mV       west rail end, ``fanout21867`` (41.4, 1,077.0)
+Memory BIST      VSS  6.12 mV       west rail end, ``clock_branch_93`` (44.5, 680.8)
+Sustained MCS-9  VDD  2.03 mV       ``clock_trunk_B_4`` (2,406.5, 631.8)
+Sustained MCS-9  VSS  2.70 mV       west rail end, ``u_fe_ingest/hold22187`` (7.9, 673.0)
+================ ==== ============= ===================================================
 
 The drops of the chip and of the block add. When the chip holds the whole path
 from its supply to the block's cells within 24 mV, its ring may therefore drop
-at most 24 - 7.55 = 16.45 mV at the taps with the currents of section 3.2. The
-macros' currents enter the grid at the supply pins of their abstract views,
-so the drop inside a macro is not included, and in that respect the figures
-are estimates.
+at most 24 - 6.12 = 17.88 mV at the taps with the currents of section 3.2.
+Counted by access, memory BIST gives about 8.0 mV on VSS, which leaves the
+ring 16.0 mV. The macros' currents enter the grid at the supply pins of their
+abstract views, so the drop inside a macro is not included, and in that
+respect too the figures are estimates.
 
 4 TopMetal2 and keep-out
 ========================
 
 TopMetal2 carries supply only, and the block has no signal wire on it. The
-block's TopMetal2 shapes in the final database of run 48 are listed in the
+block's TopMetal2 shapes in the final database of run 66 are listed in the
 following table, from south to north.
 
 =================== ==== ======================== ==================================================
@@ -247,56 +260,57 @@ relation between ``clk`` and ``fe_clk``.
 
 The insertion delay of each clock from its port to the register and macro
 clock pins is listed in the following table in nanoseconds, for every mode at
-slow, typical and fast. The figures come from run 58, the sign-off of release
-2.0 at 117 MHz (release commit cf34ba4). They were made by ``make
-path-clock-report``, run as part of ``make path-report`` on that run's final
-database with the final stage's extraction, in OpenSTA sessions of one mode
-and corner each, with the port driven by ``sg13g2_buf_4`` and the OCV derates
-of the constraints. Earliest is the smallest early-derated arrival and latest
-the largest late-derated one. Mean is the average over the pins of each pin's
-midpoint between early and late, which is the figure from which the port
-budgets of section 6 count. Clock gates are left out. The macro clock pins lead
-their wrapper registers by design (*bdec Specification*, section 9.3).
-``clk`` reaches 32 macro clock pins and ``fe_clk`` four.
+slow, typical and fast. The figures were made by ``make path-clock-report`` on
+the final database of run 66 with the final stage's extraction, in OpenSTA
+sessions of one mode and corner each, with the port driven by
+``sg13g2_buf_4`` and the OCV derates of the constraints. Earliest is the
+smallest early-derated arrival and latest the largest late-derated one. Mean
+is the average over the pins of each pin's midpoint between early and late,
+which is the figure from which the port budgets of section 6 count. Clock
+gates are left out. The macro clock pins lead their wrapper registers by
+design (*bdec Specification*, section 9.3). Each macro clock pin sits behind
+a clock gate, so a mode reaches only the pins whose gates it can open. In
+``func`` ``clk`` reaches the 14 functional macro clock pins and ``fe_clk``
+the four write clocks of the burst buffers. In ``shift`` ``clk`` reaches the
+18 BIST clock pins and no edge reaches a functional one, so ``fe_clk`` reaches
+no macro. In ``bist`` ``clk`` reaches 32 pins and ``fe_clk`` four.
 
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
 Mode   Clock      Corner   Registers Earliest Mean     Latest   Macro    Macro    Macro
                                                                 earliest mean     latest
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
-func   ``clk``    slow     8,078     2.7253   3.0697   3.7342   2.0376   2.2910   2.5824
-                  typical  8,078     1.7243   1.9300   2.3317   1.2686   1.4450   1.6390
-                  fast     8,078     1.1584   1.3022   1.5492   0.8507   0.9771   1.1565
-       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
-                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
-                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
-shift  ``clk``    slow     8,327     2.7253   3.0699   3.7342   2.0376   2.2910   2.5824
-                  typical  8,327     1.7218   1.9304   2.3317   1.2686   1.4450   1.6390
-                  fast     8,327     1.1584   1.3027   1.5492   0.8507   0.9771   1.1565
-       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
-                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
-                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
-bist   ``clk``    slow     8,327     2.7253   3.0699   3.7342   2.0376   2.2910   2.5824
-                  typical  8,327     1.7218   1.9304   2.3317   1.2686   1.4450   1.6390
-                  fast     8,327     1.1584   1.3027   1.5492   0.8507   0.9771   1.1565
-       ``fe_clk`` slow     792       2.1058   2.2790   2.7758   1.3337   1.5232   1.7094
-                  typical  792       1.3202   1.4315   1.7535   0.8357   0.9510   1.0627
-                  fast     792       0.8877   0.9644   1.1954   0.5677   0.6403   0.7106
+func   ``clk``    slow     8,099     2.7741   3.2344   3.9623   2.2564   2.4887   2.7056
+                  typical  8,099     1.7351   2.0296   2.4857   1.4050   1.5727   1.7104
+                  fast     8,099     1.1674   1.3641   1.6594   0.9384   1.0636   1.1822
+       ``fe_clk`` slow     792       2.2092   2.4601   2.9659   1.4864   1.6722   1.8312
+                  typical  792       1.3913   1.5434   1.8691   0.9322   1.0464   1.1589
+                  fast     792       0.9387   1.0392   1.2700   0.6312   0.7035   0.7864
+shift  ``clk``    slow     8,348     2.7741   3.2338   3.9623   2.1973   2.4520   2.7333
+                  typical  8,348     1.7351   2.0294   2.4857   1.3839   1.5450   1.7129
+                  fast     8,348     1.1674   1.3642   1.6594   0.9339   1.0402   1.1493
+       ``fe_clk`` slow     792       2.2092   2.4601   2.9659   none
+                  typical  792       1.3913   1.5434   1.8691   none
+                  fast     792       0.9387   1.0392   1.2700   none
+bist   ``clk``    slow     8,348     2.7741   3.2338   3.9623   2.1973   2.4681   2.7333
+                  typical  8,348     1.7351   2.0294   2.4857   1.3839   1.5571   1.7129
+                  fast     8,348     1.1674   1.3642   1.6594   0.9339   1.0504   1.1822
+       ``fe_clk`` slow     792       2.2092   2.4601   2.9659   1.4864   1.6722   1.8312
+                  typical  792       1.3913   1.5434   1.8691   0.9322   1.0464   1.1589
+                  fast     792       0.9387   1.0392   1.2700   0.6312   0.7035   0.7864
 ====== ========== ======== ========= ======== ======== ======== ======== ======== ========
 
 In ``shift`` and ``bist`` the flip-flops of the BIST controller and collars
-join ``clk`` (8,327 registers against 8,078). In ``func`` no rising edge
+join ``clk`` (8,348 registers against 8,099). In ``func`` no rising edge
 reaches these 249 registers under the mode's constants. The mean of ``clk`` at
-slow is 3.070 ns in every mode, which is sign-off's ``clock_latency_ns`` of
-run 58 to 1 ps. The spread from earliest to latest includes the derates, so it
-is wider than sign-off's clock skew (*bdec Physical Design*, section 5.3).
+slow is 3.234 ns in ``func``, which is sign-off's ``clock_latency_ns`` of run
+66 to 1 ps. The spread from earliest to latest includes the derates, so it is
+wider than sign-off's clock skew of 0.854 ns (*bdec Physical Design*, section
+5.3).
 
-Release 1.1 (run 48, 104 MHz) had 7,967 registers on ``clk`` in ``func``, and
-its means in ``func`` were 3.168, 1.989 and 1.341 ns for ``clk`` and 2.280,
-1.430 and 0.962 ns for ``fe_clk`` at slow, typical and fast. The mean of
-``clk`` is therefore 0.098 ns earlier at slow in release 2.0 and 0.039 ns
-earlier at fast, while ``fe_clk`` is within 3 ps of release 1.1 at every
-corner. The mean at the ``clk`` macro clock pins fell from 2.404 to 2.291 ns
-at slow.
+In release 2.0 (run 58) the means at slow were 3.070 ns for ``clk`` and
+2.279 ns for ``fe_clk``, so both arrive later in release 2.1, by 0.165 and
+0.181 ns. A chip that balanced its tree against release 2.0 must take the new
+figures.
 
 To balance the block against the chip's other sinks of the same clock, the chip
 should take the mean as the block's insertion delay at each corner.
@@ -307,7 +321,7 @@ should take the mean as the block's insertion delay at each corner.
 Port budgets count from the mean arrival of the clock at the block's registers
 (section 5.2), not from the clock port. An input delay of 4.3 ns on ``clk``
 therefore means that the data reaches the pin at most 4.3 ns after the mean
-register clock edge, which is 3.070 ns after the port edge at slow in run 58.
+register clock edge, which is 3.234 ns after the port edge at slow in run 66.
 The modes differ in their periods and in the inputs that they hold, as the
 following table lists.
 
@@ -340,11 +354,12 @@ Ports                                           Clock      func       bist      
 
 ``rst_n`` and ``fe_rst_n`` carry a maximum delay of 8.5 ns from the port, which
 is the core period of 8.547 ns rounded down to 0.1 ns, and no removal check,
-because each is released through a synchronizer inside the block. In run 58
-the worst setup slack is +0.0992 ns in ``func`` and +0.0989 ns in ``bist`` at
-slow, both on the path from ``out_ready`` to ``u_out_stream``
-``out_data[3]``. Every mode meets hold at slow and fast, and the smallest hold
-slack is +0.0503 ns at fast.
+because each is released through a synchronizer inside the block. In run 66
+the worst setup slack is +0.1213 ns in ``func`` and ``bist`` at slow, inside
+the equalizer (``u_equalizer/u_acs/bypass`` to a lane's ``redundant_i[4]``).
+The worst output slack is +1.541 ns at slow, at ``out_last``. Every
+mode meets hold at slow and fast, and the smallest hold slack is +0.0324 ns at
+fast, at the macro input ``u_bb3`` ``A_DIN[3]``.
 
 7 Resets
 ========
@@ -368,30 +383,44 @@ while the logic behind it is in reset. A normal start-up proceeds as follows.
 
 A reset of one domain alone is allowed in operation. What it does is listed in
 the following table, and the outcome at the ports is specified in
-*bdec Interface*, section 6.
+*bdec Interface*, section 6.2.
 
 ====================== ==============================================================
 Reset                  Effect
 ====================== ==============================================================
-``rst_n`` alone        The blocks queued for output or in decoding are lost. A record
-                       being sent stops without ``out_last``, and ``out_valid`` is low
-                       from the assertion on. The configuration table is kept, and
-                       configuration words are taken throughout. The timeslot in
-                       progress on the stream is lost, and after release the core
-                       reports itself up no earlier than 31 ``clk`` cycles later.
-``fe_rst_n`` alone     The configuration table is cleared, and every channel must be
-                       configured again. The stream is ignored in reset. The core drops
-                       every burst in flight and closes every partly received block as
-                       incomplete, in channel order after the blocks that had already
-                       closed. Those are decoded and sent as usual.
-both                   The outcome of both. The start-up above then applies.
+``rst_n`` alone        The timeslot in progress on the stream is lost. The core clears
+                       every record, pending flag and queued block, so blocks that had
+                       closed and not yet left are lost without a header. A record
+                       being sent stops at the assertion without ``out_last``, and
+                       ``out_valid`` is low from the assertion on. The configuration
+                       table is kept, and configuration words are taken throughout.
+                       After release the core acknowledges every requested half
+                       without reading it until the ring is empty.
+``fe_rst_n`` alone     The configuration table and every burst that the front end
+                       holds are cleared, and every channel must be configured again.
+                       The stream is ignored in reset. The core drops every burst in
+                       flight without a record, that is, every burst from the start of
+                       its detection until the block tracker has taken its record, and
+                       every absent-slot record not yet taken. It returns the half
+                       that it owns and closes every block of which it holds at least
+                       one record as incomplete, in ascending channel order after the
+                       blocks that had already closed. Each of these sends its header
+                       unless a block of its channel is pending, and is otherwise lost
+                       without a header. The blocks that had already closed are
+                       decoded and sent as usual.
+both                   The outcome of both. Headers that the front-end reset closes
+                       may leave before a later core reset or be lost with it. The
+                       start-up above then applies.
 ====================== ==============================================================
 
-After either reset the front end discards headers and samples until the next
-start word, which the chip sends as in step 4. A block is decoded only when all
-four of its bursts arrived after the last reset. With ``test_mode`` at 1 the
-synchronizers are bypassed and each reset port drives its domain's reset
-directly, so both resets must stay released during scan shift.
+The core reports the ring empty to the front end no earlier than 31 ``clk``
+cycles after its own reset ends or after the flush that a front-end reset
+starts, and only while the front end is up. The front end then discards
+headers and samples until the next start word, which the chip sends as in step
+4. A block is decoded only when all four of its bursts arrived after the last
+reset. With ``test_mode`` at 1 the synchronizers are bypassed and each reset
+port drives its domain's reset directly, so both resets must stay released
+during scan shift.
 
 8 Test
 ======
@@ -401,31 +430,31 @@ directly, so both resets must stay released during scan shift.
 
 Every flip-flop is a scan flip-flop except the first stage of each synchronizer.
 The block has eight chains, which the following table lists as stitched in run
-45. No chain mixes clocks, and none needs a lockup latch.
+66. No chain mixes clocks, and none needs a lockup latch.
 
 ===== ========== ====== ================ =================
 Chain Clock      Length Input            Output
 ===== ========== ====== ================ =================
-0     ``clk``    1,173  ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``    1,173  ``scan_in[1]``   ``scan_out[1]``
-2     ``clk``    1,173  ``scan_in[2]``   ``scan_out[2]``
-3     ``clk``    1,173  ``scan_in[3]``   ``scan_out[3]``
-4     ``clk``    1,173  ``scan_in[4]``   ``scan_out[4]``
-5     ``clk``    1,173  ``scan_in[5]``   ``scan_out[5]``
-6     ``clk``    1,174  ``scan_in[6]``   ``scan_out[6]``
+0     ``clk``    1,192  ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``    1,192  ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``    1,192  ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``    1,192  ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``    1,192  ``scan_in[4]``   ``scan_out[4]``
+5     ``clk``    1,192  ``scan_in[5]``   ``scan_out[5]``
+6     ``clk``    1,192  ``scan_in[6]``   ``scan_out[6]``
 7     ``fe_clk`` 788    ``scan_in[7]``   ``scan_out[7]``
 ===== ========== ====== ================ =================
 
 Shift runs at 25 MHz (40 ns) on both clocks with ``test_mode`` and ``scan_en``
 at 1 and both resets released. With ``test_mode`` at 1 every macro is held
 disabled, and shift cannot disturb the memories. Capture takes ``scan_en`` to 0
-with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 48
+with ``test_mode`` still at 1, and is timed at 40 ns in mode ``shift``. In run 66
 the shift simulation on the final netlist moved a marker through every chain in
-exactly its length and passed. It shifted the chains of one clock at a time with
-the other clock stopped, so shifting both clocks together has not been
-simulated. In release 2.0 (sign-off run 58) mode ``shift`` meets recovery and setup by
-+3.70 ns or more at slow, and hold by +0.050 ns at fast. The chain order is part of the hand-off
-netlist.
+exactly its length with no macro enable raised, and passed. It shifted the
+chains of one clock at a time with the other clock stopped, so shifting both
+clocks together has not been simulated. Mode ``shift`` meets recovery by
++3.997 ns and setup by +6.089 ns at slow, and hold by +0.0487 ns at fast. The
+chain order is part of the hand-off netlist.
 
 8.2 Memory BIST
 ---------------
@@ -515,7 +544,7 @@ one track pitch around each signal pin, so the chip can route to the pins
 from the edge and never across the block. TopMetal2 is closed over the
 block's supply grid and 5 um beyond it, which is the kit's space beside a
 wide line (TM2.bR), except on the taps themselves. The rest of TopMetal2 is
-left to the chip. In run 48 these are 43 bands of 20 to 35 um that cross the
+left to the chip. In run 66 these are 43 bands of 20 to 35 um that cross the
 whole width between y = 98.56 um and y = 2,243.94 um, one between each pair
 of mesh straps. Any chip wiring there must keep to the chip's rule that
 TopMetal2 carries supply only.
@@ -558,22 +587,35 @@ The weaknesses that the chip should know of are listed in the following table.
      - Figure
      - Source
    * - Hold margin
-     - +0.0503 ns at fast in every mode (``u_block_decoder/walk_index[0][1]``),
-       and +0.0513 ns at the smallest macro input (``u_di4``
-       ``A_BIST_ADDR[1]``, ``bist``)
-     - sign-off run 58, path report
+     - +0.0324 ns at fast in ``func`` and ``bist``, at the macro input
+       ``u_bb3`` ``A_DIN[3]``. Three write data inputs of ``u_bb3``
+       (``A_DIN[3]``, ``[8]`` and ``[1]`` at +0.0324, +0.0397 and
+       +0.0443 ns) are under the +0.050 ns that finding R6 of *bdec Design
+       Review* asks at every macro input. Sign-off's hold check passes.
+     - sign-off run 66, ``make path-report``
    * - Setup margin
-     - +0.099 ns at slow in ``func`` and ``bist``, on the ``out_ready``
-       input budget
-     - sign-off run 58
+     - +0.1213 ns at slow in ``func`` and ``bist``, inside the equalizer
+     - sign-off run 66
    * - Macro clock lead
-     - all 36 pins inside 0.75 to 0.9 ns at slow, ``u_di2/A_CLK`` at
-       0.893 ns, 7 ps from the upper end
-     - final stage, run 58
+     - 35 of 36 pins inside 0.75 to 0.9 ns at slow. ``u_tb/A_BIST_CLK``
+       leads by 0.749 ns, 1 ps under the window, and no pin lags.
+     - final stage, run 66
    * - Clock wires in the ECO rounds
-     - the rounds give new wire to clock nets they did not edit (255, 218 and
-       135), so the tree after the rounds differs from the tree as built
-     - ``make clock-wires``, run 58
+     - the rounds give new wire to clock nets they did not edit (328, 254 and
+       172), so the tree after the rounds differs from the tree as built
+     - ``make clock-wires`` tables of run 66
+   * - Blocks closed by a front-end reset
+     - a block that the reset closes while a block of its channel is pending
+       sends no header. The receiver sees it only as a skipped block tag in
+       that channel's headers.
+     - *bdec Interface*, sections 6.2 and 7.4
+   * - Shared stealing code of CS-4 and MCS-1 to MCS-4
+     - two false decisions remain, both marked as passed. A CS-4 block leaves
+       as MCS-1 to MCS-4 about once in 1.1 million (one every 4 minutes at
+       full CS-4 load on 96 channels). An MCS-1 to MCS-4 block leaves as CS-4
+       only when it passes the CS-4 check and its own header or data check
+       fails, about 1.5 x 10^-5 of the failed blocks.
+     - *Channel decoding*, sections 3.1 and 3.5
    * - Bit error rate of the 8PSK equalizer
      - not measured. The bench compares every output word with the bit-exact
        model (*bdec Specification*, section 12), so it shows that the block
