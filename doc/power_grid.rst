@@ -10,9 +10,10 @@ grid is built by ``flow/pdn.tcl``, and its structure and hand sizing are given i
 workloads and the static drop and current density that they cause in the grid.
 
 Section 5 gives the figures of the final layout from the sign-off power and IR checks
-of both workloads. Section 5.0 holds those of release 2.0 at 117 MHz (sign-off run 58,
-commit cf34ba4), and sections 5.1 to 5.6 those of release 1.1 at 104 MHz (sign-off run
-48, commit 522d0b4). They replace the figures of sections 2 to 4, which are estimates on
+of both workloads. Section 5.7 holds those of release 2.1 at 117 MHz (sign-off run 66,
+commit 6bd646f), the block as delivered now, section 5.0 those of release 2.0 at 117 MHz
+(sign-off run 58, commit cf34ba4), and sections 5.1 to 5.6 those of release 1.1 at
+104 MHz (sign-off run 48, commit 522d0b4). They replace the figures of sections 2 to 4, which are estimates on
 the placed database of the first full netlist in the first outline, before clock tree
 synthesis and routing, with the SRAM power taken from access counts. Section 6 gives the
 cause and fix of the rail at the clock root for the 117 MHz grade and their result.
@@ -721,6 +722,139 @@ tables, and the copies in ``runs/`` are those of run 58 (release 2.0).
 .. figure:: ../runs/drop_vss.png
 
    VSS drop of memory BIST at 1.25 times 134.76 mW (sign-off run 58), worst 7.55 mV.
+
+5.7 Release 2.1 at 117 MHz
+--------------------------
+
+The tables of this section were written by ``make grid-report`` from the sign-off tables of
+run 66, the sign-off of release 2.1 at commit 6bd646f (``make signoff RECORD=1
+NUM_CORES=14`` from an empty build folder, SIGNOFF PASS), on the same grid, with the same
+workloads and corner as sections 5.1 to 5.6. The windows are 472,829 to 560,466 ns of the
+bench run ``bist`` and 78,101 to 3,914,563 ns of the run ``workload``. Memory BIST draws
+118.27 mW, of which the macros draw 106.34 mW, and the sustained MCS-9 workload 13.78 mW
+(134.76 and 31.18 mW in release 2.0). Every drop stays under 26% of the 24 mV limit at
+1.25 times. The worst wire carries 27.8% of the 70% target (VDD Metal1 beside the clock
+root, memory BIST at 1.25 times), the worst via 5.6% (the VDD rail stack under it), and
+every tap carries 29.50 mA or less.
+
+The worst drops of memory BIST on both rails, and of the sustained workload on VSS, lie at
+the west end of a Metal1 row rail (x 6.7 um), which runs about 108 um (VDD) and 186 um
+(VSS) from the core edge at x 4.80 um to the first TopMetal1 strap of its rail. Sign-off's IR check names the
+cells beside them, ``fanout21867`` (41.4, 1,077.0 um) on VDD and ``clock_branch_93``
+(44.5, 680.8 um) on VSS in memory BIST, and ``u_fe_ingest/hold22187`` (7.9, 673.0 um) on
+VSS in the sustained workload. The worst VSS wire of memory BIST is the end of such a rail
+at that strap (193.0, 650.2 um), at 20.5% of the target.
+
+Sign-off's power takes the macros from the typical view of the SRAM Liberty and treats
+their enables (``MEN``, ``WEN``, ``REN``) as independent pins, so every figure of this
+section that includes the macros' current rests on that view and is an estimate in that
+respect. Counted from run 66's pin activity by the access method of section 2.1 (the BIST
+ports' write and read enables at a duty of 0.4994 each), each 1P macro draws 11.84 mW
+instead of 9.37 mW and each 2P macro 6.26 mW instead of 3.17 mW, so memory BIST is about
+155 mW. ``make sram-access`` counts 3.34 mW for the macros of the sustained workload
+instead of 0.15 mW, about 17.0 mW in all. Scaled in proportion, and not solved again, that
+gives about 8.0 mV on VSS at 1.25 times and 38.8 mA at the largest tap in memory BIST,
+both under their limits. These figures are estimates.
+
+The power and the worst static drop of each rail are listed in the following table.
+
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)             |
++=================+===========+======+=============+==============+================+=================================+
+| Memory BIST     | 118.27 mW | VDD  | 4.37 mV     | 5.47 mV      | 22.8%          | FILLER_282_0 (6.7, 1077.3)      |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Memory BIST     | 118.27 mW | VSS  | 4.90 mV     | 6.12 mV      | 25.5%          | FILLER_177_0 (6.7, 680.4)       |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Sustained MCS-9 | 13.78 mW  | VDD  | 1.62 mV     | 2.03 mV      | 8.5%           | FILLER_164_4990 (2401.0, 631.3) |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Sustained MCS-9 | 13.78 mW  | VSS  | 2.16 mV     | 2.70 mV      | 11.3%          | FILLER_175_0 (6.7, 672.8)       |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+
+The current of each tap at 1.25 times the workload's power is listed in the following table.
+
++----------------+----------+-----------+-----------+------------+------------+
+| Edge           | Position | VDD, BIST | VSS, BIST | VDD, MCS-9 | VSS, MCS-9 |
++================+==========+===========+===========+============+============+
+| North          | 1/6      | 19.80 mA  | 26.37 mA  | 1.52 mA    | 2.07 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 1/2      | 22.95 mA  | 29.50 mA  | 1.89 mA    | 2.63 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 5/6      | 28.02 mA  | 25.39 mA  | 2.70 mA    | 2.64 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 1/3      | 27.36 mA  | 23.12 mA  | 4.03 mA    | 3.70 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 2/3      | 25.05 mA  | 18.81 mA  | 4.22 mA    | 3.31 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| Total          |          | 123.19 mA | 123.19 mA | 14.36 mA   | 14.35 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+| From the power |          | 123.20 mA | 123.20 mA | 14.35 mA   | 14.35 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+
+The worst current density of each layer at 1.25 times the workload's power is listed in the following table as a share of the layer's DC limit in the technology LEF. The target is 70%.
+
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Layer     | DC limit     | VDD, BIST      | VSS, BIST      | VDD, MCS-9     | VSS, MCS-9     |
++===========+==============+================+================+================+================+
+| Metal1    | 1 mA/um      | 19.4%          | 14.3%          | 11.6%          | 13.3%          |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via1      | 0.4 mA a cut | 3.9%           | 3.6%           | 3.7%           | 3.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal2    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via2      | 0.4 mA a cut | 3.9%           | 3.6%           | 3.7%           | 3.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal3    | 2 mA/um      | no supply wire | no supply wire | no supply wire | no supply wire |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via3      | 0.4 mA a cut | 3.9%           | 3.6%           | 3.7%           | 3.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal4    | 2 mA/um      | 9.1%           | 6.9%           | 1.5%           | 0.9%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Via4      | 0.4 mA a cut | 3.9%           | 3.6%           | 3.7%           | 3.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| Metal5    | 2 mA/um      | 16.2%          | 11.1%          | 1.6%           | 1.7%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia1   | 1.4 mA a cut | 3.6%           | 3.3%           | 1.1%           | 1.1%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal1 | 15 mA/um     | 5.2%           | 6.6%           | 0.5%           | 1.0%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopVia2   | 10 mA a cut  | 1.1%           | 1.0%           | 0.1%           | 0.2%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+| TopMetal2 | 16 mA/um     | 2.6%           | 2.1%           | 0.3%           | 0.3%           |
++-----------+--------------+----------------+----------------+----------------+----------------+
+
+The worst element of each workload is listed in the following table.
+
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Workload        | Rail | Layer  | Place (x, y um)  | Current                 | Share of DC limit |
++=================+======+========+==================+=========================+===================+
+| Memory BIST     | VDD  | Metal1 | (3414.1, 1220.9) | 0.086 mA on 0.44 um     | 19.4%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VDD  | Via4   | (3412.6, 1220.9) | 0.0156 mA a cut, 4 cuts | 3.9%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Metal1 | (193.0, 650.2)   | 0.063 mA on 0.44 um     | 14.3%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Memory BIST     | VSS  | Via4   | (3177.2, 1950.5) | 0.0143 mA a cut, 4 cuts | 3.6%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Metal1 | (2314.0, 631.3)  | 0.051 mA on 0.44 um     | 11.6%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VDD  | Via4   | (2314.3, 631.3)  | 0.0149 mA a cut, 4 cuts | 3.7%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Metal1 | (3449.3, 1209.6) | 0.058 mA on 0.44 um     | 13.3%             |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+| Sustained MCS-9 | VSS  | Via4   | (2235.8, 627.5)  | 0.0149 mA a cut, 4 cuts | 3.7%              |
++-----------------+------+--------+------------------+-------------------------+-------------------+
+
+The headroom of each workload is listed in the following table. A static solve is linear in the load, so the drop and every current scale with the power while the load's distribution is held.
+
++-----------------+-----------+---------------------+-------------------------+
+| Workload        | Power     | 24 mV at 1.25 times | 70% at 1.25 times       |
++=================+===========+=====================+=========================+
+| Memory BIST     | 118.27 mW | VSS, 463.7 mW       | Metal1 on VDD, 425.8 mW |
++-----------------+-----------+---------------------+-------------------------+
+| Sustained MCS-9 | 13.78 mW  | VSS, 122.4 mW       | Metal1 on VSS, 72.7 mW  |
++-----------------+-----------+---------------------+-------------------------+
+
+The straps, via arrays and macro grid cuts of run 66's database equal those of section 5.0.
 
 6 Clock Root at 117 MHz
 =======================
