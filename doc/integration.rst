@@ -13,7 +13,9 @@ reset and test the block. The ports and their behaviour are specified in
 The figures below come from run 66, the sign-off of release 2.1 (``make
 signoff RECORD=1 NUM_CORES=14`` from a clean clone of commit 6bd646f with an
 empty build folder and an empty ``HOME``, verdict SIGNOFF PASS with 29
-checks), unless they name another run. Release 2.1 is the 117 MHz grade of
+checks), and from run 68, which ran the third ECO round again on run 66's
+build at the release commit aba2c15 (SIGNOFF PASS with 29 checks), for what
+that round changes, unless they name another run. Release 2.1 is the 117 MHz grade of
 release 2.0 with clock gates that stop idle units, built again from its RTL in
 the same outline. The outline, pin places and taps are those of release 1.0,
 and the tables of sections 2 to 4 were read again from the final database of
@@ -358,8 +360,8 @@ because each is released through a synchronizer inside the block. In run 66
 the worst setup slack is +0.1213 ns in ``func`` and ``bist`` at slow, inside
 the equalizer (``u_equalizer/u_acs/bypass`` to a lane's ``redundant_i[4]``).
 The worst output slack is +1.541 ns at slow, at ``out_last``. Every
-mode meets hold at slow and fast, and the smallest hold slack is +0.0324 ns at
-fast, at the macro input ``u_bb3`` ``A_DIN[3]``.
+mode meets hold at slow and fast, and the smallest hold slack in run 68 is
++0.0446 ns at fast, at the macro input ``u_bb3`` ``A_DIN[1]``.
 
 7 Resets
 ========
@@ -587,12 +589,11 @@ The weaknesses that the chip should know of are listed in the following table.
      - Figure
      - Source
    * - Hold margin
-     - +0.0324 ns at fast in ``func`` and ``bist``, at the macro input
-       ``u_bb3`` ``A_DIN[3]``. Three write data inputs of ``u_bb3``
-       (``A_DIN[3]``, ``[8]`` and ``[1]`` at +0.0324, +0.0397 and
-       +0.0443 ns) are under the +0.050 ns that finding R6 of *bdec Design
-       Review* asks at every macro input. Sign-off's hold check passes.
-     - sign-off run 66, ``make path-report``
+     - +0.0446 ns at fast in ``func`` and ``bist``, at the macro input
+       ``u_bb3`` ``A_DIN[1]``, the one macro input under the +0.050 ns that
+       finding R6 of *bdec Design Review* asks at every macro input.
+       Sign-off's hold check passes.
+     - sign-off run 68
    * - Setup margin
      - +0.1213 ns at slow in ``func`` and ``bist``, inside the equalizer
      - sign-off run 66

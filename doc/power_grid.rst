@@ -729,7 +729,9 @@ tables, and the copies in ``runs/`` are those of run 58 (release 2.0).
 The tables of this section were written by ``make grid-report`` from the sign-off tables of
 run 66, the sign-off of release 2.1 at commit 6bd646f (``make signoff RECORD=1
 NUM_CORES=14`` from an empty build folder, SIGNOFF PASS), on the same grid, with the same
-workloads and corner as sections 5.1 to 5.6. The windows are 472,829 to 560,466 ns of the
+workloads and corner as sections 5.1 to 5.6. Run 68, which ran the third ECO round again
+at the release commit aba2c15, gives the same power, drop, tap currents and worst wire and
+via in both workloads (its own grid step). The windows are 472,829 to 560,466 ns of the
 bench run ``bist`` and 78,101 to 3,914,563 ns of the run ``workload``. Memory BIST draws
 118.27 mW, of which the macros draw 106.34 mW, and the sustained MCS-9 workload 13.78 mW
 (134.76 and 31.18 mW in release 2.0). Every drop stays under 26% of the 24 mV limit at

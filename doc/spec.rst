@@ -248,8 +248,8 @@ carriers, in its window from ``sustained_from_ns`` to ``sustained_to_ns``
 extraction. Release 2.0 drew 31.18 mW there, 119,612 nJ over 3,836,462 ns
 (run 60, release 2.0 built again from its commit). Release 2.1 is built to
 draw at most 24.94 mW, 80% of that, and to spend at most 95,690 nJ, 80% of
-that energy, with the function, the cycle counts of section 12 and every
-other target unchanged. The window's bounds are figures of the bench, which
+that energy, with the cycle counts of section 12 and every other target
+unchanged. It draws 13.78 mW and 52,868 nJ (run 68). The window's bounds are figures of the bench, which
 the RTL's cycle counts set: they are 78,101 and 3,914,563 ns in both releases,
 so the two figures are taken over the same interval and neither can pass a
 longer window for a saving. The bench sends the stream compressed in time, so
@@ -915,88 +915,42 @@ the second full pass (1.246 mm2 of cells and 3.696 mm2 of macros,
 at a core of 3,756.00 x 2,347.38 um and a die of 3,765.60 x 2,362.50 um
 (8,896,230 um2), as *bdec Physical Design* gives it.
 
-The RTL is frozen at the commit that keeps every array read inside its
-range. Run 34 showed that state which RTL and netlist resolve differently gives
-the two different behaviour, and a read past the end of an array is of that
-class (an unknown value in the RTL, the multiplexer's value in the netlist).
-Every such read was listed with Yosys (*bdec Test Plan*, section 10). Five
-could leave their range in some cycle, even one whose result is unused: the
-front end's carrier tables for carrier fields 12 to 15, the detector's training
-sign between passes, the derotator's weight, which wrapped to 7 while idle, the
-USF code rows for bit indexes past 11, and the block tracker's drop flags for an
-unreset query channel. The RTL now keeps those reads inside the array. Twelve
-assertions in the RTL, which every bench run judges, check the index of every
-read whose range the RTL holds, three of the changed ones among them.
+The RTL keeps every array read inside its range, because a read past the end
+of an array is an unknown value in the RTL and the multiplexer's value in the
+netlist. Every such read is listed with Yosys (*bdec Test Plan*, section 10),
+and twelve assertions in the RTL, which every bench run judges, check the index
+of every read whose range the RTL holds. A register bit that can only ever load
+one value is written as that constant, because synthesis makes it a constant
+and the register proof then fails. Changes after the RTL freeze need a failing
+test, a report or a review finding as their reason.
 
-Release 1.0 is commit 67e18f8, with this RTL. Its sign-off from a clean clone with an
-empty build folder (run 45) gives SIGNOFF PASS. The first candidate, commit e47de4c,
-missed setup at the slow corner by 0.029 ns at one endpoint of the equalizer's tap table
-(run 43); the release's last ECO round buffers the stage that caused it, and changes
-nothing else in the flow or the RTL. The one item that stays open is the locked planned
-size of 64,000 cells, twice this specification's estimate of about 32,000 cells; the
-project holds the logic cells to 48,000 instead (section 6.2).
+The releases are listed in the following table. Each sign-off run is ``make
+signoff`` in a clean clone with an empty build folder unless the table says
+otherwise.
 
-Release 1.1 is commit 522d0b4, with the same RTL. It adds a diode at 81 SRAM inputs by an
-ECO on the routed database of release 1.0, because a stricter copy of the kit's antenna
-deck, which counts a diode only where the metal up to the judged layer reaches it, marked
-gates inside two macros at ratios of 274 and 207 against 200. No cell of release 1.0
-moved. Its sign-off from a clean clone with an empty build folder (run 48) gives SIGNOFF
-PASS, and the strict deck gives no marker. The review's list of array writes needs no
-RTL change, and the assertions for the six unchecked writes are left out of the RTL
-because they change the synthesized netlist (*bdec Design Review*, section 3.1).
+=======  =======  =======  =======  ============================================
+Release  Commit   RTL      Clock    Sign-off
+=======  =======  =======  =======  ============================================
+1.0      67e18f8  67e18f8  104 MHz  run 45, SIGNOFF PASS
+1.1      522d0b4  67e18f8  104 MHz  run 48, SIGNOFF PASS; 81 SRAM input diodes
+                                    added by ECO on the routed database of 1.0
+2.0      cf34ba4  6c7e6f6  117 MHz  run 58, SIGNOFF PASS; the last ECO round run
+                                    again on the build of run 56; release bars
+                                    in run 59
+2.1      aba2c15  712b033  117 MHz  run 66 at 6bd646f, SIGNOFF PASS; the third
+                                    ECO round run again on its build (run 68),
+                                    SIGNOFF PASS; release bars in run 70
+=======  =======  =======  =======  ============================================
 
-Release 2.0 is the 117 MHz grade of section 3.1. Its RTL changes are the three register
-stages of section 6.3, taken at their causes from the longest paths of the 104 MHz
-layout, and the six assertions on array writes whose index the RTL holds in range
-(*bdec Design Review*, section 3.1), which release 1.1 left out because they change the
-synthesized netlist. The RTL freeze moves to commit 6c7e6f6, which holds all of them.
-Later changes of the RTL need a failing test, a report or a review finding as their
-reason. The flow places the SRAM input diodes of release 1.1 itself, before detailed
-routing (*bdec Physical Design*, section 9), so the layout needs no antenna ECO. Release 2.0
-is commit cf34ba4. Its sign-off (run 58) gives SIGNOFF PASS, with a setup slack of
-+0.099 ns at slow and a hold slack of +0.050 ns at fast, and the release bars pass on the
-same build (run 59).
-
-Release 2.1 cuts the power of the sustained workload by the plan of section 3.4,
-with the function, the ports, the cycle counts of section 12 and the timing of
-this grade unchanged. Its RTL changes are the unit gates, load enables and
-macro clock gates of that plan. The RTL freeze moves to commit c65c671, which
-holds all of them, and synthesis gives 43,176 logic cells and 48,316 cells with
-buffers and ties, against 43,317 and 48,558 for release 2.0, with 112 clock
-gates against 65. The tree places the gates at the head of their branches
-(*bdec Physical Design*, section 5.1). The candidate at commit 1d50979 (run
-64) draws 13.68 mW on the sustained workload, 43.9% of release 2.0's figure,
-and 2.97 mW in the no-burst stretch against 21.44 mW. It is not signed off:
-the register-by-register proof against the RTL fails on 64 registers, and
-hold at six macro inputs is under the margin of review R6 (*Run record:
-release 2.1 candidate*, sections 4 and 5).
-
-The change before it resets the equalizer's path state
-(survivors, path metrics and path flags). The lanes load their carry-save
-registers on every datapath edge, also in the build and accept cycles before a
-burst's first start, and then read the survivors as they came out of reset.
-Eight survivor bits only ever load 0, so synthesis makes them constants, while
-the unreset RTL held them at their start values until the first start. The
-proof's random runs, in which those registers could start at 1, found 137 or 138
-differences in the lanes' carry-save registers from the first build of a run
-on, although every register was proved. The reset was found by adding resets to
-one group of equalizer registers at a time and judging each scan netlist with
-the rtl check alone (*Run record: cause of the RTL proof's random differences*); it removed every
-difference, and resets on the tap table, the lanes, the issue pipeline, the
-best metrics or the closing phase did not. Every flop of the kit has a reset
-pin, so the reset replaces tie cells.
-
-The change before it reads the equalizer's sample queue and tap selection inside
-their range: the queue's read pointer counts 0 to 2 in two bits and the table's
-load index 0 to 4 in three, and their unused codes read past the end of the
-queue and of the tap list, an unknown value in the RTL. The unused codes now
-read the last entry. The change before that stores only the
-equalizer's known phase bit that can be 1 (two low bits and eight survivor bits
-behind them only ever loaded 0), the one before it held the known-step read
-inside its three bits, since in the drain of a first half the index passed the
-end of the training bits while every lane still loaded an unknown bit, and the
-one before that cleared the equalizer's build index on an abort. Changes after the freeze need a failing test, a report or a review
-finding as their reason.
+Release 2.1 cuts the power of the sustained workload by the plan of section
+3.4, with the ports, the budgets of section 2 and the timing of the 117 MHz
+grade unchanged. It also mends three defects at the ports. A front-end reset
+drops the record of a burst that the block tracker has not taken (*bdec
+Interface*, section 6.2). The type 3 header takes part in the choice between
+CS-4 and MCS-1 to MCS-4 (*Channel decoding*, section 3.1). The block decoder
+takes a bank read only with the valid bit of its request, so no power-up value
+reaches a bank. The constant bits of the header and GMSK burst positions are
+not registered.
 
 11 Test
 =======

@@ -774,13 +774,14 @@ its March test in test mode.
 --------------------
 
 Six mutants survived every run of the bench in release 1.0 (run 45) and
-release 1.1 (run 48). On the RTL of the 117 MHz grade the sign-off command
-(``--only design,bench,coverage,mutants``) caught 27 of 30 mutants over all
-modules and 16 of 20 in control logic, and seven survived. Five of them are
-survivors of the releases, with the detector's line now at 201. Two are new,
-in the core status synchronizer and in the front-end reset synchronizer. The
-sixth survivor of the releases, the half index of the burst handshake, was
-set aside by the command's rule, without proof, and its row is kept.
+release 1.1 (run 48). On the RTL of release 2.1 the sign-off command (run 66)
+caught 27 of 30 mutants over all modules and 15 of 20 in control logic, and
+eight survived: the six of the releases, the core status synchronizer's change
+of the 117 MHz grade, and a change of the burst reader's abort condition. The
+half index of the burst handshake was set aside by the command's rule, without
+proof, and its row is kept. The front-end reset synchronizer's change of the
+117 MHz grade is no longer among the survivors, and its row is kept for its
+unit bench.
 
 Each survivor was traced through the RTL from the mutated line to the ports.
 Five of the releases' six change no port output under any input sequence that
@@ -823,7 +824,7 @@ the table. The survivors are listed with the reason in the following table.
        last and whatever traffic was in flight. ``core_reset`` already
        resets in mid-traffic and reads the output in the first cycle after
        the release, so no run was added.
-   * - ``burst_reader.sv``, line 157
+   * - ``burst_reader.sv``, line 189
      - a wait constant two higher
      - It lengthens the wait for a shared burst buffer. A trial run of four
        block periods with back-to-back bursts in one buffer sent the same
@@ -834,7 +835,7 @@ the table. The survivors are listed with the reason in the following table.
        those limits, so a delay of two cycles for each header read breaks
        none of them, and a check tighter than the limits would test the
        implementation instead of the specification.
-   * - ``blind_detector.sv``, line 201
+   * - ``blind_detector.sv``, line 219
      - the training-sequence code taken in every cycle, not only at a start
      - The change loads the reader's code in every step of the slot
        division, which ends at most 42 cycles after a start. The reader
@@ -847,7 +848,7 @@ the table. The survivors are listed with the reason in the following table.
        the equalizer takes the code only at the transfer of a finished
        detection. No port output can change. The same trial, with different
        codes in one buffer, showed no change.
-   * - ``sram_2p.sv``, line 93
+   * - ``sram_2p.sv``, line 95
      - the BIST read enable of a burst buffer no longer off in test mode
      - It acts only with ``bist_en`` and ``test_mode`` both at 1, which the
        test-mode pass of ``bist`` applies. The write enable stays off, so the
@@ -857,7 +858,7 @@ the table. The survivors are listed with the reason in the following table.
        output, and ``bist_fail`` holds every bit with or without the change.
        ``bist_done`` does not depend on the compares. Shift holds ``bist_en``
        at 0.
-   * - ``block_check.sv``, line 200
+   * - ``block_check.sv``, line 224
      - precoded USF bits counted in every phase, not only while a block is
        received
      - The traceback sends the bits of a block with a falling index and
@@ -913,6 +914,17 @@ the table. The survivors are listed with the reason in the following table.
        edge, and 354 of 4,252 samples failed. The sign-off command judges
        mutants with the top-level bench alone, which still misses the change,
        so the command's count of caught mutants is unchanged.
+   * - ``burst_reader.sv``, line 171
+     - the abort raised whenever the front end goes down, also with the
+       reader idle and no half offered
+     - The reader then passes through ``LOST`` and its drain while it has no
+       burst, and the abort drops a record that waits in the soft-bit writer.
+       Without the change that record is an absent slot's, and the block
+       tracker takes it during the flush without effect (*bdec Interface*,
+       section 6.2), so both drop it. The detector, equalizer and writer are
+       idle, so no port output should change, provided that the reader's
+       drain ends before the next start word is read. This rests on reading
+       the RTL, and no run of that sequence was made.
 
 Each check of section 2 was seen to fail once on a bad input: a changed
 expected word, a removed expected record (extra words), missing case files, a
