@@ -283,8 +283,29 @@ figure for the column.
 |    | candidate, empty |          | SIGNOFF FAIL   |          |          | (fast)    |          |     |          |                                        |
 |    | build folder     |          | (rtl)          |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 65 | extra DRC rules  | 1d50979  | no result      | --       | --       | --        | --       | --  | --       | 2026-12-23-release-2.1.rst             |
+|    | on run 64's GDS  |          | (session ended |          |          |           |          |     |          |                                        |
+|    |                  |          | after 105 min) |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 66 | new RTL freeze,  | 6bd646f  | sign-off:      | +0.121   | 0        | +0.0324   | none     | 0   | 1.261    | 2026-12-24-release-2.1.rst             |
+|    | empty build      |          | SIGNOFF PASS   |          |          | (fast)    |          |     |          |                                        |
+|    | folder           |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 67 | release bars on  | 94e37e5  | SIGNOFF PASS,  | +0.121   | 0        | +0.0324   | --       | 0   | 1.261    | 2026-12-24-release-2.1.rst             |
+|    | run 66           |          | 30 checks      |          |          | (fast)    |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 68 | third ECO round  | aba2c15  | sign-off:      | +0.121   | 0        | +0.0446   | none     | 0   | 1.261    | 2026-12-24-release-2.1.rst             |
+|    | again on run     |          | SIGNOFF PASS   |          |          | (fast)    |          |     |          |                                        |
+|    | 66's build       |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 69 | extra DRC rules  | 6bd646f  | FAIL, 9        | --       | --       | --        | --       | 9   | --       | 2026-12-24-release-2.1.rst             |
+|    | on run 66's GDS  |          | Slt.c.TM2      |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 70 | release bars on  | f79ba30  | SIGNOFF PASS,  | +0.121   | 0        | +0.0446   | --       | 0   | 1.261    | 2026-12-24-release-2.1.rst             |
+|    | run 68           |          | 30 checks      |          |          | (fast)    |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 64. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59 and 64 the DRC column counts the
+routed block of run 68. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59, 64 and 66 to 70 the DRC column counts the
 markers of the kit's deck (main and well rules); in the other rows it is the
 detailed router's count.

@@ -8,213 +8,169 @@ MCS-9 with a 64-state Viterbi decoder and sends each checked block on a 32-bit
 valid/ready stream. It is one flat block in IHP SG13G2 with a 117 MHz core clock, a
 26 MHz front-end clock and 14 SRAM macros. Release 2.0 is the 117 MHz grade, and
 releases 1.0 and 1.1 are the 104 MHz grade of the same block in the same outline.
-Release 2.1, the same grade with its sustained power cut by clock gating, is a candidate
-that is not yet signed off (see below).
+Release 2.1 is the same grade with its sustained power cut by clock gating and four
+defects at the ports mended; it is the present release.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of the release 2.1 candidate (run 64 in `runs/`) without its supply:
+The picture shows the routed block of release 2.1 (run 68 in `runs/`) without its supply:
 deinterleave macros along the north edge and back to back in the middle, burst buffers
 along the south edge, the logic in the two bands between them, and fill cells in grey.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit cf34ba4. Its core clock `clk` runs at 117 MHz (8.547 ns, 9 times
-the 13 MHz reference), set once as the target period of `clk` in `design.json`, from
-which the constraints of every mode and the synthesis take it. Everything else that the
-specification fixes holds as in release 1.1: `fe_clk` at 26 MHz, scan shift at 25 MHz,
-the margins, the port budgets in nanoseconds, the die of 3,765.60 x 2,362.50 um with its
-pin sides and taps, and the cycle budgets of the 104 MHz grade. The RTL freeze is commit
-6c7e6f6.
+Release 2.1 is commit aba2c15, with the RTL freeze at 712b033. It cuts the power of the
+sustained MCS-9 workload on four carriers by the power plan of *bdec Specification*,
+section 3.4, and mends three defects seen at the ports, with the ports, the cycle budgets
+and the timing of release 2.0 unchanged.
 
-Run 56, `make signoff RECORD=1 NUM_CORES=14` in a clean clone with an empty build folder,
-an empty `HOME` and the locked limits beside it, built the layout and gave SIGNOFF PASS,
-but its strict antenna deck marked two gates at cumulative ratios of 200.0 and 200.9 and
-one macro input held by +0.0286 ns, under the +0.050 ns that review R6 asks at every macro
-input. The third ECO round was mended for both (*Run record: release 2.0*, section 3), and
-run 58 ran the last round again on run 56's build at cf34ba4: SIGNOFF PASS with 29 checks,
-`lock` and the locked bench among them, and the project's own steps 9 of 9 (2,396 s). The
-release bars on run 58's build at the record commit cd4c025 (run 59) give SIGNOFF PASS with
-30 checks, `record` among them. The stages before the rounds were not run again after
-8796714, and the commits since then change only the ECO rounds, reports and documents.
+Run 66 was `make signoff RECORD=1 NUM_CORES=14` at 6bd646f in a clean clone with an empty
+build folder, an empty `HOME` and the locked limits beside it: SIGNOFF PASS with 29
+checks, `lock`, the locked bench and `rtl` among them (6,127 s). Its hold at three write
+inputs of `u_bb3` was under review R6's +0.050 ns, because the third ECO round read that
+hold before its clock lead trim. Commit aba2c15 moves the read after the trim, and run 68
+ran the third round again on a copy of run 66's build (the stages before it unchanged):
+SIGNOFF PASS with 29 checks, hold +0.0446 ns at the one macro input still under the
+margin (3,073 s). The release bars on run 68's build at f79ba30 (run 70) give SIGNOFF PASS with 30
+checks, `record` among them. The
+project's own steps pass 10 of 11: `make clock-wires` fails (see Status). *Run record:
+release 2.1* gives the runs.
 
-What changed since release 1.1, and why:
+The power of release 2.1 against release 2.0 (run 60, built again from cf34ba4) is
+listed below. Sign-off's figures are at the typical corner on the final netlist and
+extraction, over the bench's sustained window (78,101 to 3,914,563 ns in both runs) and
+over the no-burst stretch after it (to 3,948,000 ns).
 
-- Three register stages cut the three kinds of long path that fell 0.69 to 0.83 ns short
-  of 8.547 ns on the 104 MHz layout: a decision register between the blind detector and
-  the equalizer's tap table, the puncturing period, MCS-6 rule and segments decoded into
-  registers when a block is loaded, and a copy of the code selection in each of the 16
-  add-compare-select state groups, loaded before the recursion starts, so that the
-  recursion itself stays one cycle (*bdec Specification*, section 6.3). The decision
-  cycle ends each burst one cycle later. The output stream of the bench is unchanged.
-- Six assertions check the array writes whose index could pass its range (*bdec Design
-  Review*, section 3.1), and a seventh holds each code copy equal to its source. Each was
-  seen to fail once with its bound lowered.
-- The flow places the SRAM input diodes itself at the end of global routing, wherever
-  the strict antenna estimate of an input reaches 90, so the layout needs no antenna ECO
-  (*bdec Physical Design*, section 9).
-- The clock branch buffers of each trunk repeater stand in a column, one per row, so that
-  each Metal1 rail beside the clock root feeds two or three of them. At 117 MHz the VSS
-  rail there would otherwise have carried the whole of the 70% current density limit
-  (*bdec Power Grid*, section 6).
-- `make signoff` runs the strict antenna deck and the sustained workload's power run
-  beside the sign-off run, and judges the grid of both peak workloads.
-- The ECO rounds name their macro output buffers by round, since a repeated name had
-  stopped the second round. The last round repairs setup by sizing alone, puts a delay
-  cell in front of each macro input under the hold margin on the extraction, and checks
-  antennas against 95% of the cumulative limit, since the strict deck reads slightly more
-  than the router's check.
-- Unit benches of the level and reset synchronizers catch the two new mutant survivors at
-  the modules' own ports (*bdec Test Plan*, section 9.1).
-
-Release 1.1 (522d0b4) is still built from its commit with `make signoff`, which builds
-the release 1.0 layout and its antenna ECO. Release 1.0 is built from 67e18f8.
-
-## Release 2.1 candidate: power recovery
-
-Commit 1d50979 (RTL freeze c65c671) cuts the power of the sustained MCS-9 workload on four
-carriers, the load that a receiver carries day and night, with the function, the ports,
-the cycle counts and the timing of release 2.0 unchanged. Run 64, `make signoff RECORD=1
-NUM_CORES=14` at that commit in a clean clone with an empty build folder, an empty `HOME`
-and the locked limits beside it, gives the figures below. It is **not signed off**:
-sign-off gives SIGNOFF FAIL with 28 checks passed and `rtl` failed (64 of 9,294 registers
-whose next states the proof does not match against the RTL), and review R6's hold margin
-at the macro inputs is missed at six write-port pins of `u_bb1`. Release 2.0 stays the
-signed-off release until a new run at a corrected commit passes (*Run record: release 2.1
-candidate*, sections 4 and 5).
-
-The power of run 64 against release 2.0, built again from cf34ba4 (run 60), is listed
-below. Sign-off's figures are at the typical corner on the final netlist and extraction,
-over the bench's sustained window (78,101 to 3,914,563 ns in both runs) and over the
-no-burst stretch after it (to 3,948,000 ns).
-
-| Figure | Release 2.0, run 60 | Release 2.1 candidate, run 64 | Target |
+| Figure | Release 2.0, run 60 | Release 2.1, run 68 | Target |
 |---|---|---|---|
-| Sustained workload, sign-off's `power_mw` | 31.18 mW | 13.68 mW (43.9%) | at most 24.94 mW, met |
-| Energy in the window, `workload_energy_nj` | 119,612 nJ | 52,487 nJ (43.9%) | at most 95,690 nJ, met |
-| Clock group | 15.26 mW | 5.20 mW | |
-| Sequential group | 11.94 mW | 4.67 mW | |
-| Combinational group | 3.58 mW | 3.66 mW | |
+| Sustained workload, sign-off's `power_mw` | 31.18 mW | 13.78 mW (44.2%) | at most 24.94 mW, met |
+| Energy in the window, `workload_energy_nj` | 119,612 nJ | 52,868 nJ (44.2%) | at most 95,690 nJ, met |
+| Clock group | 15.26 mW | 5.30 mW | |
+| Sequential group | 11.94 mW | 4.69 mW | |
+| Combinational group | 3.58 mW | 3.64 mW | |
 | Macro group | 0.40 mW | 0.15 mW | |
-| Internal, switching, leakage | 21.47, 9.68, 0.028 mW | 8.95, 4.71, 0.029 mW | |
-| No-burst stretch | 21.44 mW | 2.97 mW | |
-| SRAM counted by access (estimate) | 3.34 mW | 3.34 mW | |
-| Memory BIST on all 14 macros | 134.76 mW (run 58) | 118.24 mW | |
+| Internal, switching, leakage | 21.47, 9.68, 0.028 mW | 9.04, 4.72, 0.029 mW | |
+| No-burst stretch | 21.44 mW | 3.07 mW | |
+| Memory BIST on all 14 macros | 134.76 mW (run 58) | 118.27 mW | |
 
-What changed, and why (*bdec Specification*, section 3.4, which also gives the breakdown
-of release 2.0's power by place):
+What changed since release 2.0, and why:
 
-- Half of release 2.0's sustained power went to registers and tree branches clocked while
-  their unit had nothing to do: 6.58 mW of registers on the free clock and 5.83 mW of their
-  trees. Every unit now has a unit gate, open only while it has work, and register groups
-  that loaded in every cycle load only with the valid that goes with them. The block
-  decoder's stage gate, open in every cycle in release 2.0, is open in 7.6%. Synthesis has
-  112 clock gates against 65, and 43,176 logic cells against 43,317.
-- Every gate stood at its registers, so its branch buffer, branch wire, balance delay cells
-  and pin buffer toggled in every cycle (4.98 mW). The tree now puts each gate at the head
-  of its branch, beside its trunk buffer, except a gate fed by an input port or with under
-  3.5 ns of ideal setup slack on its enable (9 of 116); those parts fall to 0.40 mW.
-- The macro port clocks run behind gates enabled by the port's registered access, and the
-  macro BIST clock pins take the gated BIST clock, so their 32 branches stop when idle.
-- The plan was reviewed by one reviewer with only the requirements and the plan (*bdec
-  Design Review*, section 5, findings P1 to P8); the RTL held in the two serious cases, and
-  the plan's text and the tree's rule for tight enables were corrected.
-- `make signoff` also runs the no-burst stretch (`signoff/bdec_idle.toml`) and `make
-  clock-wires`; `make gate-activity`, `power-breakdown`, `sram-access` and `power-estimate`
-  report the gates' open shares and the power by place and unit.
+- Power (*bdec Specification*, section 3.4): every unit has a unit gate, open only while
+  it has work, and register groups that loaded in every cycle load only with their valid.
+  The tree puts each gate at the head of its branch except where its enable comes from an
+  input port or has under 3.5 ns of ideal setup slack. The macro port clocks run behind
+  gates enabled by the port's registered access, and the macro BIST clock pins take the
+  gated BIST clock.
+- A front-end reset drops the record of a finished burst that the block tracker has not
+  taken (*bdec Interface*, section 6.2). A record that waited across the reset had taken
+  the reader's burst count below zero, after which no record left until the next reset.
+- The type 3 header takes part in the choice between CS-4 and MCS-1 to MCS-4, which share
+  one stealing code (*Channel decoding*, sections 3.1 and 3.5). A clean MCS-1 to MCS-4
+  block whose hard bits passed the CS-4 check, about one in 65,536, had left as a false
+  CS-4 block marked good.
+- The block decoder takes a bank read only with the valid bit of its request, so no
+  power-up value reaches a bank or a check.
+- The constant bits of the header and GMSK burst positions are written as constants, so
+  the register proof (`rtl`) matches every register.
+- A port bench of `bdec` (`tests/unit/top`, run by `make unit`) holds the three defects'
+  cases at three, four and eight lanes and from 48 random power-up states. Each of its
+  tests fails on the RTL before the mends.
+- CI counts its steps by name, and `make unit` runs every folder before its verdict.
+
+Release 2.0 (cf34ba4, RTL freeze 6c7e6f6, sign-off runs 58 and 59) is still built from
+its commit with `make signoff`, and so are releases 1.1 (522d0b4) and 1.0 (67e18f8). The
+ECO scripts that only release 1.1 needs stay in `eco/`, outside CI, and run at 522d0b4.
 
 ## Targets and measured figures
 
-The targets of the specification are listed below against the figures of the release 2.1
-candidate (run 64 at 1d50979, not signed off), release 2.0 (run 58 at cf34ba4) and release
-1.1 (run 48 at 522d0b4). Each figure names its run in `runs/`; the state column is that of
-the release 2.1 candidate.
+The targets of the specification are listed below against the figures of release 2.1
+(run 68 at aba2c15, with the stages up to the second ECO round from run 66), release 2.0
+(run 58 at cf34ba4) and release 1.1 (run 48 at 522d0b4). Each figure names its run in
+`runs/`; the state column is that of release 2.1.
 
-| Target | Specification | 2.1 candidate, run 64 | Release 2.0, run 58 | Release 1.1, run 48 | State |
+| Target | Specification | Release 2.1, run 68 | Release 2.0, run 58 | Release 1.1, run 48 | State |
 |---|---|---|---|---|---|
-| Sustained power | at most 80% of release 2.0's 31.18 mW and 119,612 nJ | 13.68 mW, 52,487 nJ | 31.18 mW | 28.53 mW at 104 MHz | met |
-| Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.0868 ns in `bist` and `func` at slow | +0.0989 ns | +0.237 ns at 9.615 ns | met |
-| Hold | at slow and fast, 50 ps uncertainty | +0.0287 ns at fast (`u_bb1` `A_DIN[14]`) | +0.0503 ns | +0.0498 ns | met |
-| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0287 ns at fast; 6 pins under the margin at fast, 4 at slow, all on `u_bb1`'s write port | +0.0517 ns | +0.0498 ns | open |
-| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 36 of 36 in the window | 36 of 36 | 35 of 36 | met |
+| Sustained power | at most 80% of release 2.0's 31.18 mW and 119,612 nJ | 13.78 mW, 52,868 nJ | 31.18 mW | 28.53 mW at 104 MHz | met |
+| Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.121 ns in `bist` and `func` at slow | +0.0989 ns | +0.237 ns at 9.615 ns | met |
+| Hold | at slow and fast, 50 ps uncertainty | +0.0446 ns at fast (`u_bb3` `A_DIN[1]`) | +0.0503 ns | +0.0498 ns | met |
+| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0446 ns at fast at `u_bb3` `A_DIN[1]`, the one input under the margin (run 66: three, worst +0.0324 ns) | +0.0517 ns | +0.0498 ns | open |
+| Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 35 of 36 in the window; `u_tb` `A_BIST_CLK` at 0.749 ns; none lags | 36 of 36 | 35 of 36 | open (1 ps) |
 | Burst interval | `burst_cycles` at most 5,000 | 2,938 | 2,938 | 2,938 | met |
 | Block interval | `block_cycles` at most 5,000 | 2,945 | 2,945 | 2,945 | met |
 | Block-ending timeslot | `timeslot_cycles` at most 59,904 | 39,040 | 39,040 | 39,032 | met |
-| Size | about 32,000 cells; at most 48,000 logic cells | 43,173 logic cells (sign-off's count), 48,316 from synthesis, 65,459 placed | 43,304, 48,558, 64,645 | 44,641 logic | size goal met |
-| Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 56.1% (1.254 mm2 of cells) | 55.9% | 56.0% | met |
+| Size | about 32,000 cells; at most 48,000 logic cells | 43,510 logic cells (sign-off's count), 48,703 from synthesis, 65,795 placed | 43,304, 48,558, 64,645 | 44,641 logic | size goal met |
+| Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 56.2% (1.261 mm2 of cells) | 55.9% | 56.0% | met |
 | Pins, layers, scan | as specified; 8 chains | as specified; shift through every chain passes | same | same | met |
-| Clock slew | 150 ps at typical | 123.9 ps | 107.6 ps | 108.7 ps | met |
-| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 118.24 mW: 6.68 mV VDD, 8.62 mV VSS at 1.25 times; sustained 13.68 mW: 2.17 and 2.68 mV | 6.70 and 7.55 mV | 8.37 and 9.73 mV | met |
-| Current density | 70% of the LEF DC limit | worst wire 36.3% of the target (VDD Metal1), vias 7.7%; taps up to 29.5 mA at 1.25 times BIST | 39.3%, 10.1% | 88.9%, 18.8% | met |
+| Clock slew | 150 ps at typical | 119.6 ps | 107.6 ps | 108.7 ps | met |
+| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 118.27 mW: 5.47 mV VDD, 6.12 mV VSS at 1.25 times; sustained 13.78 mW: 2.03 and 2.70 mV | 6.70 and 7.55 mV | 8.37 and 9.73 mV | met |
+| Current density | 70% of the LEF DC limit | worst wire 27.8% of the target (VDD Metal1), vias 5.6%; taps up to 29.5 mA at 1.25 times BIST | 39.3%, 10.1% | 88.9%, 18.8% | met |
 | Antenna, strict deck | cumulative ratio at most 200 | 0 markers | 0 | 0 | met |
-| Clock wires in the ECO rounds | untouched unless edited | 314, 222 and 140 clock nets rewired without an edit | 255, 218, 135 | 284, 244, 126 | open |
-| Coverage | 90% of lines and branches | 99.20% and 98.24% | 99.19% and 98.75% | 99.18% and 98.73% | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | 27 and 16 | 28 and 16 | met, 7 survivors listed |
-| RTL proof (`rtl`) | every register proved against the RTL | 64 of 9,294 registers not matched | pass | pass | open |
-| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no result (run 65 unfinished) | same | same | met for the main rules |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, `rtl` fails; own steps 9 of 11 | PASS (runs 58, 59) | PASS | open |
+| Clock wires in the ECO rounds | untouched unless edited | 328, 254 and 172 clock nets rewired without an edit | 255, 218, 135 | 284, 244, 126 | open |
+| Coverage | 90% of lines and branches | 99.21% and 98.17% | 99.19% and 98.75% | 99.18% and 98.73% | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 27 and 16 | 28 and 16 | met, 8 survivors |
+| RTL proof (`rtl`) | every register proved against the RTL | pass; 6 of 31,753 points rest on 20,000 random cycles | pass | pass | met |
+| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: 9 markers of rule Slt.c.TM2 (run 69, on run 66's GDS) | same | same | met for the main rules; extra rules open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 66 and 68), release bars pass (run 70); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
 
 ## Status
 
-The release 2.1 candidate meets its power target but is not signed off. What stays open
-for it, with its figure:
+Release 2.1 gives SIGNOFF PASS. What stays open, with its figure:
 
-- `rtl` fails on 64 of 9,294 registers. Two RTL registers, `u_burst_reader.detector_base[0]`
-  and `equalizer_base[0]`, load a constant 1 behind a clock gate with no reset, and
-  synthesis made them constants, which the proof, starting the RTL register at either
-  value, does not match; the 40 read-address registers of the burst buffers are formed
-  from them. Commit 93f8615 writes bit 0 of both bases as the constant it is; the proof of
-  that RTL against run 64's final netlist leaves 24 points, all bits of
-  `u_block_decoder.u_read.place_position`, whose cause was not found. A further RTL change
-  and a new run from an empty build folder are needed.
-- Hold at six macro inputs of `u_bb1`'s write port is +0.0287 to +0.05 ns at fast, under
-  review R6's +0.050 ns. The last ECO round reads hold on its own extraction and found only
-  three inputs under the margin.
-- The ECO rounds still give new wire to clock nets that they did not edit (314, 222 and 140),
-  and `make clock-wires`, now a step of `make signoff`, fails on them.
-- The kit's extra DRC rules (`signoff/bdec_extra.toml`, run 65 on run 64's GDS) had not
-  finished after 105 minutes, when the session that ran them ended, and gave no result.
-- The SRAM diode threshold (estimate 90) and the last round's 95% antenna limit were not
-  derived again. On run 64 the worst estimate after the diodes is 174.3 and the strict deck
-  finds 0 markers, so both held on this layout, but no new figure sets them.
-- The no-burst stretch is the 33 us after the sustained window in run `workload`, the only
-  stretch without bursts that the locked bench holds; it has no timeslot-end word (review
-  finding P4).
-
-Release 2.0 signs off at its commit. The flow's final extraction gives sign-off's worst
-slack in every mode and corner to 0.1 ps (`make path-report` on run 58's build).
+- Hold at `u_bb3` `A_DIN[1]` is +0.0446 ns at fast, under review R6's +0.050 ns. The
+  third ECO round read +0.023 ns there after its trim and gave the input a delay cell of
+  0.096 ns, so sign-off reads about 0.07 ns less hold there than the flow's reading
+  predicts. The cause was not found.
+  Sign-off's own hold check, which holds 50 ps of uncertainty, passes.
+- `u_tb` `A_BIST_CLK` leads its collar by 0.749 ns at slow, 1 ps under review R6's lead
+  window (35 of 36 pins inside it).
+- The ECO rounds give new wire to clock nets that they did not edit (328, 254 and 172),
+  and `make clock-wires`, a step of `make signoff`, fails on them. A way to hold those
+  wires exists (`flow/clock_wires.tcl`) but is not in the rounds, since its only trial did
+  not converge (*bdec Physical Design*, section 7.1).
+- The kit's extra DRC rules (`signoff/bdec_extra.toml`, run 69 on run 66's GDS) give
+  9 markers, all of rule Slt.c.TM2 (TopMetal2 wider than 30 um with no slit), after
+  9,895 s. The first three lie at y 27.56 um on the south edge straps (x 666.8, 1,838.6
+  and 3,093.8 um). The edge straps are 40 um wide and the same in runs 45 and 58, so every
+  release would break this rule, which the release bars leave out above 10,000 cells. The straps need slits or a
+  width of 30 um; neither was made.
+- The SRAM diode threshold of the global route stage (estimate 90) and the last round's
+  95% antenna limit were not derived again. On run 66 the worst estimate after the diodes
+  is 156.3, and the strict deck finds 0 markers on runs 66 and 68.
+- At the tree stage of run 66 the worst path (`u_block_decoder/step[4]` to `walking`)
+  ran through a chain of 28 `rebuffer` cells that the stage's setup repair had strung
+  on it, -0.402 ns. The first ECO round's repair recovered it (-0.630 to -0.006 ns over
+  the round), and no change was made for it.
+- `make path-report` failed on run 66's build because it demanded an `fe_clk` arrival
+  at the macros in `shift`, where `test_mode` shuts every macro port gate; the summary now
+  expects none there. It was run again on the same sessions, not as a whole.
 
 Open items, each a row of `signoff/pending`:
 
 - `lock_cells`: the locked planned size of 64,000 cells is twice the specification's
   32,000. A goal in `signoff/bdec.toml` holds the logic cells to 48,000 instead; synthesis
-  gives 43,304 by sign-off's count (run 58), 1.35 times the estimate, at three lanes.
+  gives 43,510 by sign-off's count (run 68), 1.36 times the estimate, at three lanes.
 
 Not applied or not checked:
 
-- The kit's extra DRC rules, which the release bars leave out above 10,000 cells, were not
-  run.
-- The stages from synthesis to detailed routing were run once, at 8796714 (run 56), and not
-  again at cf34ba4; the later commits change only the ECO rounds, reports and documents.
-- The reasons given for the seven mutant survivors rest on reading the RTL. Unit benches
-  catch two of them at the modules' ports; the locked top-level bench still does not.
+- The third ECO round of run 68 started from run 66's build; the stages before it were
+  run once, in run 66, at 6bd646f, whose flow scripts differ from aba2c15 only in that
+  round.
+- The reasons given for the mutant survivors rest on reading the RTL. Unit benches catch
+  two of them at the modules' ports; the locked top-level bench still does not.
+- An MCS-1 to MCS-4 block that passes the CS-4 check and then fails its own header or data
+  check has no test, since it cannot be built without noise that also changes its hard
+  bits; two CS-4 cases cover the same branch of the RTL.
 
 Weaknesses found and not mended:
 
-- The ECO rounds still give new wire to clock nets that they did not edit (255, 218 and 135
-  in run 58, `make clock-wires` fails on them). A way to hold those wires exists
-  (`flow/clock_wires.tcl`) but is not in the rounds, since its only trial did not converge
-  (*bdec Physical Design*, section 7.1).
-- The SRAM diode threshold of the global route stage (estimate 90) was fitted to the
-  release 1.1 layout, and the last round's 95% antenna limit rests on the two gates of
-  run 56.
 - A front-end reset seen in the decision cycle closes a burst's block as incomplete where
   the 104 MHz RTL wrote it (review finding G2); no bench run sweeps that case.
-- The worst setup path at slow is the `out_ready` input budget (+0.099 ns).
+- In Verilator a reset held low from time 0 acts only at the first clock edge, so the
+  power-up benches start their clocks before they assert the resets. With the resets
+  asserted from time 0, checks in the SRAM wrappers and several units fired at the first
+  edge from random initial states.
 - Sign-off's power counts the SRAM enables as independent pins. Counted by access, memory
-  BIST is about 172 mW rather than 134.76 mW, which scales to about 9.6 mV on VSS and
-  42.9 mA at the largest tap at 1.25 times, still inside the limits (an estimate, *bdec
-  Power Grid*, section 5.0).
+  BIST is about 155 mW rather than 118.27 mW (an estimate, *bdec Power Grid*, section 5.7).
 
 ## Hand-off
 
@@ -224,7 +180,7 @@ supply taps as `VDD` and `VSS` pins, Liberty models of `func` at slow, typical a
 117 MHz (one corner a session), the final netlist with and without supply pins, the SPEF of
 the three RC corners, an SDC of each mode that sources no tool file, and the IR drop and
 current density reports of both peak workloads (`make grid-report`). No view is committed.
-On run 58's build every view was built and read back (40 files). *bdec Integration Notes*
+On run 68's build at f79ba30 every view was built and read back (40 files, 507 s). *bdec Integration Notes*
 gives the outline, pins, taps, clocks, budgets, resets, test access and known weaknesses.
 
 ## Building and testing
@@ -238,7 +194,7 @@ Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | installs what CI needs and runs `make ci` |
-| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants (6 threads), the unit benches (the synchronizer benches among them), and beside them synthesis to placement (8 threads), the floorplan and scan check, and the early sign-off of the placed database |
+| `make ci` | the test command: test cases against their generator, lock, design, bench, coverage and mutants (6 threads), the unit benches (the synchronizer benches and the port bench of `bdec` among them), and beside them synthesis to placement (8 threads), the floorplan and scan check, and the early sign-off of the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model in `model/` |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan and placement under `build/flow/` |
