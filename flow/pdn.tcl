@@ -26,6 +26,8 @@ set core_top    [expr {double([$core yMax]) / $micron}]
 # specification (section on the power grid).
 set edge_strap_width   40.0
 set edge_strap_gap     6.0
+set edge_bar_width     17.5
+set edge_slot_width    5.0
 set tap_width          30.0
 set mesh_width         20.0
 set mesh_pitch         100.0
@@ -113,13 +115,22 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -starts_with POWER
 
-# Edge straps, one per rail on each edge. Stripe offsets are centre lines
+# Edge straps, one per rail on each edge. The kit allows TopMetal2 up to
+# 30 um wide without slits (rule Slt.c.TM2), so each 40 um strap is drawn as
+# two 17.5 um bars with a 5 um slot between them, the spacing that the kit
+# recommends beside wide lines with a long parallel run (rule TM2.bR). The
+# tap pins cross both bars and join them. Stripe offsets are centre lines
 # measured from the core's south edge.
+if {2 * $edge_bar_width + $edge_slot_width != $edge_strap_width || $edge_bar_width > 30.0} {
+  error "edge strap bars of $edge_bar_width um do not fill a $edge_strap_width um strap within 30 um each"
+}
 proc edge_strap {net bottom} {
-  global edge_strap_width core_bottom die_height
-  add_pdn_stripe -grid core -layer TopMetal2 -width $edge_strap_width -nets $net \
-    -offset [expr {$bottom + $edge_strap_width / 2 - $core_bottom}] \
-    -pitch $die_height -number_of_straps 1
+  global edge_bar_width edge_slot_width core_bottom die_height
+  foreach bar {0 1} {
+    add_pdn_stripe -grid core -layer TopMetal2 -width $edge_bar_width -nets $net \
+      -offset [expr {$bottom + $bar * ($edge_bar_width + $edge_slot_width) + $edge_bar_width / 2 - $core_bottom}] \
+      -pitch $die_height -number_of_straps 1
+  }
 }
 edge_strap VDD $north_outer_bottom
 edge_strap VSS $north_inner_bottom
