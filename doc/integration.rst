@@ -13,12 +13,19 @@ reset and test the block. The ports and their behaviour are specified in
 The figures below come from run 66, the sign-off of release 2.1 (``make
 signoff RECORD=1 NUM_CORES=14`` from a clean clone of commit 6bd646f with an
 empty build folder and an empty ``HOME``, verdict SIGNOFF PASS with 29
-checks), and from run 68, which ran the third ECO round again on run 66's
-build at the release commit aba2c15 (SIGNOFF PASS with 29 checks), for what
-that round changes, unless they name another run. Release 2.1 is the 117 MHz grade of
+checks), from run 68, which ran the third ECO round again on run 66's build at
+commit aba2c15 (SIGNOFF PASS with 29 checks), for what that round changes, and
+from run 71, the sign-off of release 2.2, for the supply grid (sections 3.2,
+3.3 and 4), unless they name another run. Release 2.1 is the 117 MHz grade of
 release 2.0 with clock gates that stop idle units, built again from its RTL in
-the same outline. The outline, pin places and taps are those of release 1.0,
-and the tables of sections 2 to 4 were read again from the final database of
+the same outline. Release 2.2 is release 2.1 with each TopMetal2 edge strap
+drawn as two bars, so that no TopMetal2 shape is wider than the kit allows
+without slits. Run 71 (``make signoff RECORD=1 NUM_CORES=14`` from a clean
+clone of commit f7717e4 with an empty build folder and an empty ``HOME``)
+gives SIGNOFF PASS with 29 checks, and the same setup and hold slack, power,
+cell area, macro clock lead and clock-wire counts as run 68; signals do not
+use TopMetal2. The outline, pin places and taps are those of release 1.0, and
+the tables of sections 2 and 3.1 were read again from the final database of
 run 66.
 
 1 Outline
@@ -124,42 +131,42 @@ at these ten pins only, and a tap left open puts its current on its neighbours.
 
 Peak load is the larger of two workloads: memory BIST on all 14 macros at
 once, and a sustained run of back-to-back MCS-9 blocks on four carriers. The
-sign-off power of run 66 at the typical corner is 118.27 mW for memory BIST
+sign-off power of run 71 at the typical corner is 118.27 mW for memory BIST
 (472,829 to 560,466 ns of the bench run ``bist``) and 13.78 mW for the
 sustained workload (78,101 to 3,914,563 ns of the run ``workload``). The
 current of each tap at 1.25 times that power is listed in the following table,
 for sizing the drops of the chip's ring. Each figure is the current through
 the part of the pin between the die edge and the block's edge strap, from
-``make grid-report`` on the sign-off IR tables of run 66
+``make grid-report`` on the sign-off IR tables of run 71
 (``build/signoff/bdec`` for memory BIST and ``build/signoff/bdec-workload``
 for the sustained workload).
 
 ===== ======== ==== ========== ================ ====================
 Edge  Position Rail Centre x   Memory BIST, mA  Sustained MCS-9, mA
 ===== ======== ==== ========== ================ ====================
-north 1/6      VDD  588.38     19.80            1.52
-north 1/6      VSS  666.83     26.37            2.07
-north 1/2      VDD  1,843.58   22.95            1.89
-north 1/2      VSS  1,922.03   29.50            2.63
-north 5/6      VDD  3,098.78   28.02            2.70
-north 5/6      VSS  3,177.23   25.39            2.64
-south 1/3      VDD  1,215.98   27.36            4.03
-south 1/3      VSS  1,294.43   23.12            3.70
-south 2/3      VDD  2,471.18   25.05            4.22
-south 2/3      VSS  2,549.63   18.81            3.31
-all   five     VDD             123.19           14.36
-all   five     VSS             123.19           14.35
+north 1/6      VDD  588.38     20.06            1.56
+north 1/6      VSS  666.83     26.52            2.11
+north 1/2      VDD  1,843.58   22.95            1.91
+north 1/2      VSS  1,922.03   29.43            2.64
+north 5/6      VDD  3,098.78   27.73            2.68
+north 5/6      VSS  3,177.23   25.37            2.64
+south 1/3      VDD  1,215.98   27.43            4.03
+south 1/3      VSS  1,294.43   22.95            3.66
+south 2/3      VDD  2,471.18   25.02            4.18
+south 2/3      VSS  2,549.63   18.93            3.31
+all   five     VDD             123.20           14.35
+all   five     VSS             123.20           14.35
 ===== ======== ==== ========== ================ ====================
 
 The taps together carry the power divided by 1.2 V in both workloads to within
 0.01 mA. Memory BIST is the peak by 8.6 times. The largest tap current is
-29.50 mA, and the tap pins and edge straps were sized for 45 mA a tap (*bdec
+29.43 mA, and the tap pins and edge straps were sized for 45 mA a tap (*bdec
 Physical Design*, section 4.2).
 
 The macros draw 106.34 mW of the memory BIST power, and sign-off takes that
 figure from the typical view of the SRAM Liberty, whose enable pins it weights
 as independent. Counted by access instead (*bdec Power Grid*, section 5.7),
-memory BIST is about 155 mW, which scales the largest tap to about 38.8 mA at
+memory BIST is about 155 mW, which scales the largest tap to about 38.7 mA at
 1.25 times. All figures of sections 3.2 and 3.3 that include the macros'
 current are therefore estimates.
 
@@ -168,7 +175,7 @@ current are therefore estimates.
 
 The specification's limit is a static drop of 2% of 1.2 V (24 mV) per rail at
 1.25 times peak power. The worst drop inside the block, measured from the taps,
-is listed in the following table for run 66. Three of the four worst places
+is listed in the following table for run 71. Three of the four worst places
 lie at the west end of a Metal1 row rail, which runs about 108 um (VDD) and
 186 um (VSS) from the core edge to the first TopMetal1 strap of its rail. The
 table names the cell of sign-off's IR check at each place, and ``make
@@ -177,17 +184,17 @@ grid-report`` names the filler cell at the rail end (x 6.7 um).
 ================ ==== ============= ===================================================
 Workload         Rail Drop at 1.25  Place (um)
 ================ ==== ============= ===================================================
-Memory BIST      VDD  5.47 mV       west rail end, ``fanout21867`` (41.4, 1,077.0)
-Memory BIST      VSS  6.12 mV       west rail end, ``clock_branch_93`` (44.5, 680.8)
-Sustained MCS-9  VDD  2.03 mV       ``clock_trunk_B_4`` (2,406.5, 631.8)
-Sustained MCS-9  VSS  2.70 mV       west rail end, ``u_fe_ingest/hold22187`` (7.9, 673.0)
+Memory BIST      VDD  5.58 mV       west rail end, ``fanout21867`` (41.4, 1,077.0)
+Memory BIST      VSS  6.23 mV       west rail end, ``clock_branch_93`` (44.5, 680.8)
+Sustained MCS-9  VDD  2.05 mV       ``clock_trunk_B_4`` (2,406.5, 631.8)
+Sustained MCS-9  VSS  2.72 mV       west rail end, ``u_fe_ingest/hold22187`` (7.9, 673.0)
 ================ ==== ============= ===================================================
 
 The drops of the chip and of the block add. When the chip holds the whole path
 from its supply to the block's cells within 24 mV, its ring may therefore drop
-at most 24 - 6.12 = 17.88 mV at the taps with the currents of section 3.2.
-Counted by access, memory BIST gives about 8.0 mV on VSS, which leaves the
-ring 16.0 mV. The macros' currents enter the grid at the supply pins of their
+at most 24 - 6.23 = 17.77 mV at the taps with the currents of section 3.2.
+Counted by access, memory BIST gives about 8.2 mV on VSS, which leaves the
+ring 15.8 mV. The macros' currents enter the grid at the supply pins of their
 abstract views, so the drop inside a macro is not included, and in that
 respect too the figures are estimates.
 
@@ -195,24 +202,31 @@ respect too the figures are estimates.
 ========================
 
 TopMetal2 carries supply only, and the block has no signal wire on it. The
-block's TopMetal2 shapes in the final database of run 66 are listed in the
+block's TopMetal2 shapes in the final database of run 71 are listed in the
 following table, from south to north.
 
 =================== ==== ======================== ==================================================
 Shapes              Rail y, um                    x, um
 =================== ==== ======================== ==================================================
-south edge strap    VSS  7.56 to 47.56            191.13 to 3,652.93, cut at the two VDD taps
-south edge strap    VDD  53.56 to 93.56           112.68 to 3,731.38
+south edge strap    VSS  7.56 to 25.06            191.13 to 3,652.93, cut at the two VDD taps
+                         and 30.06 to 47.56
+south edge strap    VDD  53.56 to 71.06           112.68 to 3,731.38
+                         and 76.06 to 93.56
 mesh, 21 straps     VSS  133.56 to 153.56, then   191.13 to 3,652.93
                          every 100 um to 2,153.56
 mesh, 21 straps     VDD  183.56 to 203.56, then   112.68 to 3,731.38
                          every 100 um to 2,203.56
-north edge strap    VSS  2,248.94 to 2,288.94     191.13 to 3,652.93
-north edge strap    VDD  2,294.94 to 2,334.94     112.68 to 3,731.38, cut at the three VSS taps
+north edge strap    VSS  2,248.94 to 2,266.44     191.13 to 3,652.93
+                         and 2,271.44 to 2,288.94
+north edge strap    VDD  2,294.94 to 2,312.44     112.68 to 3,731.38, cut at the three VSS taps
+                         and 2,317.44 to 2,334.94
 tap pins            both die edge to edge strap   section 3.1
 =================== ==== ======================== ==================================================
 
-The mesh straps are 20 um wide with 30 um between them. The chip connects to
+Each edge strap is two bars of 17.5 um with a 5 um slot between them, since
+the kit allows TopMetal2 no wider than 30 um without slits (Slt.c.TM2), and
+the tap pins cross both bars. The mesh straps are 20 um wide with 30 um
+between them. The chip connects to
 the block's grid only through the ten tap pins, from the die edge. Elsewhere it
 may use TopMetal2 over the block for its own supply, never for a signal, at
 least 5.0 um from the block's shapes, which is the kit's space beside a
@@ -232,7 +246,8 @@ below the north edge straps       y 2,203.56 to 2,248.94            35.38
 ================================= ================================= ==========
 
 The free widths are the extents less 5.0 um on each side that borders a block
-shape. The 6 um gaps between the two edge straps of an edge leave nothing. The
+shape. The 6 um gaps between the two edge straps of an edge, and the 5 um
+slots inside each, leave nothing. The
 abstract of section 9 closes TopMetal2 in the same way and closes Metal1 to
 TopMetal1 over the whole outline except at the signal pins.
 
@@ -546,7 +561,7 @@ one track pitch around each signal pin, so the chip can route to the pins
 from the edge and never across the block. TopMetal2 is closed over the
 block's supply grid and 5 um beyond it, which is the kit's space beside a
 wide line (TM2.bR), except on the taps themselves. The rest of TopMetal2 is
-left to the chip. In run 66 these are 43 bands of 20 to 35 um that cross the
+left to the chip. In runs 66 and 71 these are 43 bands of 20 to 35 um that cross the
 whole width between y = 98.56 um and y = 2,243.94 um, one between each pair
 of mesh straps. Any chip wiring there must keep to the chip's rule that
 TopMetal2 carries supply only.

@@ -141,8 +141,10 @@ listed in the following table.
 | Layer     | Direction | Use                                    | Size                 |
 +===========+===========+========================================+======================+
 | TopMetal2 | east-west | edge straps, one per rail on the north | 40 um edge straps,   |
-|           |           | and south edges, and a mesh between    | 6 um apart; 21 mesh  |
-|           |           | them                                   | straps of 20 um per  |
+|           |           | and south edges, and a mesh between    | 6 um apart, each two |
+|           |           | them                                   | 17.5 um bars with a  |
+|           |           |                                        | 5 um slot; 21 mesh   |
+|           |           |                                        | straps of 20 um per  |
 |           |           |                                        | rail at 100 um pitch |
 +-----------+-----------+----------------------------------------+----------------------+
 | TopMetal1 | north-    | transport from the edges to the rows   | 10 um straps at      |
@@ -163,7 +165,11 @@ edge through a gap in it. On the south edge VSS is outer and the VDD taps pass t
 it. pdngen ends the outer strap at the last TopMetal1 crossing on either side of the
 other rail's tap, so each gap is 147 um long and the outer strap's own tap lands on the
 end of one piece with 20 of its 30 um. The pieces are joined through the TopMetal1 straps
-and the mesh. The pairs are placed as the following table lists, in die coordinates.
+and the mesh. The kit allows TopMetal2 no wider than 30 um without slits (rule Slt.c.TM2),
+so each 40 um edge strap is drawn as two bars of 17.5 um with a 5 um slot between them, the
+kit's space beside a wide line with a long parallel run (rule TM2.bR). Each tap pin crosses
+both bars of its strap and joins them. The pairs are placed as the following table lists,
+in die coordinates.
 
 +-------+----------+-----------------+-----------------+--------------------+
 | Edge  | Position | VDD tap x, um   | VSS tap x, um   | Pair centre, um    |
@@ -212,9 +218,10 @@ resistances of the technology LEF (TopMetal2 0.0145, TopMetal1 0.021, Metal5 and
 +-------------------------------+--------+----------+--------------------------------------------+
 | Part                          | Share  | Estimate | Calculation                                |
 +===============================+========+==========+============================================+
-| Spreading from the taps       | 6 mV   | 6.3 mV   | south tap, two thirds of 41.5 mA spread    |
-| (TopMetal2 edge straps)       |        |          | over 1,255 um of a 40 um strap, taken off  |
-|                               |        |          | evenly: 27.7 mA x 0.0145 x 1,255 / 40 / 2  |
+| Spreading from the taps       | 6 mV   | 7.2 mV   | south tap, two thirds of 41.5 mA spread    |
+| (TopMetal2 edge straps)       |        |          | over 1,255 um of a strap of two 17.5 um    |
+|                               |        |          | bars, taken off evenly: 27.7 mA x 0.0145 x |
+|                               |        |          | 1,255 / 35 / 2                             |
 +-------------------------------+--------+----------+--------------------------------------------+
 | North-south transport         | 8 mV   | 4.9 mV   | 24 straps per rail carry 8.0 mA each over  |
 | (TopMetal1)                   |        |          | 2,347 um fed at both ends: R = 0.021 x     |
@@ -229,12 +236,13 @@ resistances of the technology LEF (TopMetal2 0.0145, TopMetal1 0.021, Metal5 and
 |                               |        |          | cuts a layer (about 22 ohm), plus 0.25 mV  |
 |                               |        |          | along a 75 um half rail                    |
 +-------------------------------+--------+----------+--------------------------------------------+
-| Total                         | 24 mV  | 12.7 mV  |                                            |
+| Total                         | 24 mV  | 13.6 mV  |                                            |
 +-------------------------------+--------+----------+--------------------------------------------+
 
 The spreading figure ignores the TopMetal2 mesh, which carries part of the same current,
-so it is an upper bound, and on the wider outline it stands 0.3 mV above its share. The edge straps were widened from the first size of 30 um to
-40 um for this figure, since 30 um gives 8.0 mV on the south edge.
+so it is an upper bound. It stands 1.2 mV above its share, which the reserve of the other
+parts covers. A 40 um strap holds 35 um of metal in its two bars; a single strap of 30 um,
+the widest that needs no slit, would give 8.4 mV.
 
 The via arrays of the macro grids are sized for drop. One Via4 cut at 20 ohm allows
 1.5 mV / 20 ohm = 75 uA, so the 12.8 mA of a 1P macro needs at least 171 cuts per rail, and
@@ -266,7 +274,8 @@ table.
 +===============================+=============+===================+================+
 | Tap pin, TopMetal2, 30 um     | 45 mA       | 336 mA (16 mA/um) | 13%            |
 +-------------------------------+-------------+-------------------+----------------+
-| Edge strap, TopMetal2, 40 um  | 27.7 mA     | 448 mA            | 6%             |
+| Edge strap, TopMetal2, two    | 27.7 mA     | 392 mA            | 7%             |
+| bars of 17.5 um               |             |                   |                |
 +-------------------------------+-------------+-------------------+----------------+
 | TopMetal1 strap, 10 um        | 8 mA        | 105 mA (15 mA/um) | 8%             |
 +-------------------------------+-------------+-------------------+----------------+

@@ -34,8 +34,10 @@ special wires, vias and supply pins of VDD and VSS.
 |                  |           | own edge strap (47.56 to      |                              |
 |                  |           | 113.56 um long)               |                              |
 +------------------+-----------+-------------------------------+------------------------------+
-| Edge strap       | TopMetal2 | 40 um, one on each edge,      | 100 TopVia2 at each          |
-|                  |           | 6 um from the other rail's    | TopMetal1 strap              |
+| Edge strap       | TopMetal2 | 40 um, one on each edge,      | 40 TopVia2 under each bar at |
+|                  |           | 6 um from the other rail's;   | each TopMetal1 strap, 80 a   |
+|                  |           | two bars of 17.5 um with a    | strap                        |
+|                  |           | 5 um slot                     |                              |
 +------------------+-----------+-------------------------------+------------------------------+
 | Mesh             | TopMetal2 | 21 straps of 20 um at         | 50 TopVia2 at each           |
 |                  |           | 100 um pitch, VDD and VSS     | TopMetal1 strap              |
@@ -66,9 +68,17 @@ special wires, vias and supply pins of VDD and VSS.
 Each tap pair stands on two neighbouring TopMetal1 straps, and its centre lies on its
 nominal place (*bdec Physical Design*, section 4.1). Every TopMetal2 strap of a rail runs
 from the outer side of the rail's first TopMetal1 strap to the outer side of its last, from
-x 112.68 to 3,731.38 um on VDD and from 191.13 to 3,652.93 um on VSS. The strap and via
-counts equal those of the databases of sign-off runs 45 and 58 (sections 5.4 and 5.0).
-None of the figures of sections 2 to 4 has been measured on this grid.
+x 112.68 to 3,731.38 um on VDD and from 191.13 to 3,652.93 um on VSS. Apart from the edge
+straps, the strap and via counts equal those of the databases of sign-off runs 45 and 58
+(sections 5.4 and 5.0), whose edge straps were single 40 um shapes with 100 TopVia2 cuts at
+each TopMetal1 strap. None of the figures of sections 2 to 4 has been measured on this
+grid.
+
+The kit allows TopMetal2 no wider than 30 um without slits (rule Slt.c.TM2), so each edge
+strap is two bars of 17.5 um inside its 40 um band. The 5 um slot between them is the kit's
+space beside a wide line with a long parallel run (rule TM2.bR). The tap pins cross both
+bars of their own strap and join them, and the TopMetal1 straps join them through their
+TopVia2 arrays.
 
 The outer edge strap of each edge (VDD on the north edge, VSS on the south edge) is cut
 where a tap of the other rail passes. ``pdngen`` ends each piece flush with the last
@@ -565,9 +575,11 @@ in the following table. Shares are of the DC limit of the technology LEF.
 | Tap pin,           | 30 um                         | 45 mA, 9.4%             | 29.77 mA (VSS, north 1/2),    |
 | TopMetal2          |                               |                         | 6.2%                          |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
-| Edge strap,        | 40 um, 6 um from the other    | 27.7 mA, 4.3%, 6.3 mV   | 17.20 mA (VDD, north), 2.7%   |
-| TopMetal2          | rail, 100 TopVia2 cuts at     | spreading               |                               |
-|                    | each TopMetal1 strap          |                         |                               |
+| Edge strap,        | 40 um band, 6 um from the     | 27.7 mA, 4.9%, 7.2 mV   | 17.20 mA (VDD, north), 2.7%,  |
+| TopMetal2          | other rail: two 17.5 um bars  | spreading               | on the single 40 um strap of  |
+|                    | with a 5 um slot, 40 TopVia2  |                         | run 48 with 100 cuts; run 71: |
+|                    | cuts under each bar at each   |                         | 8.30 mA on a 17.5 um bar,     |
+|                    | TopMetal1 strap               |                         | 3.0% (section 5.8)            |
 +--------------------+-------------------------------+-------------------------+-------------------------------+
 | Mesh, TopMetal2    | 21 straps of 20 um at 100 um  | not counted             | below the edge straps         |
 |                    | per rail, 50 TopVia2 cuts at  |                         |                               |
@@ -857,6 +869,63 @@ The headroom of each workload is listed in the following table. A static solve i
 +-----------------+-----------+---------------------+-------------------------+
 
 The straps, via arrays and macro grid cuts of run 66's database equal those of section 5.0.
+
+5.8 Release 2.2, slotted edge straps
+------------------------------------
+
+Release 2.2 draws each TopMetal2 edge strap as two bars of 17.5 um with a 5 um slot inside
+its 40 um band (section 1), since the kit allows TopMetal2 no wider than 30 um without
+slits (rule Slt.c.TM2). The rest of the grid, the netlist and the routing are those of
+release 2.1. The tables of this section were written by ``make grid-report`` from the
+sign-off tables of run 71 (``make signoff RECORD=1 NUM_CORES=14`` at commit f7717e4 from an
+empty build folder, SIGNOFF PASS), with the workloads, windows and corner of section 5.7.
+The power of both workloads equals run 66's.
+
+The power and the worst static drop of each rail are listed in the following table.
+
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Workload        | Power     | Rail | Drop at 1.0 | Drop at 1.25 | Share of 24 mV | Worst pin (x, y um)             |
++=================+===========+======+=============+==============+================+=================================+
+| Memory BIST     | 118.27 mW | VDD  | 4.47 mV     | 5.58 mV      | 23.3%          | FILLER_282_0 (6.7, 1077.3)      |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Memory BIST     | 118.27 mW | VSS  | 4.99 mV     | 6.23 mV      | 26.0%          | FILLER_177_0 (6.7, 680.4)       |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Sustained MCS-9 | 13.78 mW  | VDD  | 1.64 mV     | 2.05 mV      | 8.5%           | FILLER_164_4990 (2401.0, 631.3) |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+| Sustained MCS-9 | 13.78 mW  | VSS  | 2.17 mV     | 2.72 mV      | 11.3%          | FILLER_175_0 (6.7, 672.8)       |
++-----------------+-----------+------+-------------+--------------+----------------+---------------------------------+
+
+The current of each tap at 1.25 times the workload's power is listed in the following table.
+
++----------------+----------+-----------+-----------+------------+------------+
+| Edge           | Position | VDD, BIST | VSS, BIST | VDD, MCS-9 | VSS, MCS-9 |
++================+==========+===========+===========+============+============+
+| North          | 1/6      | 20.06 mA  | 26.52 mA  | 1.56 mA    | 2.11 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 1/2      | 22.95 mA  | 29.43 mA  | 1.91 mA    | 2.64 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| North          | 5/6      | 27.73 mA  | 25.37 mA  | 2.68 mA    | 2.64 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 1/3      | 27.43 mA  | 22.95 mA  | 4.03 mA    | 3.66 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| South          | 2/3      | 25.02 mA  | 18.93 mA  | 4.18 mA    | 3.31 mA    |
++----------------+----------+-----------+-----------+------------+------------+
+| Total          |          | 123.20 mA | 123.20 mA | 14.35 mA   | 14.35 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+| From the power |          | 123.20 mA | 123.20 mA | 14.35 mA   | 14.35 mA   |
++----------------+----------+-----------+-----------+------------+------------+
+
+Against run 66 (section 5.7) the worst drop rises by 0.11 mV on both rails in memory BIST
+and by 0.02 mV in the sustained workload, and the largest tap current falls from 29.50 to
+29.43 mA. The worst places and the worst element of each workload are those of run 66.
+The worst TopMetal2 element of memory BIST is now a VDD edge strap bar beside the north
+tap at 5/6 (8.30 mA on 17.5 um, 3.0% of the DC limit, against 2.6% on the 40 um strap),
+and the worst TopVia2 array is one of 40 cuts under that bar (0.162 mA a cut, 1.6%). The
+worst shares of memory BIST rise on TopMetal2 to 3.0% (VDD) and 2.4% (VSS) and on TopVia2
+to 1.6% and 1.7%; no other layer's worst share moves by more than 0.5 points. Memory BIST reaches the 24 mV
+limit at 1.25 times on VSS at 455.4 mW (463.7 mW in run 66). The figures that include the
+macros' current rest on the typical SRAM view and are estimates in the sense of
+section 5.7.
 
 6 Clock Root at 117 MHz
 =======================

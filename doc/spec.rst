@@ -940,7 +940,15 @@ Release  Commit   RTL      Clock    Sign-off
 2.1      aba2c15  712b033  117 MHz  run 66 at 6bd646f, SIGNOFF PASS; the third
                                     ECO round run again on its build (run 68),
                                     SIGNOFF PASS; release bars in run 70
+2.2      f7717e4  712b033  117 MHz  run 71, SIGNOFF PASS; TopMetal2 edge straps
+                                    drawn as two bars each
 =======  =======  =======  =======  ============================================
+
+Release 2.2 is release 2.1 with each 40 um TopMetal2 edge strap drawn as two
+bars of 17.5 um with a 5 um slot, so that no TopMetal2 shape is wider than the
+30 um that the kit allows without slits (*bdec Physical Design*, section 4.1).
+Its RTL and every flow script but the power grid's are those of release 2.1,
+and its sign-off (run 71) gives release 2.1's timing, power and cell figures.
 
 Release 2.1 cuts the power of the sustained workload by the plan of section
 3.4, with the ports, the budgets of section 2 and the timing of the 117 MHz

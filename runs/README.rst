@@ -304,8 +304,26 @@ figure for the column.
 | 70 | release bars on  | f79ba30  | SIGNOFF PASS,  | +0.121   | 0        | +0.0446   | --       | 0   | 1.261    | 2026-12-24-release-2.1.rst             |
 |    | run 68           |          | 30 checks      |          |          | (fast)    |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 71 | slotted edge     | f7717e4  | sign-off:      | +0.121   | 0        | +0.0446   | none     | 0   | 1.261    | 2026-12-25-release-2.2.rst             |
+|    | straps, empty    |          | SIGNOFF PASS   |          |          | (fast)    |          |     |          |                                        |
+|    | build folder     |          |                |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 72 | kit's decks on   | f7717e4  | main and extra | --       | --       | --        | --       | 0   | --       | 2026-12-25-release-2.2.rst             |
+|    | nine windows of  |          | rules; no      |          |          |           |          | (*) |          |                                        |
+|    | run 71's edge    |          | TopMetal2 or   |          |          |           |          |     |          |                                        |
+|    | straps           |          | slit marker    |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 73 | extra DRC rules  | f7717e4  | no result at   | --       | --       | --        | --       | --  | --       | 2026-12-25-release-2.2.rst             |
+|    | on run 71's GDS  |          | this commit    |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
+| 74 | release bars on  | f7717e4  | no result at   | --       | --       | --        | --       | --  | --       | 2026-12-25-release-2.2.rst             |
+|    | run 71           |          | this commit    |          |          |           |          |     |          |                                        |
++----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
-routed block of run 68. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59, 64 and 66 to 70 the DRC column counts the
-markers of the kit's deck (main and well rules); in the other rows it is the
-detailed router's count.
+routed block of run 71, and ``edge_straps.png`` a window of its TopMetal2 edge
+straps. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59, 64 and 66 to 73 the DRC column counts the
+markers of the kit's deck (main and well rules, and in runs 69, 72 and 73 the
+extra rules); in the other rows it is the detailed router's count. (*) Run 72
+counts markers away from the windows' cut edges; the 9,013 markers within
+0.5 um of a cut edge are not counted (its record).

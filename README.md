@@ -9,13 +9,43 @@ valid/ready stream. It is one flat block in IHP SG13G2 with a 117 MHz core clock
 26 MHz front-end clock and 14 SRAM macros. Release 2.0 is the 117 MHz grade, and
 releases 1.0 and 1.1 are the 104 MHz grade of the same block in the same outline.
 Release 2.1 is the same grade with its sustained power cut by clock gating and four
-defects at the ports mended; it is the present release.
+defects at the ports mended. Release 2.2 is release 2.1 with its TopMetal2 edge straps
+drawn as two bars each, within the kit's width for metal without slits; it is the
+present release.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 2.1 (run 68 in `runs/`) without its supply:
+The picture shows the routed block of release 2.2 (run 71 in `runs/`) without its supply:
 deinterleave macros along the north edge and back to back in the middle, burst buffers
 along the south edge, the logic in the two bands between them, and fill cells in grey.
+
+## Release 2.2
+
+Release 2.2 mends the supply grid of release 2.1 and changes nothing else: the RTL
+(freeze 712b033) and every flow script but the grid's are those of release 2.1, and signals
+do not use TopMetal2. Each
+40 um TopMetal2 edge strap was one shape, wider than the 30 um that the kit allows
+TopMetal2 without slits (rule Slt.c.TM2 of the kit's extra rules). `flow/pdn.tcl` now
+draws each as two bars of 17.5 um with a 5 um slot in the same 40 um band (f7717e4), the
+slot being the kit's space beside a wide line (TM2.bR). Taps, notches, mesh and
+TopMetal1 straps stay where they were, and the tap pins cross both bars.
+
+- Run 71: `make signoff RECORD=1 NUM_CORES=14` at f7717e4 in a clean clone with an empty
+  build folder, an empty `HOME` and the locked limits beside it gives SIGNOFF PASS with 29
+  checks (13,907 s on this machine). Setup (+0.121 ns), hold (+0.0446 ns), power, cell
+  area, the macro clock lead and the clock-wire counts equal run 68's; `runs/signoff.csv`
+  is unchanged. The project's own steps pass 10 of 11 (`make clock-wires` fails, see
+  Status).
+- Drop at 1.25 times memory BIST: 5.58 mV on VDD and 6.23 mV on VSS (5.47 and 6.12 in
+  run 66); largest tap 29.43 mA; worst TopMetal2 element 3.0% of its DC limit
+  (*bdec Power Grid*, section 5.8).
+- The kit's decks on nine windows cut from run 71's GDS around every end, notch and tap
+  of the edge straps (`scripts/clip_gds.py`; the kit's `run_drc.py`, main and extra
+  rules, density left out): no marker of any slit or TopMetal2 rule. The windows give
+  9,013 markers of 53 other rules, every one within 0.5 um of a window's cut edge, where
+  the cut leaves parts of vias and cells, and none further inside. The same window of the south edge
+  with its slots filled in gives 2 markers of Slt.c.TM2.
+- *Run record: release 2.2* gives the runs and commands.
 
 ## Release 2.1
 
@@ -83,17 +113,18 @@ ECO scripts that only release 1.1 needs stay in `eco/`, outside CI, and run at 5
 
 ## Targets and measured figures
 
-The targets of the specification are listed below against the figures of release 2.1
-(run 68 at aba2c15, with the stages up to the second ECO round from run 66), release 2.0
-(run 58 at cf34ba4) and release 1.1 (run 48 at 522d0b4). Each figure names its run in
-`runs/`; the state column is that of release 2.1.
+The targets of the specification are listed below against the figures of release 2.2
+(run 71 at f7717e4, from an empty build folder), release 2.0 (run 58 at cf34ba4) and
+release 1.1 (run 48 at 522d0b4). Each figure names its run in `runs/`; the state column
+is that of release 2.2. Release 2.1's figures (run 68) equal release 2.2's except the drop,
+the tap currents and the extra DRC rules.
 
-| Target | Specification | Release 2.1, run 68 | Release 2.0, run 58 | Release 1.1, run 48 | State |
+| Target | Specification | Release 2.2, run 71 | Release 2.0, run 58 | Release 1.1, run 48 | State |
 |---|---|---|---|---|---|
 | Sustained power | at most 80% of release 2.0's 31.18 mW and 119,612 nJ | 13.78 mW, 52,868 nJ | 31.18 mW | 28.53 mW at 104 MHz | met |
 | Core clock | 117 MHz (8.547 ns), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.121 ns in `bist` and `func` at slow | +0.0989 ns | +0.237 ns at 9.615 ns | met |
 | Hold | at slow and fast, 50 ps uncertainty | +0.0446 ns at fast (`u_bb3` `A_DIN[1]`) | +0.0503 ns | +0.0498 ns | met |
-| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0446 ns at fast at `u_bb3` `A_DIN[1]`, the one input under the margin (run 66: three, worst +0.0324 ns) | +0.0517 ns | +0.0498 ns | open |
+| Hold at macro inputs (review R6) | +0.050 ns after the last ECO | +0.0446 ns at fast at `u_bb3` `A_DIN[1]`, the one input under the margin, as in run 68 | +0.0517 ns | +0.0498 ns | open |
 | Macro clock lead (review R6) | 0.75 to 0.9 ns at slow, never lagging | 35 of 36 in the window; `u_tb` `A_BIST_CLK` at 0.749 ns; none lags | 36 of 36 | 35 of 36 | open (1 ps) |
 | Burst interval | `burst_cycles` at most 5,000 | 2,938 | 2,938 | 2,938 | met |
 | Block interval | `block_cycles` at most 5,000 | 2,945 | 2,945 | 2,945 | met |
@@ -102,19 +133,19 @@ The targets of the specification are listed below against the figures of release
 | Outline | frozen die of 3,765.60 x 2,362.50 um | as frozen, 56.2% (1.261 mm2 of cells) | 55.9% | 56.0% | met |
 | Pins, layers, scan | as specified; 8 chains | as specified; shift through every chain passes | same | same | met |
 | Clock slew | 150 ps at typical | 119.6 ps | 107.6 ps | 108.7 ps | met |
-| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 118.27 mW: 5.47 mV VDD, 6.12 mV VSS at 1.25 times; sustained 13.78 mW: 2.03 and 2.70 mV | 6.70 and 7.55 mV | 8.37 and 9.73 mV | met |
-| Current density | 70% of the LEF DC limit | worst wire 27.8% of the target (VDD Metal1), vias 5.6%; taps up to 29.5 mA at 1.25 times BIST | 39.3%, 10.1% | 88.9%, 18.8% | met |
+| Static IR drop | 24 mV per rail at 1.25 times peak | memory BIST 118.27 mW: 5.58 mV VDD, 6.23 mV VSS at 1.25 times; sustained 13.78 mW: 2.05 and 2.72 mV | 6.70 and 7.55 mV | 8.37 and 9.73 mV | met |
+| Current density | 70% of the LEF DC limit | worst wire 27.8% of the target (VDD Metal1), vias 5.6%; taps up to 29.43 mA at 1.25 times BIST | 39.3%, 10.1% | 88.9%, 18.8% | met |
 | Antenna, strict deck | cumulative ratio at most 200 | 0 markers | 0 | 0 | met |
 | Clock wires in the ECO rounds | untouched unless edited | 328, 254 and 172 clock nets rewired without an edit | 255, 218, 135 | 284, 244, 126 | open |
 | Coverage | 90% of lines and branches | 99.21% and 98.17% | 99.19% and 98.75% | 99.18% and 98.73% | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 27 and 16 | 28 and 16 | met, 8 survivors |
 | RTL proof (`rtl`) | every register proved against the RTL | pass; 6 of 31,753 points rest on 20,000 random cycles | pass | pass | met |
-| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: 9 markers of rule Slt.c.TM2 (run 69, on run 66's GDS) | same | same | met for the main rules; extra rules open |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 66 and 68), release bars pass (run 70); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
+| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no slit or TopMetal2 marker, and none away from the cut edges, in nine windows of the edge straps (run 72); the whole GDS under the extra rules: no result yet (run 73) | main rules: 0; extra rules: Slt.c.TM2 on every edge strap (run 69 found 9 markers on release 2.1's GDS, the same grid) | same as 2.0 | met for the main rules; extra rules: see Status |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 71); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
 
 ## Status
 
-Release 2.1 gives SIGNOFF PASS. What stays open, with its figure:
+Release 2.2 gives SIGNOFF PASS. What stays open, with its figure:
 
 - Hold at `u_bb3` `A_DIN[1]` is +0.0446 ns at fast, under review R6's +0.050 ns. The
   third ECO round read +0.023 ns there after its trim and gave the input a delay cell of
@@ -127,15 +158,12 @@ Release 2.1 gives SIGNOFF PASS. What stays open, with its figure:
   and `make clock-wires`, a step of `make signoff`, fails on them. A way to hold those
   wires exists (`flow/clock_wires.tcl`) but is not in the rounds, since its only trial did
   not converge (*bdec Physical Design*, section 7.1).
-- The kit's extra DRC rules (`signoff/bdec_extra.toml`, run 69 on run 66's GDS) give
-  9 markers, all of rule Slt.c.TM2 (TopMetal2 wider than 30 um with no slit), after
-  9,895 s. The first three lie at y 27.56 um on the south edge straps (x 666.8, 1,838.6
-  and 3,093.8 um). The edge straps are 40 um wide and the same in runs 45 and 58, so every
-  release would break this rule, which the release bars leave out above 10,000 cells. The straps need slits or a
-  width of 30 um; neither was made.
+- The kit's extra DRC rules over the whole of run 71's GDS (`signoff/bdec_extra.toml`,
+  run 73) have no result at this commit; release 2.1's GDS took 9,895 s on a faster
+  machine (run 69). Run 72 covers the edge straps only, in nine windows.
 - The SRAM diode threshold of the global route stage (estimate 90) and the last round's
   95% antenna limit were not derived again. On run 66 the worst estimate after the diodes
-  is 156.3, and the strict deck finds 0 markers on runs 66 and 68.
+  is 156.3, and the strict deck finds 0 markers on runs 66, 68 and 71.
 - At the tree stage of run 66 the worst path (`u_block_decoder/step[4]` to `walking`)
   ran through a chain of 28 `rebuffer` cells that the stage's setup repair had strung
   on it, -0.402 ns. The first ECO round's repair recovered it (-0.630 to -0.006 ns over
@@ -152,9 +180,8 @@ Open items, each a row of `signoff/pending`:
 
 Not applied or not checked:
 
-- The third ECO round of run 68 started from run 66's build; the stages before it were
-  run once, in run 66, at 6bd646f, whose flow scripts differ from aba2c15 only in that
-  round.
+- The release bars (`make signoff RELEASE=1`, run 74) have no result on run 71's build at
+  this commit.
 - The reasons given for the mutant survivors rest on reading the RTL. Unit benches catch
   two of them at the modules' ports; the locked top-level bench still does not.
 - An MCS-1 to MCS-4 block that passes the CS-4 check and then fails its own header or data
@@ -180,7 +207,7 @@ supply taps as `VDD` and `VSS` pins, Liberty models of `func` at slow, typical a
 117 MHz (one corner a session), the final netlist with and without supply pins, the SPEF of
 the three RC corners, an SDC of each mode that sources no tool file, and the IR drop and
 current density reports of both peak workloads (`make grid-report`). No view is committed.
-On run 68's build at f79ba30 every view was built and read back (40 files, 507 s). *bdec Integration Notes*
+On run 71's build at f7717e4 every view was built and read back (40 files, 1,128 s). *bdec Integration Notes*
 gives the outline, pins, taps, clocks, budgets, resets, test access and known weaknesses.
 
 ## Building and testing
