@@ -941,7 +941,8 @@ Release  Commit   RTL      Clock    Sign-off
                                     ECO round run again on its build (run 68),
                                     SIGNOFF PASS; release bars in run 70
 2.2      f7717e4  712b033  117 MHz  run 71, SIGNOFF PASS; TopMetal2 edge straps
-                                    drawn as two bars each
+                                    drawn as two bars each; release bars in
+                                    run 74
 =======  =======  =======  =======  ============================================
 
 Release 2.2 is release 2.1 with each 40 um TopMetal2 edge strap drawn as two

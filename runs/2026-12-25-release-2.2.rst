@@ -189,11 +189,17 @@ twelve tiles of the whole GDS, each with 60 um of overlap, and stopped after
 24 minutes without a result, so that sign-off's run, which splits the extra
 rules into parts of its own, got the cores.
 
-5 Not run
-=========
+5 Release bars, hand-off and CI
+===============================
 
-- Run 74, the release bars (``make signoff RELEASE=1 NUM_CORES=8``) on run
-  71's build, has no result at this commit.
+Run 74, ``make signoff RELEASE=1 NUM_CORES=8`` on run 71's build at f7717e4,
+gives SIGNOFF PASS with 30 checks, ``record`` among them, in 3,185 s beside
+run 73 and CI. The release bars leave the extra rules out, as for every design
+of over 10,000 cells. The project's own steps pass 10 of 11; ``make
+clock-wires`` fails on the same 328, 254 and 172 nets.
+
+CI (``bash .ci/run`` in a clean clone of 2aa33ac with an empty ``HOME``)
+passed 7 of 7 steps in 1,591 s, beside runs 73 and 74.
 
 ``make handoff`` on run 71's build wrote 40 files and read each back
 (1,128 s). Its abstract closes TopMetal2 along the straps from y 2.56 to

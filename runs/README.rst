@@ -316,13 +316,13 @@ figure for the column.
 | 73 | extra DRC rules  | f7717e4  | no result at   | --       | --       | --        | --       | --  | --       | 2026-12-25-release-2.2.rst             |
 |    | on run 71's GDS  |          | this commit    |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
-| 74 | release bars on  | f7717e4  | no result at   | --       | --       | --        | --       | --  | --       | 2026-12-25-release-2.2.rst             |
-|    | run 71           |          | this commit    |          |          |           |          |     |          |                                        |
+| 74 | release bars on  | f7717e4  | SIGNOFF PASS,  | +0.121   | 0        | +0.0446   | --       | 0   | 1.261    | 2026-12-25-release-2.2.rst             |
+|    | run 71           |          | 30 checks      |          |          | (fast)    |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 
 The layout picture of run 1 is ``placement.png``, and ``routed.png`` shows the
 routed block of run 71, and ``edge_straps.png`` a window of its TopMetal2 edge
-straps. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59, 64 and 66 to 73 the DRC column counts the
+straps. In runs 19, 24, 25, 27, 30, 33, 36, 38, 43, 44, 45, 46, 47, 48, 49, 56 to 59, 64 and 66 to 74 the DRC column counts the
 markers of the kit's deck (main and well rules, and in runs 69, 72 and 73 the
 extra rules); in the other rows it is the detailed router's count. (*) Run 72
 counts markers away from the windows' cut edges; the 9,013 markers within

@@ -36,6 +36,10 @@ TopMetal1 straps stay where they were, and the tap pins cross both bars.
   area, the macro clock lead and the clock-wire counts equal run 68's; `runs/signoff.csv`
   is unchanged. The project's own steps pass 10 of 11 (`make clock-wires` fails, see
   Status).
+- Run 74: the release bars (`make signoff RELEASE=1 NUM_CORES=8`) on run 71's build give
+  SIGNOFF PASS with 30 checks, `record` among them (3,185 s); own steps 10 of 11 again.
+- CI (`.ci/run` in a clean clone of 2aa33ac with an empty `HOME`): 7 of 7 steps in
+  1,591 s, beside runs 73 and 74.
 - Drop at 1.25 times memory BIST: 5.58 mV on VDD and 6.23 mV on VSS (5.47 and 6.12 in
   run 66); largest tap 29.43 mA; worst TopMetal2 element 3.0% of its DC limit
   (*bdec Power Grid*, section 5.8).
@@ -141,7 +145,7 @@ the tap currents and the extra DRC rules.
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 27 and 16 | 28 and 16 | met, 8 survivors |
 | RTL proof (`rtl`) | every register proved against the RTL | pass; 6 of 31,753 points rest on 20,000 random cycles | pass | pass | met |
 | DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no slit or TopMetal2 marker, and none away from the cut edges, in nine windows of the edge straps (run 72); the whole GDS under the extra rules: no result yet (run 73) | main rules: 0; extra rules: Slt.c.TM2 on every edge strap (run 69 found 9 markers on release 2.1's GDS, the same grid) | same as 2.0 | met for the main rules; extra rules: see Status |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 71); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 71), release bars pass (run 74); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
 
 ## Status
 
@@ -180,8 +184,6 @@ Open items, each a row of `signoff/pending`:
 
 Not applied or not checked:
 
-- The release bars (`make signoff RELEASE=1`, run 74) have no result on run 71's build at
-  this commit.
 - The reasons given for the mutant survivors rest on reading the RTL. Unit benches catch
   two of them at the modules' ports; the locked top-level bench still does not.
 - An MCS-1 to MCS-4 block that passes the CS-4 check and then fails its own header or data
