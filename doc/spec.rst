@@ -942,7 +942,7 @@ Release  Commit   RTL      Clock    Sign-off
                                     SIGNOFF PASS; release bars in run 70
 2.2      f7717e4  712b033  117 MHz  run 71, SIGNOFF PASS; TopMetal2 edge straps
                                     drawn as two bars each; release bars in
-                                    run 74
+                                    run 74; extra DRC rules pass in run 73
 =======  =======  =======  =======  ============================================
 
 Release 2.2 is release 2.1 with each 40 um TopMetal2 edge strap drawn as two

@@ -21,8 +21,8 @@ draws each strap as two bars of 17.5 um with a 5 um slot inside the same
 40 um band. Run 71 builds the block from an empty build folder with it and
 gives SIGNOFF PASS with 29 checks. The kit's decks find no TopMetal2, TopVia2
 or slit marker in nine windows around every end, notch and tap of the edge
-straps (run 72). Section 4 gives the state of the extra rules over the whole
-GDS.
+straps (run 72), and sign-off's drc check with the kit's extra rules passes
+with no marker on the whole GDS (run 73).
 
 2 Change
 ========
@@ -182,12 +182,15 @@ notch to the inner VSS bars.
 4.2 Run 73: sign-off's extra rules on the whole GDS
 ---------------------------------------------------
 
-Run 73 started ``signoff run signoff/bdec_extra.toml -j 14 --only drc --out
-build/signoff/extra`` on run 71's build as soon as run 71 ended. It has no
-result at this commit. Beside it, the kit's extra-rule deck was started on
-twelve tiles of the whole GDS, each with 60 um of overlap, and stopped after
-24 minutes without a result, so that sign-off's run, which splits the extra
-rules into parts of its own, got the cores.
+Run 73, ``signoff run signoff/bdec_extra.toml -j 14 --only drc --out
+build/signoff/extra`` on run 71's build, started as soon as run 71 ended. Its
+drc check passed with no marker in 9,008 s, with the kit's main and extra
+rules over the whole GDS; it noted that density was not checked and that the
+SRAM macros are black boxes. On release 2.1's GDS the same check gave 9
+markers of Slt.c.TM2 (run 69). Beside it, the kit's extra-rule deck was
+started on twelve tiles of the whole GDS, each with 60 um of overlap, and
+stopped after 24 minutes without a result, so that sign-off's run, which
+splits the extra rules into parts of its own, got the cores.
 
 5 Release bars, hand-off and CI
 ===============================

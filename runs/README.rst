@@ -313,8 +313,8 @@ figure for the column.
 |    | run 71's edge    |          | TopMetal2 or   |          |          |           |          |     |          |                                        |
 |    | straps           |          | slit marker    |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
-| 73 | extra DRC rules  | f7717e4  | no result at   | --       | --       | --        | --       | --  | --       | 2026-12-25-release-2.2.rst             |
-|    | on run 71's GDS  |          | this commit    |          |          |           |          |     |          |                                        |
+| 73 | extra DRC rules  | f7717e4  | drc: pass, no  | --       | --       | --        | --       | 0   | --       | 2026-12-25-release-2.2.rst             |
+|    | on run 71's GDS  |          | marker         |          |          |           |          |     |          |                                        |
 +----+------------------+----------+----------------+----------+----------+-----------+----------+-----+----------+----------------------------------------+
 | 74 | release bars on  | f7717e4  | SIGNOFF PASS,  | +0.121   | 0        | +0.0446   | --       | 0   | 1.261    | 2026-12-25-release-2.2.rst             |
 |    | run 71           |          | 30 checks      |          |          | (fast)    |          |     |          |                                        |

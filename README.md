@@ -38,6 +38,9 @@ TopMetal1 straps stay where they were, and the tap pins cross both bars.
   Status).
 - Run 74: the release bars (`make signoff RELEASE=1 NUM_CORES=8`) on run 71's build give
   SIGNOFF PASS with 30 checks, `record` among them (3,185 s); own steps 10 of 11 again.
+- Run 73: the kit's extra rules on the whole of run 71's GDS (`signoff run
+  signoff/bdec_extra.toml -j 14 --only drc`): drc passes with no marker (9,008 s). Release
+  2.1's GDS gave 9 markers of Slt.c.TM2 there (run 69).
 - CI (`.ci/run` in a clean clone of 2aa33ac with an empty `HOME`): 7 of 7 steps in
   1,591 s, beside runs 73 and 74.
 - Drop at 1.25 times memory BIST: 5.58 mV on VDD and 6.23 mV on VSS (5.47 and 6.12 in
@@ -144,7 +147,7 @@ the tap currents and the extra DRC rules.
 | Coverage | 90% of lines and branches | 99.21% and 98.17% | 99.19% and 98.75% | 99.18% and 98.73% | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 27 and 16 | 28 and 16 | met, 8 survivors |
 | RTL proof (`rtl`) | every register proved against the RTL | pass; 6 of 31,753 points rest on 20,000 random cycles | pass | pass | met |
-| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no slit or TopMetal2 marker, and none away from the cut edges, in nine windows of the edge straps (run 72); the whole GDS under the extra rules: no result yet (run 73) | main rules: 0; extra rules: Slt.c.TM2 on every edge strap (run 69 found 9 markers on release 2.1's GDS, the same grid) | same as 2.0 | met for the main rules; extra rules: see Status |
+| DRC and LVS | no marker; LVS clean | 0 markers of the main rules; LVS passes; extra rules: no slit or TopMetal2 marker, and none away from the cut edges, in nine windows of the edge straps (run 72); the whole GDS under the extra rules: 0 markers (run 73) | main rules: 0; extra rules: Slt.c.TM2 on every edge strap (run 69 found 9 markers on release 2.1's GDS, the same grid) | same as 2.0 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 71), release bars pass (run 74); own steps 10 of 11 | PASS (runs 58, 59) | PASS | met, own steps open |
 
 ## Status
@@ -162,9 +165,6 @@ Release 2.2 gives SIGNOFF PASS. What stays open, with its figure:
   and `make clock-wires`, a step of `make signoff`, fails on them. A way to hold those
   wires exists (`flow/clock_wires.tcl`) but is not in the rounds, since its only trial did
   not converge (*bdec Physical Design*, section 7.1).
-- The kit's extra DRC rules over the whole of run 71's GDS (`signoff/bdec_extra.toml`,
-  run 73) have no result at this commit; release 2.1's GDS took 9,895 s on a faster
-  machine (run 69). Run 72 covers the edge straps only, in nine windows.
 - The SRAM diode threshold of the global route stage (estimate 90) and the last round's
   95% antenna limit were not derived again. On run 66 the worst estimate after the diodes
   is 156.3, and the strict deck finds 0 markers on runs 66, 68 and 71.
